@@ -7,6 +7,7 @@ set tech [ord::get_db_tech]
 repair_clock_inverters
 
 # CLOCK TRUNK
+# New nets never take the name of a cell, or the SPEF's node names become ambiguous.
 # The trunk runs from the clk pad to the centre of the core, one buffer at least every 600 um.
 # Cells stand only inside the ring of macros along the core's edges, so its first buffer stands at
 # the corner of that area nearest the pad.
@@ -44,7 +45,7 @@ for {set stage 0} {$stage <= $segments} {incr stage} {
     [expr {$start_y + ($centre_y - $start_y) * $stage / $segments}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driver_net
-  set driver_net [odb::dbNet_create $block clock_trunk_$stage]
+  set driver_net [odb::dbNet_create $block clock_trunk_net_$stage]
   $driver_net setSigType CLOCK
   [$buffer findITerm X] connect $driver_net
   lappend trunk_nets $driver_net
@@ -69,7 +70,7 @@ foreach iterm $loads {
 set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
 set ungated [odb::dbInst_create $block $driver_master clock_ungated]
 [$ungated findITerm A] connect $tap_net
-set ungated_net [odb::dbNet_create $block clock_ungated]
+set ungated_net [odb::dbNet_create $block clock_ungated_net]
 $ungated_net setSigType CLOCK
 [$ungated findITerm X] connect $ungated_net
 foreach iterm $other_loads { $iterm connect $ungated_net }
@@ -81,7 +82,7 @@ foreach gate $root_gates {
   set output [$gate findITerm GCLK]
   set gated_net [$output getNet]
   set driver [odb::dbInst_create $block $driver_master [$gate getName]_driver]
-  set inner_net [odb::dbNet_create $block [$gate getName]_driver]
+  set inner_net [odb::dbNet_create $block [$gate getName]_gated]
   $inner_net setSigType CLOCK
   $output connect $inner_net
   [$driver findITerm A] connect $inner_net
@@ -186,79 +187,10 @@ read_constraints
 
 # SKEW
 # The tree builder leaves the gated branches unbalanced: small units, and flops that hang on a root
-# gate, come out early. Delay cells go in front of the highest node whose whole branch is early,
-# until every core clock sink at the slow corner is within 0.4 ns of the latest. A second round
-# takes up what the first one's estimate of a cell's delay missed.
-proc clock_input {inst} {
-  set input [$inst findITerm CLK]
-  if {$input ne "NULL"} { return $input }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return $iterm }
-  }
-}
-
-proc balance_clock {root window step} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
-  estimate_parasitics -placement
-  set latencies [clock_sink_latencies core_clk]
-  set latest [tcl::mathfunc::max {*}[lmap pair [dict values $latencies] { lindex $pair 0 }]]
-  set need {}
-  set parent {}
-  set depth {}
-  dict for {sink pair} $latencies {
-    set wanted [expr {$latest - $window - [lindex $pair 0]}]
-    set path [list $sink]
-    dict set need $sink $wanted
-    set inst [[[$sink getNet] getFirstOutput] getInst]
-    dict set parent $sink $inst
-    while {$inst ne $root} {
-      lappend path $inst
-      if {![dict exists $need $inst] || $wanted < [dict get $need $inst]} { dict set need $inst $wanted }
-      set next [[[[clock_input $inst] getNet] getFirstOutput] getInst]
-      dict set parent $inst $next
-      set inst $next
-    }
-    set level [llength $path]
-    foreach inst $path { dict set depth $inst [incr level -1] }
-  }
-
-  set added [dict create $root 0.0]
-  set cells 0
-  foreach entry [lsort -integer -index 0 [lmap inst [dict keys $need] { list [dict get $depth $inst] $inst }]] {
-    set inst [lindex $entry 1]
-    set base [dict get $added [dict get $parent $inst]]
-    set count [expr {int(([dict get $need $inst] - $base) / $step)}]
-    dict set added $inst [expr {$base + max($count, 0) * $step}]
-    if {$count < 1} continue
-    # A node is a tree cell, or a sink pin at the bottom.
-    if {[string match *dbITerm $inst]} {
-      set input $inst
-      set location [[$inst getInst] getLocation]
-    } else {
-      set input [clock_input $inst]
-      set location [$inst getLocation]
-    }
-    set net [$input getNet]
-    for {set index 0} {$index < $count} {incr index} {
-      set cell [odb::dbInst_create $block $master clock_delay_[incr ::clock_delays]]
-      $cell setLocation {*}$location
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-      set net [odb::dbNet_create $block clock_delay_$::clock_delays]
-      $net setSigType CLOCK
-      [$cell findITerm X] connect $net
-    }
-    $input connect $net
-    incr cells $count
-  }
-  puts [format "Clock balance: latest %.3f ns, %d delay cells" $latest $cells]
-}
-
-set clock_delays 0
-set tap_driver [[$tap_net getFirstOutput] getInst]
+# gate, come out early. Two rounds of delay cells bring them in line.
 foreach round {1 2} {
-  balance_clock $tap_driver 0.4 0.25
+  estimate_parasitics -placement
+  balance_clock 0.4 0.25
   global_connect
   detailed_placement -max_displacement {1000 1000}
 }

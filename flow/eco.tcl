@@ -12,15 +12,22 @@ foreach corner {slow fast} {
 }
 report_corners
 
-# REPAIR
-# Slew, capacitance and fanout first, then setup, then hold with a small margin. A cell that
-# repair adds or resizes is a change. Setup repair keeps every buffer, so that no net loses a
-# driver unseen.
+# A cell that is added or resized from here on is a change.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# SKEW
+# The tree is balanced again on its extracted delays, in two rounds as in the tree stage.
+balance_clock 0.4 0.25
+balance_clock 0.4 0.25
+report_clock_tree
+
+# REPAIR
+# Slew, capacitance and fanout first, then setup, then hold with a small margin. Setup repair keeps
+# every buffer, so that no net loses a driver unseen.
 repair_design
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03

@@ -81,14 +81,25 @@ proc extract_corners {name} {
   }
 }
 
+# Diodes where antenna ratios break the rule with 30% to spare. A diode for a macro pin far from
+# every row fails to legalize inside the repair; it is legalized again with a longer reach.
+proc add_diodes {iterations} {
+  if {[catch {repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin 30} message]} {
+    puts "Antenna repair: $message"
+    detailed_placement -max_displacement {1000 1000}
+  }
+}
+
 # Detailed route, then diodes and another route while antenna faults remain. Each round of diodes
-# reruns the router's first passes. Returns the number of violations the router left.
+# reruns the router's first passes. The first route is kept as NAME.odb at once, since it takes
+# most of an hour. Returns the number of violations the router left.
 proc route_details {name} {
   set arguments [list -output_drc $::build/logs/${name}_drc.rpt -output_maze $::build/logs/${name}_maze.log -verbose 1]
   detailed_route {*}$arguments
+  write_db $::build/$name.odb
   set rounds 0
   while {[check_antennas] > 0 && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    add_diodes 1
     detailed_route {*}$arguments
     incr rounds
   }
@@ -126,6 +137,83 @@ proc report_clock_tree {} {
     puts [format "Clock core_clk %s: insertion %.3f ns, earliest %.3f ns, skew %.3f ns over %d sinks" \
       $corner $latest $earliest [expr {$latest - $earliest}] [llength $values]]
   }
+}
+
+# The clock pin of a clock gate, or the input of a buffer or inverter.
+proc clock_input {inst} {
+  set input [$inst findITerm CLK]
+  if {$input ne "NULL"} { return $input }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+}
+
+# Delay cells go in front of the highest node of the core clock's tree whose whole branch is early,
+# until every sink at the slow corner is within WINDOW ns of the latest, as the parasitics already
+# loaded give them. STEP is a delay cell's expected delay. The walk up from each sink ends at the
+# pad, where nothing is added.
+proc balance_clock {window step} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  if {![info exists ::clock_delays]} {
+    set ::clock_delays 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^clock_delay_(\d+)$} [$inst getName] -> index]} { set ::clock_delays [expr {max($::clock_delays, $index)}] }
+    }
+  }
+  set latencies [clock_sink_latencies core_clk]
+  set latest [tcl::mathfunc::max {*}[lmap pair [dict values $latencies] { lindex $pair 0 }]]
+  set need {}
+  set parent {}
+  set depth {}
+  set added {}
+  dict for {sink pair} $latencies {
+    set wanted [expr {$latest - $window - [lindex $pair 0]}]
+    set path [list $sink]
+    dict set need $sink $wanted
+    set inst [[[$sink getNet] getFirstOutput] getInst]
+    dict set parent $sink $inst
+    while {[[$inst getMaster] isCore]} {
+      lappend path $inst
+      if {![dict exists $need $inst] || $wanted < [dict get $need $inst]} { dict set need $inst $wanted }
+      set next [[[[clock_input $inst] getNet] getFirstOutput] getInst]
+      dict set parent $inst $next
+      set inst $next
+    }
+    dict set added $inst 0.0
+    set level [llength $path]
+    foreach inst $path { dict set depth $inst [incr level -1] }
+  }
+
+  set cells 0
+  foreach entry [lsort -integer -index 0 [lmap inst [dict keys $need] { list [dict get $depth $inst] $inst }]] {
+    set inst [lindex $entry 1]
+    set base [dict get $added [dict get $parent $inst]]
+    set count [expr {int(([dict get $need $inst] - $base) / $step)}]
+    dict set added $inst [expr {$base + max($count, 0) * $step}]
+    if {$count < 1} continue
+    # A node is a tree cell, or a sink pin at the bottom.
+    if {[string match *dbITerm $inst]} {
+      set input $inst
+      set location [[$inst getInst] getLocation]
+    } else {
+      set input [clock_input $inst]
+      set location [$inst getLocation]
+    }
+    set net [$input getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      set cell [odb::dbInst_create $block $master clock_delay_[incr ::clock_delays]]
+      $cell setLocation {*}$location
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      set net [odb::dbNet_create $block clock_delay_net_$::clock_delays]
+      $net setSigType CLOCK
+      [$cell findITerm X] connect $net
+    }
+    $input connect $net
+    incr cells $count
+  }
+  puts [format "Clock balance: latest %.3f ns, %d delay cells" $latest $cells]
 }
 
 # Unconstrained endpoints or unclocked registers stop the flow.

@@ -50,16 +50,19 @@ if {[catch {global_route -congestion_report_file $build/logs/5_1_congestion.rpt 
 estimate_parasitics -global_routing
 report_corners
 
+# ANTENNAS
+# Diodes go in before the repair at global route, so that repair sees their load and their moves.
+add_diodes 5
+
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.04
+
+# Some buffers that repair puts at the pads lie up to 400 um from a row.
 detailed_placement -max_displacement {1000 1000}
 global_route -end_incremental -congestion_report_file $build/logs/5_1_congestion_repair.rpt
-
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 estimate_parasitics -global_routing
