@@ -2,10 +2,14 @@ include = "signoff/indri_feq.limits.toml"
 design = "design.json"
 patience = 4
 
+# A stage other than the final one can be judged with -D stage=NAME.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/indri_feq/1_synth.v"
-odb = "build/indri_feq/6_final.odb"
-gds = "build/indri_feq/6_final.gds"
+odb = "build/indri_feq/$stage.odb"
+gds = "build/indri_feq/$stage.gds"
 
 # CORNERS
 [[corner]]
@@ -63,3 +67,66 @@ reason = "scan replacement, chain stitching and lockup latches are added by the 
 # POWER
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock domains or edges; transparent only while their clock is low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "raw chip reset on the SPI registers that outlive a frame; no frame runs during reset and none starts within 100 ns of its release (interface specification, Reset timing), so spi_sclk is stopped around the release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset into the reset synchronizers of the core and link domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.control"]
+modes = ["func", "bist"]
+reason = "CONTROL.LINK holds the link domain in reset through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+modes = ["func", "bist"]
+reason = "the TAP's asynchronous test reset, which IEEE 1149.1 releases with jtag_tck stopped or jtag_tms high, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_egress_fifo.read_gray", "u_core.u_egress_fifo.write_gray", "u_core.u_ingress_fifo.read_gray", "u_core.u_ingress_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.request_toggle", "u_core.u_spi.request_seen"]
+reason = "SPI request toggle into the core and its acknowledge back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.bist_start_pulse", "u_core.u_mbist.done", "u_core.u_mbist.running"]
+reason = "BIST start from the TAP, and BIST status back to it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ingress_fifo.storage", "u_core.u_egress_fifo.storage"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.reg_address", "u_core.u_spi.reg_write", "u_core.u_spi.reg_write_data", "u_core.u_spi.read_hold"]
+reason = "SPI request held until the next request and taken in the cycle that the synchronized toggle marks; the read answer is used only once the acknowledge has come back"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_collar_*.fail", "u_core.u_collar_*.fail_address", "u_core.u_collar_*.fail_bit", "u_core.u_mbist.pass", "u_core.u_mbist.refused"]
+to = ["u_core.u_tap.data_shift"]
+reason = "BIST results, which stop changing before the synchronized done reaches the TAP; the tester captures them only after reading done"
