@@ -59,7 +59,7 @@ include tests/checks.mk
 ci: model-test bench-mutants ci-flow early four-state
 
 # LAYOUT
-.PHONY: cts route eco final gds signoff picture
+.PHONY: cts route eco final gds views signoff signoff-run final-checks picture
 
 cts: place
 	$(STAGE) 4_cts flow/cts.tcl $(SHARED) $(BUILD_DIR)/3_place.odb
@@ -73,15 +73,24 @@ eco: route
 final: eco
 	$(STAGE) 6_final flow/finish.tcl $(SHARED) $(BUILD_DIR)/5_eco.odb
 
-# KLayout finds the kit's seal ring PCell through KLAYOUT_PATH.
-gds: final $(BUILD_DIR)/6_final.gds
+gds: final
+	$(STAGE) 6_gds flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/gds.py
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	  klayout -n sg13g2 -zz -r flow/gds.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/6_gds.log; false)
+# Timing models for each corner, the abstract, the netlist, the SDC and the SPEF files.
+views: final
+	for corner in slow typ fast; do \
+	  CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/views.tcl > $(BUILD_DIR)/logs/6_views_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/6_views_$$corner.log; exit 1; }; \
+	done
 
-signoff: gds
-	signoff run signoff/indri_feq.toml --out build/signoff/indri_feq
+# The whole sign-off, then the project's own checks on the final netlist. Run with -k to see both.
+signoff: signoff-run final-checks
+
+signoff-run: gds
+	signoff run signoff/indri_feq.toml --out build/signoff/indri_feq -j $(NUM_CORES)
+
+final-checks: final
+	$(MAKE) NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v scan-shift bist-netlist gating-share
 
 # Writes runs/layout.png from a stage's database: macros blue, pads grey, cells green, clock cells red.
 PICTURE_DB ?= $(BUILD_DIR)/6_final.odb

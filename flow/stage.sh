@@ -14,7 +14,9 @@ digest=$(for file in "$script" "$@"; do
   printf '%s %s\n' "$(sha256sum < "$file" | cut -c1-64)" "$file"
 done | sha256sum | cut -c1-64)
 stamp=$build/$stage.sha256
-if [[ -f $build/$stage.odb && -f $stamp && $(cat "$stamp") == "$digest" ]]; then
+output=$build/$stage.odb
+[[ $stage == 6_gds ]] && output=$build/6_final.gds
+if [[ -f $output && -f $stamp && $(cat "$stamp") == "$digest" ]]; then
   echo "$stage: up to date"
   exit 0
 fi
@@ -37,6 +39,9 @@ if [[ $stage == 1_synth ]]; then
   results=$orfs_home/results/ihp-sg13g2/indri_feq/base
   cp "$results/1_synth.odb" "$build/1_synth.odb"
   cp "$results/1_2_yosys.v" "$build/1_synth.v"
+elif [[ $stage == 6_gds ]]; then
+  # KLayout finds the kit's seal ring PCell through KLAYOUT_PATH.
+  PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r "$script" > "$log" 2>&1 || fail
 else
   openroad -no_init -threads "$NUM_CORES" -exit "$script" > "$log" 2>&1 || fail
 fi
