@@ -156,7 +156,9 @@ foreach inst [concat [lmap net [lrange $trunk_nets 1 end] { [$net getFirstOutput
 # and builds a tree on each net with more than one load, so the trunk keeps its own buffers.
 # IHP's Liberty limits fanout to 8, the clock included. The builder's obstruction handling put its
 # buffers on the core's edge here, so it is left off: the rows are inside the macro ring anyway.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_4 \
+# A buf_4 at the root of a branch took 0.34 ns to drive its eight buffers, so the tree uses only
+# buf_8 and buf_16.
+clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 150 -no_obstruction_aware
 
