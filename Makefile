@@ -35,7 +35,7 @@ floorplan-check-case:
 	! FLOORPLAN_CASE=tests/cases/broken_floorplan.tcl openroad -no_init -exit -threads $(NUM_CORES) tests/floorplan_check.tcl
 
 # FUNCTION
-.PHONY: model-test cases bench bench-mutants early ci
+.PHONY: model-test cases bench function early ci
 
 model-test:
 	python3 model/test_model.py
@@ -47,8 +47,9 @@ cases:
 bench:
 	signoff run signoff/indri_feq.toml --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)
 
-bench-mutants:
-	signoff run signoff/indri_feq.toml --only lock,design,bench,mutants --out build/signoff/mutants -j $(NUM_CORES)
+# The bench, coverage and mutants on the frozen RTL.
+function:
+	signoff run signoff/indri_feq.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 
 early: place
 	signoff run signoff/indri_feq.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early -j $(NUM_CORES)
@@ -56,7 +57,7 @@ early: place
 include tests/checks.mk
 
 # The test command of the README, and of CI.
-ci: model-test bench-mutants ci-flow early four-state
+ci: model-test function ci-flow early four-state
 
 # LAYOUT
 .PHONY: cts route eco final gds views signoff signoff-run final-checks picture
