@@ -29,13 +29,22 @@ tree                                      insertion skew     hold before repair
 buf_4, buf_8, buf_16, 150 um (ead0478)    4.254     0.639    -1.001      -2.322
 the same, 400 um between buffers          4.381     0.673    -1.424      -2.241
 buf_8 and buf_16 only, 150 um             3.983     0.574    -1.022      -2.408
+the same, leaf gates copied per 150 um    3.917     0.696    -2.233      -2.378
 ========================================= ========= ======== =========== ========
 
 A longer distance between buffers gained nothing, since the buffers stand
 where the branches split rather than along long wires. Without buf_4 the
 insertion fell by 0.27 ns and the skew by 0.07 ns, so the flow now builds
 the tree from buf_8 and buf_16 alone. The insertion still misses 3.5 ns by
-about 0.5 ns. What remains is the leaf gates' trees: a leaf gate enables
-a whole pipeline stage, whose flops lie up to 500 um apart, so it needs
-four levels of its own. Cloning each leaf gate for each cluster of its
-flops would take off two of those levels; that change is not made.
+about 0.5 ns.
+
+What remains is the leaf gates' trees: a leaf gate enables a whole pipeline
+stage, whose flops lie up to 500 um apart, so it needs four levels of its
+own. The third trial split every leaf gate with 16 flops or more into
+copies, one for each group of flops within 150 um (396 copies). It gained
+only 0.07 ns, since the unit trees then had more sinks to reach and grew a
+level, while skew rose to 0.696 ns and setup before repair fell to
+-2.23 ns, so the copies were not kept. After the flow's own repair and
+legalization the adopted tree reads 4.166 ns and 0.738 ns at the slow
+corner (4_cts stage log); legalization moves the tree's buffers, which are
+not fixed in place.
