@@ -460,3 +460,11 @@ The reports of this design moved a few of the plan's figures:
   that a TAP reset alone can never start one.
 * Signals route on Metal2 to Metal5; Metal1 carries only the cell pins and
   rails.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ead0478, its last change. From then on an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason. The bench, coverage (90% of lines and branches)
+and the mutant check run in CI on every commit (``make function``).
