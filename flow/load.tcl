@@ -81,12 +81,18 @@ proc extract_corners {name} {
   }
 }
 
-# Diodes where antenna ratios break the rule with 30% to spare. A diode for a macro pin far from
-# every row fails to legalize inside the repair; it is legalized again with a longer reach.
-proc add_diodes {iterations} {
+# Diodes where antenna ratios break the rule with 30% to spare. A diode that repair_antennas cannot
+# legalize (DPL-0036) stops the repair half done, and the global routes then no longer match the
+# placement (EST-0104). The diodes are legalized again with a longer reach and, before detailed
+# routing, the design is routed globally afresh.
+proc add_diodes {iterations reroute} {
   if {[catch {repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin 30} message]} {
     puts "Antenna repair: $message"
     detailed_placement -max_displacement {1000 1000}
+    if {$reroute} {
+      global_route -congestion_report_file $::build/logs/5_1_congestion_diodes.rpt
+      estimate_parasitics -global_routing
+    }
   }
 }
 
@@ -99,7 +105,7 @@ proc route_details {name} {
   write_db $::build/$name.odb
   set rounds 0
   while {[check_antennas] > 0 && $rounds < 3} {
-    add_diodes 1
+    add_diodes 1 0
     detailed_route {*}$arguments
     incr rounds
   }

@@ -52,7 +52,7 @@ report_corners
 
 # ANTENNAS
 # Diodes go in before the repair at global route, so that repair sees their load and their moves.
-add_diodes 5
+add_diodes 5 1
 
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
