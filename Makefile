@@ -55,6 +55,7 @@ early: place
 	signoff run signoff/indri_feq.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early -j $(NUM_CORES)
 
 include tests/checks.mk
+include tests/layout.mk
 
 # The test command of the README, and of CI.
 ci: model-test function ci-flow early four-state
@@ -91,7 +92,8 @@ signoff-run: gds
 	signoff run signoff/indri_feq.toml --out build/signoff/indri_feq -j $(NUM_CORES)
 
 final-checks: final
-	$(MAKE) NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v scan-shift bist-netlist gating-share
+	$(MAKE) -k NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v DB=$(BUILD_DIR)/6_final.odb \
+	  scan-shift bist-netlist gating-share clock-tree utilization
 
 # Writes runs/layout.png from a stage's database: macros blue, pads grey, cells green, clock cells red.
 PICTURE_DB ?= $(BUILD_DIR)/6_final.odb

@@ -1,0 +1,42 @@
+DB ?= build/indri_feq/6_final.odb
+LAYOUT_CHECKS_DIR = build/clock_tree
+
+# Insertion and skew of core_clk from the clk port, rise edge, without derate, judged at one corner.
+CLOCK_INSERTION_MAX ?= 3.5
+CLOCK_SKEW_MAX ?= 0.7
+CLOCK_CHECK_CORNER ?= slow
+CLOCK_TREE = CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+  CLOCK_CHECK_CORNER=$(CLOCK_CHECK_CORNER) tests/clock_tree/run
+
+# Cells, diodes, taps and macros over the core, in percent, and the allowed distance in points.
+UTILIZATION_TARGET ?= 53
+UTILIZATION_TOLERANCE ?= 2
+UTILIZATION = UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+  openroad -no_init -exit -threads 1 tests/clock_tree/utilization.tcl
+
+.PHONY: clock-tree clock-tree-bad utilization utilization-bad
+
+# CLOCK TREE
+clock-tree:
+	DB=$(DB) CLOCK_TREE_DIR=$(LAYOUT_CHECKS_DIR) $(CLOCK_TREE)
+
+# Fails on purpose, each for its own reason: coef3's clock pins behind twelve delay cells, and
+# snr1's BIST clock pin left open.
+clock-tree-bad:
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	! DB=$(DB) CLOCK_TREE_DIR=$(LAYOUT_CHECKS_DIR)/late_macro CLOCK_CASE=tests/cases/clock_late_macro.tcl \
+	  $(CLOCK_TREE) > $(LAYOUT_CHECKS_DIR)/late_macro.log
+	grep -q '^FAIL clock $(CLOCK_CHECK_CORNER): insertion .* at u_core.u_coef3' $(LAYOUT_CHECKS_DIR)/late_macro.log
+	! DB=$(DB) CLOCK_TREE_DIR=$(LAYOUT_CHECKS_DIR)/open_macro_pin CLOCK_CASE=tests/cases/clock_open_macro_pin.tcl \
+	  $(CLOCK_TREE) > $(LAYOUT_CHECKS_DIR)/open_macro_pin.log
+	grep -q '^FAIL clock .*u_snr1.*A_BIST_CLK' $(LAYOUT_CHECKS_DIR)/open_macro_pin.log
+
+# UTILIZATION
+utilization:
+	DB=$(DB) $(UTILIZATION)
+
+# Fails on purpose: the core 12% wider and taller within the same ring.
+utilization-bad:
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	! DB=$(DB) UTILIZATION_CASE=tests/cases/utilization_wide_core.tcl $(UTILIZATION) > $(LAYOUT_CHECKS_DIR)/utilization_bad.log
+	grep -q '^UTILIZATION FAIL: .* below' $(LAYOUT_CHECKS_DIR)/utilization_bad.log
