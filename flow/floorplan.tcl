@@ -216,8 +216,18 @@ set core_x2 [expr {$core_x + $core_side}]
 set core_y2 [expr {$core_y + $core_side}]
 block_area $core_x $inner_y2 $core_x2 $core_y2
 block_area $core_x $core_y $core_x2 $inner_y1
-block_area $core_x $inner_y1 $inner_x1 $inner_y2
-block_area $inner_x2 $inner_y1 $core_x2 $inner_y2
+
+# The pin edges of the corner row macros run on past the centre into the side bands, where the
+# antenna repair found no site for a diode 330 um away. A strip of rows stays open there, 5 um
+# from the pin edge, under a soft blockage: the placer keeps out, and diodes can be legalized.
+set strip 20.0
+foreach {x1 x2} [list $core_x $inner_x1 $inner_x2 $core_x2] {
+  block_area $x1 $inner_y1 $x2 [expr {$inner_y1 + 5}]
+  block_area $x1 [expr {$inner_y1 + 5}] $x2 [expr {$inner_y1 + 5 + $strip}] 1
+  block_area $x1 [expr {$inner_y1 + 5 + $strip}] $x2 [expr {$inner_y2 - 5 - $strip}]
+  block_area $x1 [expr {$inner_y2 - 5 - $strip}] $x2 [expr {$inner_y2 - 5}] 1
+  block_area $x1 [expr {$inner_y2 - 5}] $x2 $inner_y2
+}
 
 # A halo of 5 um at the centre's edge keeps pin access free; the capture flops sit just inside it.
 set halo 5.0

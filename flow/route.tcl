@@ -6,40 +6,6 @@ set start [clock seconds]
 
 routing_layers
 
-# MACRO PIN DIODES
-# The SRAM abstracts carry no antenna areas, so the checker cannot judge nets that cross a macro's
-# edge. A diode stands beside every macro input and beside every gate that a macro drives.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set protected {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      lappend protected $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { lappend protected $load }
-      }
-    }
-  }
-}
-set diodes 0
-foreach iterm $protected {
-  set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
-  set box [$iterm getBBox]
-  $diode setLocation [$box xCenter] [$box yCenter]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect [$iterm getNet]
-  incr diodes
-}
-global_connect
-
-# Some macro pins, and some buffers that repair puts at the pads, lie up to 400 um from a row.
-detailed_placement -max_displacement {1000 1000}
-puts "Macro pin diodes: $diodes"
-
 # GLOBAL ROUTE
 # A run that leaves overflow stops here, with its congestion report, before any detailed routing.
 pin_access
@@ -51,7 +17,9 @@ estimate_parasitics -global_routing
 report_corners
 
 # ANTENNAS
-# Diodes go in before the repair at global route, so that repair sees their load and their moves.
+# The kit's SRAM abstracts carry antenna areas for every pin, so the checker judges the nets that
+# cross a macro's edge, and diodes go only where it finds a fault. They go in before the repair at
+# global route, so that repair sees their load and their moves.
 add_diodes 5 1
 
 # REPAIR AT GLOBAL ROUTE
