@@ -23,6 +23,9 @@ report_corners
 add_diodes 5 1
 
 # REPAIR AT GLOBAL ROUTE
+# The parasitics are estimated again first: the antenna repair rerouted nets, and the incremental
+# router refuses stale ones (EST-0104).
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
