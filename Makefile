@@ -56,6 +56,7 @@ early: place
 
 include tests/checks.mk
 include tests/layout.mk
+include tests/power.mk
 
 # The test command of the README, and of CI.
 ci: model-test function ci-flow early four-state
@@ -92,8 +93,8 @@ signoff-run: gds
 	signoff run signoff/indri_feq.toml --out build/signoff/indri_feq -j $(NUM_CORES)
 
 final-checks: final
-	$(MAKE) -k NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v DB=$(BUILD_DIR)/6_final.odb \
-	  scan-shift bist-netlist gating-share clock-tree utilization
+	$(MAKE) -k -j 3 NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v DB=$(BUILD_DIR)/6_final.odb \
+	  scan-shift bist-netlist gating-share clock-tree utilization power-ratios
 
 # Writes runs/layout.png from a stage's database: macros blue, pads grey, cells green, clock cells red.
 PICTURE_DB ?= $(BUILD_DIR)/6_final.odb

@@ -15,6 +15,7 @@ scan shift                every chain of a netlist shifts a pattern     scan-shi
 BIST on a netlist         March C- through JTAG on all twelve macros    bist-netlist, bist-netlist-bad
 clock tree                insertion and skew of the core clock          clock-tree, clock-tree-bad
 utilization               cells and macros over the core                utilization, utilization-bad
+power ratios              idle and two-line power against full load     power-ratios, power-ratios-bad
 ========================= ============================================= ==========================
 
 Clock tree and utilization
@@ -105,3 +106,134 @@ twelve delay cells, and separately leaves one SNR macro's ``A_BIST_CLK``
 open, and expects each to fail for its own reason. ``make utilization-bad``
 makes the core 12% wider and taller inside the same ring and expects a
 failure.
+
+Power ratios
+------------
+
+The specification's targets put idle and two-line power as shares of
+full-load power, category by category. The sign-off command measures the
+power of the full-load workload alone, so we measure all three runs with our
+own scripts: a gate-level simulation of the netlist that writes the
+switching activity of each run, and OpenSTA at the typical corner, which
+turns that activity into power (``make power-ratios``). The runs are the
+testbench's own, on the same case files as at RTL.
+
+========== ================================== ========== ==============================
+run        traffic in the window              window     target
+========== ================================== ========== ==============================
+idle       clock running, no line enabled     100 us     cells at most 15% of full load
+two_lines  lines 0 and 5, every tone loaded   750 us     cells at most 40%, SRAMs at
+                                                         most 35% of full load
+workload   all eight lines, every tone loaded 750 us     the full-load reference
+========== ================================== ========== ==============================
+
+Simulation
+~~~~~~~~~~
+
+Verilator runs the testbench (``+test=idle``, ``+test=two_lines``,
+``+test=workload``, default period 9.708 ns) on the netlist, with the cell
+models that the checks build from the kit's Liberty, our models of the clock
+gates and lockup latches, and the kit's SRAM models. The window is the one
+the testbench marks for power: it opens when ``traffic_start`` is set, at the
+first burst of a traffic run or 2 us after the register reads in the idle
+run, and closes at ``traffic_end``. Reset and setup lie before it, so the
+idle window holds only the idle state.
+
+The driver (``tests/power_ratios/simulate.cpp``) writes a SAIF of the
+window alone, with time counted from the window's start. Verilator's SAIF
+writer counts one toggle for every bit that is high when the file opens, so
+the driver also writes a SAIF that opens and closes at that instant and
+subtracts its counts. Only the chip is traced. A run fails when the
+testbench does not pass or never opens or closes its window.
+
+Power
+~~~~~
+
+OpenSTA reads the typical-corner Liberty of the cells
+(``sg13g2_stdcell_typ_1p20V_25C``, the platform's copy that the flow and
+sign-off read), the pads
+(``sg13g2_io_typ_1p2V_3p3V_25C``) and the three macros, the netlist, its
+SPEF, the functional constraints (with the lockup latch constraints when the
+netlist has lockup latches) and the SAIF. Clocks are propagated when a SPEF
+is read.
+
+* ``core_clk`` keeps its SDC definition, because the clock network takes its
+  activity from it. The check reads the simulated period of ``clk`` back
+  from the SAIF and fails unless it equals the SDC period, and fails unless
+  ``core_clk`` clocks the most registers.
+* The link, SPI and JTAG clocks are removed before the SAIF is read. The SPI
+  and JTAG clocks run only within frames and scans, so their nets take the
+  simulated activity, as data nets do.
+* At most 1% of the pins may lack activity from the SAIF.
+
+The standard cells are OpenSTA's Sequential, Combinational and Clock groups.
+The pads are its Pad group. The SRAMs are its Macro group plus the macro
+clock pins, which are counted apart.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+A macro draws 26 to 118 pJ at a rising clock edge that reads or writes
+(``A_MEN`` high) and at most 2.1 pJ at any other edge. OpenSTA weighs the Liberty's ``when`` states by
+the duty of each enable over the whole window, as if the enables were
+independent. The macro clocks are gated, so every rising edge comes with
+``A_MEN`` high, and the independent weights miss most of the energy. On the
+synthesized netlist OpenSTA gave 4.7 mW for the macros at full load and a
+two-line share of 10.7%, where the counted edges give 21.6 mW and 25.0%.
+
+A module bound into every macro model (``sram_clock_events.sv``) therefore
+counts the rises and falls at ``A_CLK`` and ``A_BIST_CLK`` within the
+window, for each state of that port's ``MEN``, ``WEN`` and ``REN``. The
+power script takes the energy of each state from the macro's Liberty, adds
+the counted energy over the window to the SRAM figure, and sets the activity
+of both clock pins to zero in OpenSTA. The counted edges must agree with the
+SAIF's toggles at each pin to within two, one at either end of the window.
+The other macro pins keep OpenSTA's figure, because their energies hardly
+depend on the enables.
+
+Results
+~~~~~~~
+
+``make power-ratios`` needs the final netlist and its SPEF
+(``POWER_NETLIST`` and ``POWER_SPEF``, by default
+``build/indri_feq/6_final.v`` and ``6_final.spef``) and fails without the
+SPEF. ``make power-ratios-estimate POWER_NETLIST=...`` runs any netlist
+without parasitics, and every figure it gives is an estimate. The table
+goes to ``build/power_ratios/ratios.txt``. The three simulations run in
+parallel under ``make -j 3``.
+
+From scratch the target takes about 30 minutes with three jobs: 12 for the
+Verilator build, then 16 for the workload run while the other two finish
+beside it, and under half a minute for each report without parasitics.
+
+The final netlist is not routed yet. On the synthesized netlist
+(``make power-ratios-estimate POWER_NETLIST=build/indri_feq/1_synth.v``),
+without parasitics and so as an estimate only, we get:
+
+========== ======== ======== ======= ======== ===========================
+run        cells mW SRAM mW  pads mW total mW share of full load
+========== ======== ======== ======= ======== ===========================
+idle       0.650    0.008    3.664   4.322    cells 3.3% (target 15%)
+two_lines  5.467    5.413    5.994   16.874   cells 27.7% (target 40%),
+                                              SRAMs 25.0% (target 35%)
+workload   19.741   21.616   12.939  54.296   reference
+========== ======== ======== ======= ======== ===========================
+
+Of the 0.65 mW of idle cell power, 0.55 mW is drawn by flops: 54 on the
+core clock ahead of every gate, and 92 on the link clock, which keeps
+running. Nearly all of the idle pad power (3.6 mW) is in ``eg_clk``, which
+forwards the link clock into the 5 pF board load.
+
+The check fails with exit code 1 when a share is over its limit, and with
+exit code 2 when a report is missing, carries a failure, lacks a line or a
+group, or when the three reports differ in netlist or parasitics.
+``make power-ratios-bad`` feeds it three reports in which the idle standard
+cells draw 31% of the full-load figure (``tests/cases/power_idle_high_*``)
+and expects exit code 1.
+
+What the figures leave out:
+
+* The simulation has no delays, so glitches are not counted.
+* OpenSTA propagates no activity itself, because every pin is annotated,
+  but it still weighs the ``when`` states of the cells' internal power by
+  independent duties.
