@@ -16,16 +16,7 @@ if {[catch {global_route -congestion_report_file $build/logs/5_1_congestion.rpt 
 estimate_parasitics -global_routing
 report_corners
 
-# ANTENNAS
-# The kit's SRAM abstracts carry antenna areas for every pin, so the checker judges the nets that
-# cross a macro's edge, and diodes go only where it finds a fault. They go in before the repair at
-# global route, so that repair sees their load and their moves.
-add_diodes 5 1
-
 # REPAIR AT GLOBAL ROUTE
-# The parasitics are estimated again first: the antenna repair rerouted nets, and the incremental
-# router refuses stale ones (EST-0104).
-estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
@@ -34,6 +25,13 @@ repair_timing -hold -hold_margin 0.04
 # Some buffers that repair puts at the pads lie up to 400 um from a row.
 detailed_placement -max_displacement {1000 1000}
 global_route -end_incremental -congestion_report_file $build/logs/5_1_congestion_repair.rpt
+
+# ANTENNAS
+# The kit's SRAM abstracts carry antenna areas for every pin, so the checker judges the nets that
+# cross a macro's edge, and diodes go only where it finds a fault. They come after the repair:
+# ahead of it, the incremental repair stopped on parasitics that the antenna repair had left
+# stale (EST-0104), even when estimated again.
+add_diodes 5 1
 check_placement -verbose
 
 estimate_parasitics -global_routing
