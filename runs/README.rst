@@ -25,6 +25,9 @@ placement, select copies     c70dbbd placement    -0.82   -2.66    -0.73  -     
 placement, final RTL         ead0478 placement    -0.75   -3.30    -0.72  -        -     53.9%         placement-timing.rst
 clock tree                   ead0478 clock tree   0.000   0.00     -0.126 -        -     -             clock-tree-and-global-route.rst
 global route and antennas    ead0478 global route -1.382  -93.84   -0.819 0        -     -             clock-tree-and-global-route.rst
-detailed route               ead0478 detail route -       -        -      0        0     stopped: one  clock-tree-and-global-route.rst
-                                                                                         diode unplaced
+detailed route               ead0478 detail route -       -        -      0        0     one diode     clock-tree-and-global-route.rst
+                                                                                         unplaced
+clock tree, three trials     ead0478 clock tree   -1.022  -116.81  -2.408 -        -     no repair     clock-tree-buffers.rst
+global route, corner strips  86e805d global route -2.258  -61.43   -1.096 0        -     -             route-antennas.rst
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
+
