@@ -62,7 +62,7 @@ include tests/power.mk
 ci: model-test function ci-flow early four-state
 
 # LAYOUT
-.PHONY: cts route eco final gds views signoff signoff-run final-checks picture
+.PHONY: cts route eco final eco2 gds views signoff signoff-run final-checks picture
 
 cts: place
 	$(STAGE) 4_cts flow/cts.tcl $(SHARED) $(BUILD_DIR)/3_place.odb
@@ -75,6 +75,10 @@ eco: route
 
 final: eco
 	$(STAGE) 6_final flow/finish.tcl $(SHARED) $(BUILD_DIR)/5_eco.odb
+
+# A second ECO round on the final database's own extraction, with fill again.
+eco2: final
+	$(STAGE) 6_eco flow/eco2.tcl $(SHARED) $(BUILD_DIR)/6_final.odb
 
 gds: final
 	$(STAGE) 6_gds flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb
