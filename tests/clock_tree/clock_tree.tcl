@@ -107,6 +107,9 @@ while {[llength $queue]} {
           lappend drivers $output
         }
       }
+    } elseif {$name eq "sg13g2_antennanp"} {
+      # An antenna diode on a clock net loads it but is not clocked.
+      continue
     } elseif {[$master isCore] || [$master isBlock]} {
       incr walked
       if {![dict exists $sink_iterms $iterm]} { lappend missed "[$inst getName]/$pin ($name)" }
