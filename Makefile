@@ -98,7 +98,7 @@ signoff-run: gds
 
 final-checks: final
 	$(MAKE) -k -j 3 NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v DB=$(BUILD_DIR)/6_final.odb \
-	  scan-shift bist-netlist gating-share clock-tree utilization power-ratios
+	  scan-shift bist-netlist gating-share clock-tree utilization routing-layers power-ratios
 
 # Writes runs/layout.png from a stage's database: macros blue, pads grey, cells green, clock cells red.
 PICTURE_DB ?= $(BUILD_DIR)/6_final.odb

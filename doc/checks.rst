@@ -16,6 +16,7 @@ BIST on a netlist         March C- through JTAG on all twelve macros    bist-net
 clock tree                insertion and skew of the core clock          clock-tree, clock-tree-bad
 utilization               cells and macros over the core                utilization, utilization-bad
 power ratios              idle and two-line power against full load     power-ratios, power-ratios-bad
+routing layers            routed wires on Metal5 and below              routing-layers, routing-layers-bad
 ========================= ============================================= ==========================
 
 Clock tree and utilization
@@ -237,3 +238,13 @@ What the figures leave out:
 * OpenSTA propagates no activity itself, because every pin is annotated,
   but it still weighs the ``when`` states of the cells' internal power by
   independent duties.
+
+Routing layers
+--------------
+
+Signals route on Metal1 to Metal5. The check decodes the routed wire of
+every signal and clock net in the database and fails on any segment or via
+whose layer lies above Metal5, or when no net is routed. The pads' and bond
+pads' own pins on TopMetal2 belong to those cells and are not routing, so
+they are not looked at. ``make routing-layers-bad`` adds a TopMetal1 wire to
+one net and expects a failure.

@@ -14,7 +14,7 @@ UTILIZATION_TOLERANCE ?= 2
 UTILIZATION = UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
   openroad -no_init -exit -threads 1 tests/clock_tree/utilization.tcl
 
-.PHONY: clock-tree clock-tree-bad utilization utilization-bad
+.PHONY: clock-tree clock-tree-bad utilization utilization-bad routing-layers routing-layers-bad
 
 # CLOCK TREE
 clock-tree:
@@ -40,3 +40,14 @@ utilization-bad:
 	mkdir -p $(LAYOUT_CHECKS_DIR)
 	! DB=$(DB) UTILIZATION_CASE=tests/cases/utilization_wide_core.tcl $(UTILIZATION) > $(LAYOUT_CHECKS_DIR)/utilization_bad.log
 	grep -q '^UTILIZATION FAIL: .* below' $(LAYOUT_CHECKS_DIR)/utilization_bad.log
+
+# ROUTING LAYERS
+routing-layers:
+	DB=$(DB) openroad -no_init -exit -threads 1 tests/routing_layers/routing_layers.tcl
+
+# Fails on purpose: one routed net gets a wire on TopMetal1.
+routing-layers-bad:
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	! DB=$(DB) ROUTING_CASE=tests/cases/routing_above_metal5.tcl openroad -no_init -exit -threads 1 \
+	  tests/routing_layers/routing_layers.tcl > $(LAYOUT_CHECKS_DIR)/routing_layers_bad.log
+	grep -q '^ROUTING LAYERS FAIL: 1 of' $(LAYOUT_CHECKS_DIR)/routing_layers_bad.log
