@@ -1,0 +1,77 @@
+First whole sign-off
+====================
+
+``signoff run signoff/indri_feq.toml`` ran whole, in the func, shift and
+bist modes at the slow, typical and fast corners, on the routed and filled
+database and GDS of commit 31c9f4d (8 jobs, ``--record``). The checks that
+had reported when this record was written:
+
+============ ====== =============================================================
+check        result figure or first failing item
+============ ====== =============================================================
+lock         pass
+design       pass
+size         pass   51,434 synthesized cells
+bench        pass   8 runs
+structure    pass   5 lockup latches listed
+antenna      pass   pad inputs carry no antenna area in their LEF
+placement    pass
+crossings    pass   14 of 14; rst_n, jtag_trst_n and the BIST results on reason
+coverage     pass
+equiv        pass   compared with scan_en and test_mode at 0
+grid         pass
+parasitics   pass
+electrical   fail   slew 2.995 ns, capacitance 474 fF, fanout 16 (func, slow)
+slack        fail   setup -1.007 ns, hold -0.385 ns, egress output hold -3.007 ns
+corners      pass
+exceptions   pass
+clocks       fail   link_clk port skew 0.973 ns, ingress clock slew 312 ps
+constrained  pass
+sdc          pass
+macros       pass
+routing      fail   top_layer: pad and bond pad pins on TopMetal2
+gatesim      pass   16 of 16
+============ ====== =============================================================
+
+Slack at each corner in func::
+
+    fail setup/func/slow_1p08V_125C: -1.0072 ns, u_core.u_feq_eq.wb_line[0]$_DFFE_PP_/Q to leaf_clock_gate_169/GATE; 47 of 18960 endpoints miss, by 14.06 ns in all
+    fail hold/func/slow_1p08V_125C: -0.38527 ns, u_core.u_trellis.u_tb.delay_address[7]$_DFFE_PN0P_/Q to u_core.u_delay.macro.u_macro/A_ADDR[7]; 92 of 18818 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.16899 ns, u_core.u_trellis.u_tb.u3_balance[5]$_DFFE_PP_/Q to u_core.u_trellis.u_tb.output_index[4]$_DFFE_PN0P_/SCD; 159 of 18818 endpoints miss
+    fail output_hold/func/slow_1p08V_125C: -3.0073 ns, u_core.u_egress_tx.eg_valid$_DFF_PN0_/Q to eg_valid; 13 of 15 endpoints miss
+
+The flow's own report of the same database read setup -1.007 ns and hold
+-0.385 ns at the slow corner, the same figures. The egress output hold is
+new to it, since the flow leaves the egress ports out of repair: the clock
+gate that forwards the link clock drives the eg_clk pad directly at drive
+strength 1, with a 2.1 ns edge into the pad, so eg_clk arrives 3 ns after
+the data::
+
+    1.7427    3.2496 ^ u_core.u_egress_tx.u_forward_gate.u_cell/GCLK (sg13g2_slgcp_1)
+    5.2823    8.5319 ^ u_pad_eg_clk/pad (sg13g2_IOPadOut16mA)
+
+In shift mode the misses come from ports that the flow's repair does not
+time: scan_in into the first scan flops (hold -3.11 ns, the pin's input
+delay of 0 against 4 ns of clock insertion), rst_n into the reset
+synchronizers (removal -1.60 ns), and eg_data, whose falling-edge flops
+launch half a shift cycle late against the 40% output budget (setup
+-5.05 ns).
+
+The routing check's top_layer item counts 46 pad-ring nets on TopMetal2.
+Those shapes are the pad cells' and bond pads' own pins: the router had
+Metal2 to Metal5 only, and the project's routing-layer check decodes every
+routed wire of the 59,999 routed nets and finds none above Metal5. The row
+in signoff/pending starts with 'tool:'.
+
+The project's own checks on the same final netlist and database:
+
+=================== ====== ==================================================
+check               result figure
+=================== ====== ==================================================
+scan shift          pass   two chains of 4,078 flops, 0 of 256 bits wrong each
+BIST on the netlist pass   clean run passes; a stuck bit in macro 7 logs address 679 bit 11
+gating share        pass   97.4%
+clock tree          fail   insertion 4.145 ns, skew 0.936 ns (slow, no derate)
+utilization         fail   56.83% against 53%
+routing layers      pass   every routed wire on Metal5 and below
+=================== ====== ==================================================
