@@ -31,6 +31,10 @@ sdc          pass
 macros       pass
 routing      fail   top_layer: pad and bond pad pins on TopMetal2
 gatesim      pass   16 of 16
+power        pass   full-load workload on the final netlist with parasitics
+mutants      pass
+ir           pass   0.25% on VDD (3.0 mV), 0.20% on VSS
+rtl          pass   1 of 27,770 points on 20,000 random cycles
 ============ ====== =============================================================
 
 Slack at each corner in func::
@@ -74,4 +78,12 @@ gating share        pass   97.4%
 clock tree          fail   insertion 4.145 ns, skew 0.936 ns (slow, no derate)
 utilization         fail   56.83% against 53%
 routing layers      pass   every routed wire on Metal5 and below
+power ratios        pass   idle cells 7.4%, two-line cells 30.9% and SRAMs 25.0%
 =================== ====== ==================================================
+
+The power ratios come from the typical corner with the final SPEF::
+
+    run         window us   cells mW    SRAM mW    pads mW   total mW
+    idle            100.0      2.630      0.008      3.624      6.262
+    two_lines       750.0     10.977      5.413      5.956     22.345
+    workload        750.0     35.520     21.616     12.910     70.046

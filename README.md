@@ -2,43 +2,48 @@
 
 Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It takes each line's crosstalk-cancelled tones from a source-synchronous DDR link, equalizes every tone with its own complex coefficient trained by decision-directed LMS and rescaled on gain changes, decides the QAM point, keeps an SNR estimate per tone and per line, decodes the 16-state four-dimensional trellis code, and returns the decoded bits on a DDR egress port clocked by the forwarded link clock. Registers, table writes and SNR readout go over SPI; memory BIST runs March C- on all twelve SRAM macros behind a JTAG TAP. The chip is built flat in IHP SG13G2 with a ring of 64 pads, twelve single-port SRAM macros and about 51,000 standard cells, with its core at 103 MHz.
 
-![Indri-FEQ after the clock tree: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
+![Indri-FEQ after routing and fill: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the database after the clock tree (commit ead0478, `make picture PICTURE_DB=build/indri_feq/4_cts.odb`).
+The picture is the routed and filled database of commit 31c9f4d (`make picture`).
 
 ## Targets and results
 
-Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner.
+Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The whole sign-off ran once on the routed database of commit 31c9f4d (runs/signoff-first.rst).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | placement: core paths -0.10 ns, egress ports -0.75 ns before the tree; after the tree and repair: setup WNS 0.000 ns, hold WNS -0.126 ns (fast) | ead0478, flow to clock tree |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | setup WNS -1.007 ns (47 endpoints), hold WNS -0.385 ns at the slow corner and -0.169 ns at the fast one; egress output hold -3.0 ns | 31c9f4d, sign-off |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak` |
-| flops behind clock gates | at least 90% | 97.4% (7,710 of 7,917) on the synthesized netlist | c70dbbd, `make gating-share` |
-| clock insertion from the clk pad | at most 3.5 ns | 4.254 ns at the slow corner, 2.276 ns at the fast corner (flow's own figure) | ead0478, clock tree |
-| clock skew | at most 0.7 ns | not settled: 0.639 ns between the latest arrivals at 6,944 sinks (flow's count, slow corner), 1.12 ns in OpenSTA's one-corner latency report with the 5% early derate on the earliest sink | ead0478, clock tree |
-| idle standard-cell power | at most 15% of full load | not measured | - |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | not measured | - |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | not measured | - |
-| core utilization | 53% | 53.9% after placement | ead0478, placement |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,350 synthesized cells, about 41,000 without ABC buffers | c70dbbd, synthesis |
-| sign-off | SIGNOFF PASS at every level | not yet run whole | - |
+| flops behind clock gates | at least 90% | 97.4% on the final netlist | 31c9f4d, `make gating-share` |
+| clock insertion from the clk pad | at most 3.5 ns | 4.145 ns at the slow corner, no derate | 31c9f4d, `make clock-tree` |
+| clock skew | at most 0.7 ns | 0.936 ns at the slow corner, no derate | 31c9f4d, `make clock-tree` |
+| idle standard-cell power | at most 15% of full load | 7.4% (2.630 of 35.520 mW, typical corner, with parasitics) | 31c9f4d, `make power-ratios` |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 30.9%, SRAMs 25.0% | 31c9f4d, `make power-ratios` |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.25% on VDD (3.0 mV) and 0.20% on VSS at full load | 31c9f4d, sign-off |
+| core utilization | 53% | 56.83% after routing (53.9% at placement) | 31c9f4d, `make utilization` |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | 31c9f4d, sign-off |
+| sign-off | SIGNOFF PASS at every level | not signed off: electrical, slack, clocks and routing fail; see Status | 31c9f4d, sign-off |
 
 ## Status
 
-The design is **not signed off**. What stands:
+The design is **not signed off**. The RTL is frozen at commit ead0478 (doc/specification.rst, RTL freeze); an RTL change now needs a reason from a report, a review or a failing test, named in its commit.
 
-* The specification, interface and review table are in doc/. The reference model passes its 29 tests.
-* The RTL passes all eight bench runs under signoff (lock, design, bench), the mutant check (26 of 30 and 16 of 20) and coverage (90% of lines and branches), and the four-state check. The bench also passes on the design as Yosys reads it.
-* The flow runs from synthesis through the floorplan, the grid, placement with two scan chains, the clock tree and global routing with no overflow; `signoff run --early` on the placed database passes lock, sdc, constrained and exceptions.
+What stands:
 
-Open, each with its figure in signoff/pending once the whole sign-off has run:
+* The specification, interface and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
+* The RTL passes all eight bench runs, coverage (90% of lines and branches) and the mutant check under signoff, and the four-state check. CI runs them on every commit.
+* The flow runs from synthesis to a filled GDS with a seal ring: two scan chains, the clock trunk and root gates, routing with 0 router and 0 antenna violations, one ECO round, fill and GDS.
+* On the final netlist the scan shift through both chains and the BIST simulation on all twelve macros pass, and the power ratios meet their targets.
+* The whole sign-off ran on the routed database of commit 31c9f4d (runs/signoff-first.rst). Lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, parasitics, power, ir, corners, sdc, constrained and exceptions pass.
 
-* Routing reached 0 violations in detailed routing, but the stage stopped when one antenna diode found no site (DPL-0036), so there is no routed database, GDS or whole `signoff run` in every mode yet.
-* Clock insertion is 4.254 ns at the slow corner against 3.5 ns, and the skew figure is not settled (0.639 ns by the flow's count, 1.12 ns by OpenSTA's one-corner latency report with derates); the project's clock script over every sink is not written yet.
-* The power ratios of the idle and two-line runs, and the static IR drop, are not measured yet.
-* The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4); the equalizer, the ACS units and the BIST collars are above their plan.
-* RTL freeze has not been declared.
+Open, each with its figure and cause in signoff/pending:
+
+* Timing: setup -1.007 ns and hold -0.385 ns at the slow corner in func, after the first ECO repaired on wires from before its reroute; egress output hold -3.0 ns, since a drive-1 clock gate drives the eg_clk pad; in shift mode, hold from scan_in, removal from rst_n and the falling-edge egress outputs. A second ECO round on the final extraction (stage 6_eco, with a buf_16 in front of the eg_clk pad) is in the flow and had not been judged when this was written.
+* Electrical: slew, capacitance and fanout misses on a few dozen pins, and port skew and clock slew on the link clock's ingress registers.
+* The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
+* The DRC and LVS decks had not reported when this was written.
+* Clock insertion is 4.145 ns against 3.5 ns and skew 0.936 ns against 0.7 ns (runs/clock-tree-buffers.rst gives the breakdown), and utilization is 56.83% against 53%.
+* The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
 
 ## Using the repository
 
@@ -46,12 +51,17 @@ The project needs these tools, all installed on this kind of machine: the `signo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, signoff's lock, design and bench checks, the flow through placement with its stop conditions and the floorplan and scan check, `signoff run --early` on the placed database, and the four-state check |
+| `make ci` | the test command: model tests, signoff's lock, design, bench, coverage and mutant checks, the flow through placement with its stop conditions and the floorplan and scan check, `signoff run --early` on the placed database, and the four-state check |
 | `make bench` | the eight bench runs under signoff |
 | `make place` | synthesis, floorplan, power grid and placement, each redone only when the content of its inputs changes |
 | `make cases` | writes the bench's inputs in tests/cases/ from the reference model |
 | `make checks` | the project's own checks on a netlist: four-state outputs, clock-gated flops, scan shift through every chain, BIST through JTAG |
 | `make checks-bad` | each own check on its bad input, expected to fail |
+| `make gds` | the flow from synthesis to the filled GDS with its seal ring, each stage redone only when the content of its inputs changes |
+| `make eco2` | a second ECO round on the final database's own extraction (stage 6_eco) |
+| `make views` | timing models for each corner, the abstract, netlist, SDC and SPEF of the final database |
+| `make signoff` | the whole `signoff run` and the project's own checks on the final netlist (scan shift, BIST, gating share, clock tree, utilization, power ratios); use `make -k signoff` to see both |
+| `make function` | signoff's lock, design, bench, coverage and mutant checks, which CI runs |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
