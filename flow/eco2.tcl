@@ -27,6 +27,23 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# FORWARDED CLOCK
+# The egress clock gate, of drive strength 1, drove the eg_clk pad directly. Its 2.1 ns edge put
+# eg_clk 3 ns behind the data at the pins, and output hold failed by 3.0 ns at the slow corner.
+# A buf_16 now drives the pad.
+set forward_gate [$block findInst u_core.u_egress_tx.u_forward_gate.u_cell]
+set gate_output [$forward_gate findITerm GCLK]
+set pad_net [$gate_output getNet]
+set forward_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eg_clk_driver]
+set forward_net [odb::dbNet_create $block eg_clk_gated]
+$forward_net setSigType CLOCK
+$gate_output connect $forward_net
+[$forward_driver findITerm A] connect $forward_net
+[$forward_driver findITerm X] connect $pad_net
+$forward_driver setLocation {*}[$forward_gate getLocation]
+$forward_driver setPlacementStatus PLACED
+global_connect
+
 # SKEW
 # The tree is balanced again on its extracted delays, in two rounds as in the tree stage.
 balance_clock 0.4 0.25
