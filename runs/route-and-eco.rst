@@ -69,3 +69,31 @@ A second ECO round therefore starts from the final database and its own
 extraction (flow/eco2.tcl, stage 6_eco): the fill comes out, the tree is
 balanced and the design repaired again, the touched nets are rerouted, and
 the fill goes back.
+
+Second round
+------------
+
+The second round (flow/eco2.tcl, stage 6_eco, 6 threads) started from the
+final database with its own extraction. It balanced the tree again, put a
+buf_16 in front of the eg_clk pad, added or resized 266 cells and rerouted
+514 nets, with 0 router and 0 antenna violations at the end (2,880 s)::
+
+    Clock core_clk slow: insertion 4.350 ns, earliest 3.541 ns, skew 0.809 ns over 6944 sinks
+    Timing slow: setup WNS -0.743 TNS -0.78, hold WNS -0.169 TNS -0.20
+    Timing fast: setup WNS 0.000 TNS 0.00, hold WNS -0.078 TNS -0.19
+
+signoff's timing checks on that database (``--only`` slack, electrical,
+clocks, parasitics, routing, antenna and placement, ``-D stage=6_eco``)::
+
+    fail setup/func/slow_1p08V_125C: -0.74287 ns, u_core.u_trellis.u_bm.step_valid$_DFF_PN0_/Q to u_core.u_gate_trellis.u_cell/GATE; 2 of 18960 endpoints miss
+    fail hold/func/slow_1p08V_125C: -0.16883 ns; 3 of 18818 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.078037 ns; 5 of 18818 endpoints miss
+    fail output_hold/func/slow_1p08V_125C: -0.5706 ns, u_core.u_egress_tx.eg_valid$_DFF_PN0_/Q to eg_valid; 12 of 15 endpoints miss
+
+Against the first round, the setup misses fell from 47 endpoints to 2 and
+the hold misses from 159 to 5, and egress output hold went from -3.0 ns to
+-0.57 ns. What remains in func is the gating check of the trellis unit's
+root clock gate, whose enable comes from a register clocked 3 ns later than
+the gate itself, and the last half nanosecond of egress hold, which the
+buffer did not fully take up. The shift-mode misses are unchanged, since
+neither round times the scan ports or rst_n in test mode.

@@ -38,7 +38,7 @@ What stands:
 
 Open, each with its figure and cause in signoff/pending:
 
-* Timing: setup -1.007 ns and hold -0.385 ns at the slow corner in func, after the first ECO repaired on wires from before its reroute; egress output hold -3.0 ns, since a drive-1 clock gate drives the eg_clk pad; in shift mode, hold from scan_in, removal from rst_n and the falling-edge egress outputs. A second ECO round on the final extraction (stage 6_eco, with a buf_16 in front of the eg_clk pad) is in the flow and had not been judged when this was written.
+* Timing: setup -1.007 ns and hold -0.385 ns at the slow corner in func, after the first ECO repaired on wires from before its reroute; egress output hold -3.0 ns, since a drive-1 clock gate drives the eg_clk pad; in shift mode, hold from scan_in, removal from rst_n and the falling-edge egress outputs. A second ECO round on the final extraction (`make eco2`, stage 6_eco, with a buf_16 in front of the eg_clk pad) brings setup to -0.743 ns on 2 endpoints (the trellis root gate's enable), hold to -0.169 ns slow and -0.078 ns fast, and egress output hold to -0.57 ns by signoff's timing checks (runs/route-and-eco.rst); `make signoff` still judges the database before it.
 * Electrical: slew, capacitance and fanout misses on a few dozen pins, and port skew and clock slew on the link clock's ingress registers.
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
 * The DRC and LVS decks had not reported when this was written.
