@@ -31,5 +31,6 @@ clock tree, three trials     ead0478 clock tree   -1.022  -116.81  -2.408 -     
 global route, corner strips  86e805d global route -2.258  -61.43   -1.096 0        -     -             route-antennas.rst
 detailed route and ECO       31c9f4d final        -1.007  -14.06   -0.169 0        0     56.83%        route-and-eco.rst
 whole sign-off               31c9f4d sign-off     -1.007  -14.06   -0.385 -        -     56.83%        signoff-first.rst
+second ECO round             e7cb30a sign-off     -0.743  -0.78    -0.169 -        0     -             route-and-eco.rst
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
