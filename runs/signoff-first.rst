@@ -35,6 +35,7 @@ power        pass   full-load workload on the final netlist with parasitics
 mutants      pass
 ir           pass   0.25% on VDD (3.0 mV), 0.20% on VSS
 rtl          pass   1 of 27,770 points on 20,000 random cycles
+lvs          pass   26 of 26, after 4,675 s
 ============ ====== =============================================================
 
 Slack at each corner in func::
