@@ -460,6 +460,17 @@ The reports of this design moved a few of the plan's figures:
   that a TAP reset alone can never start one.
 * Signals route on Metal2 to Metal5; Metal1 carries only the cell pins and
   rails.
+* The outer ends of the corner row macros' pin edges face the side bands,
+  which the plan keeps for routing alone. The antenna repair found no site
+  there for a diode (runs/route-antennas.rst), so a 20 um strip of rows
+  stays open in front of those pin edges, 5 um away, under soft blockages
+  that keep the placer out.
+* The clock tree misses its budget. At the slow corner the pad takes
+  0.27 ns, the trunk 1.1 ns, the root gate and its driver 0.32 ns, a unit's
+  tree down to its leaf gates about 1.35 ns and a leaf gate's own tree
+  about 1.4 ns, against 0.8 ns for the trunk and 1.2 ns for the tree
+  (runs/clock-tree-buffers.rst). The routed tree reads 4.145 ns of insertion
+  and 0.936 ns of skew (runs/signoff-first.rst).
 
 RTL freeze
 ----------
