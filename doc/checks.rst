@@ -9,7 +9,7 @@ scripts, each of which has a bad input on which it is seen to fail
 ========================= ============================================= ==========================
 check                     what it measures                              make targets
 ========================= ============================================= ==========================
-four-state                no control output unknown after reset (Icarus) four-state, four-state-bad
+four-state                no control output unknown after reset         four-state, four-state-bad
 gating share              flops behind clock gates, at least 90%        gating-share, gating-share-bad
 scan shift                every chain of a netlist shifts a pattern     scan-shift, scan-shift-bad
 BIST on a netlist         March C- through JTAG on all twelve macros    bist-netlist, bist-netlist-bad

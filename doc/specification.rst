@@ -65,20 +65,20 @@ one symbol sees the same table version.
 Number formats
 --------------
 
-================  ==========  ===============================================
-quantity          format      meaning
-================  ==========  ===============================================
-received X        s12         integer, I and Q
-coefficient W     s16 (Q2.14) W = w / 2^14, range -2 to +2
-gain g            u12 (Q3.9)  g = gain / 512, 512 is 1.0, 0 means tone off
-bit count b       u4          0 to 15; 1 is treated as 0
-equalized Z       s16 (4 fraction bits), in constellation units
-decision D        s16 (4 fraction bits)
-error E           s16 (4 fraction bits), E = D - Z
-trellis point q   s10 (1 fraction bit), q = sat10(round(Z / 8))
+================  ====================  =============================================
+quantity          format                meaning
+================  ====================  =============================================
+received X        s12                   integer, I and Q
+coefficient W     s16 (Q2.14)           W = w / 2^14, range -2 to +2
+gain g            u12 (Q3.9)            g = gain / 512, 512 is 1.0, 0 means tone off
+bit count b       u4                    0 to 15; 1 is treated as 0
+equalized Z       s16, 4 fraction bits  in constellation units
+decision D        s16, 4 fraction bits
+error E           s16, 4 fraction bits  E = D - Z
+trellis point q   s10, 1 fraction bit   q = sat10(round(Z / 8))
 SNR average A     u16
 line SNR sum      u26
-================  ==========  ===============================================
+================  ====================  =============================================
 
 Rounding means adding half an LSB and shifting right arithmetically (round
 half up). sat16 and sat10 clamp to the two's-complement range of that width.
@@ -137,9 +137,9 @@ LMS. With the LMS enable set, on every data tone::
     Wi' = sat16(Wi + round((Ei*Xi + Eq*Xq) / 2^s))
     Wq' = sat16(Wq + round((Eq*Xi - Ei*Xq) / 2^s))
 
-where s = 12 + LMS_SHIFT. A step moves Z by E |X|^2 / 2^(10+s), so every
-setting is stable for |X| up to 2,047, and the reset value s = 16 gives a
-time constant of about 64 symbols at |X| near 1,024.
+where s = 12 + LMS_SHIFT. A step moves Z by ``E |X|^2 / 2^(10+s)``, so every
+setting is stable for ``|X|`` up to 2,047, and the reset value s = 16 gives a
+time constant of about 64 symbols at ``|X|`` near 1,024.
 Monitor tones and tones off are not trained, because a monitor tone's
 decision is not data and its error would pull W without need. The
 coefficient written back is the rescaled one when LMS does not apply.
