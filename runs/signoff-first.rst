@@ -36,6 +36,7 @@ mutants      pass
 ir           pass   0.25% on VDD (3.0 mV), 0.20% on VSS
 rtl          pass   1 of 27,770 points on 20,000 random cycles
 lvs          pass   26 of 26, after 4,675 s
+drc          fail   fill density and spacing, pad exits; one deck still running
 ============ ====== =============================================================
 
 Slack at each corner in func::
@@ -88,3 +89,23 @@ The power ratios come from the typical corner with the final SPEF::
     idle            100.0      2.630      0.008      3.624      6.262
     two_lines       750.0     10.977      5.413      5.956     22.345
     workload        750.0     35.520     21.616     12.910     70.046
+
+DRC decks
+---------
+
+Of the kit's decks that the drc check runs on the GDS, all but one had
+finished two hours into the run. The maximum rule sets reported no error;
+the density and back-end tables reported these (items from their reports)::
+
+    444 Pad.fR_M2     Min. recommended M2 exit length is 7.0 um
+     91 Pad.fR_TM2    64 each for Pad.fR_M3, M4, M5 and TM1
+     57 TM1Fil.c      Min. TopMetal1:filler space to TopMetal1 is 3.0 um
+     15 M3Fil.c, M4Fil.c, M5Fil.c
+     86 M1Fil.h to M5Fil.h   Min. coverage for any 800 x 800 um area: 25%
+      3 M1.j, M2.j, M5.j     Min. global density: 35%
+
+The fill of flow/gds.py covers 5 to 15% of the die on each metal, well
+under the deck's 25% in every window and 35% over the die, and some of its
+TopMetal1 bars stand closer than 3 um to drawn TopMetal1. The pad exit
+rules are recommendations at the pins where the pad cells meet their
+wires. Both go to the fill and pad-ring work of the next run.
