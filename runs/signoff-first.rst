@@ -4,7 +4,7 @@ First whole sign-off
 ``signoff run signoff/indri_feq.toml`` ran whole, in the func, shift and
 bist modes at the slow, typical and fast corners, on the routed and filled
 database and GDS of commit 31c9f4d (8 jobs, ``--record``). The checks that
-had reported when this record was written:
+reported:
 
 ============ ====== =============================================================
 check        result figure or first failing item
@@ -36,7 +36,10 @@ mutants      pass
 ir           pass   0.25% on VDD (3.0 mV), 0.20% on VSS
 rtl          pass   1 of 27,770 points on 20,000 random cycles
 lvs          pass   26 of 26, after 4,675 s
-drc          fail   fill density and spacing, pad exits; one deck still running
+drc          fail   fill density and fill spacing (12 of 15 rules items fail)
+levels       n/a    no hardened block
+goals        pass   49.362 Mtones/s sustained
+record       n/a    17 figures written to runs/signoff.csv
 ============ ====== =============================================================
 
 Slack at each corner in func::
@@ -93,9 +96,9 @@ The power ratios come from the typical corner with the final SPEF::
 DRC decks
 ---------
 
-Of the kit's decks that the drc check runs on the GDS, all but one had
-finished two hours into the run. The maximum rule sets reported no error;
-the density and back-end tables reported these (items from their reports)::
+The drc check ran the kit's decks on the GDS for 9,973 s. The maximum rule
+sets reported no error; the density and back-end tables reported these
+(items from their reports)::
 
     444 Pad.fR_M2     Min. recommended M2 exit length is 7.0 um
      91 Pad.fR_TM2    64 each for Pad.fR_M3, M4, M5 and TM1
@@ -108,4 +111,13 @@ The fill of flow/gds.py covers 5 to 15% of the die on each metal, well
 under the deck's 25% in every window and 35% over the die, and some of its
 TopMetal1 bars stand closer than 3 um to drawn TopMetal1. The pad exit
 rules are recommendations at the pins where the pad cells meet their
-wires. Both go to the fill and pad-ring work of the next run.
+wires, and the drc check does not count them. The check failed on the
+density and fill spacing rules::
+
+    FAIL  drc          3 of 15 items passed, 9973 s
+    SIGNOFF FAIL indri_feq (not signed off): 24 passed; failed: routing, drc, slack, clocks, electrical
+
+The run took 166 minutes. It read the pending list as it stood at its
+start, before the misses above were listed, so its verdict is FAIL rather
+than OPEN. Its figures are in runs/signoff.csv (``--record``): power
+35.071 mW at full load, 62,921 timed endpoints, 3.92 m of wire.

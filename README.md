@@ -22,7 +22,7 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 | static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.25% on VDD (3.0 mV) and 0.20% on VSS at full load | 31c9f4d, sign-off |
 | core utilization | 53% | 56.83% after routing (53.9% at placement) | 31c9f4d, `make utilization` |
 | size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | 31c9f4d, sign-off |
-| sign-off | SIGNOFF PASS at every level | not signed off: electrical, slack, clocks, routing and drc fail; see Status | 31c9f4d, sign-off |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 24 checks pass; electrical, slack, clocks, routing and drc fail; see Status | 31c9f4d, sign-off |
 
 ## Status
 
@@ -34,14 +34,14 @@ What stands:
 * The RTL passes all eight bench runs, coverage (90% of lines and branches) and the mutant check under signoff, and the four-state check. CI runs them on every commit.
 * The flow runs from synthesis to a filled GDS with a seal ring: two scan chains, the clock trunk and root gates, routing with 0 router and 0 antenna violations, one ECO round, fill and GDS.
 * On the final netlist the scan shift through both chains and the BIST simulation on all twelve macros pass, and the power ratios meet their targets.
-* The whole sign-off ran on the routed database of commit 31c9f4d (runs/signoff-first.rst). Lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, parasitics, power, ir, corners, sdc, constrained, exceptions and lvs pass.
+* The whole sign-off ran on the routed database of commit 31c9f4d (runs/signoff-first.rst). Lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, parasitics, power, ir, corners, sdc, constrained, exceptions, lvs and goals pass; the verdict is SIGNOFF FAIL on electrical, slack, clocks, routing and drc.
 
 Open, each with its figure and cause in signoff/pending:
 
 * Timing: setup -1.007 ns and hold -0.385 ns at the slow corner in func, after the first ECO repaired on wires from before its reroute; egress output hold -3.0 ns, since a drive-1 clock gate drives the eg_clk pad; in shift mode, hold from scan_in, removal from rst_n and the falling-edge egress outputs. A second ECO round on the final extraction (`make eco2`, stage 6_eco, with a buf_16 in front of the eg_clk pad) brings setup to -0.743 ns on 2 endpoints (the trellis root gate's enable), hold to -0.169 ns slow and -0.078 ns fast, and egress output hold to -0.57 ns by signoff's timing checks (runs/route-and-eco.rst); `make signoff` still judges the database before it.
 * Electrical: slew, capacitance and fanout misses on a few dozen pins, and port skew and clock slew on the link clock's ingress registers.
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
-* DRC: the maximum rule sets report no error, but the fill is too sparse for the density rules (5 to 15% of the die against 25% in any 800 um window and 35% over the die), 72 fill shapes stand too near drawn metal, and 791 pad exits are under the recommended 7 um; one deck was still running when this was written.
+* DRC: the maximum rule sets report no error, but the fill is too sparse for the density rules (5 to 15% of the die against 25% in any 800 um window and 35% over the die), and 72 fill shapes stand too near drawn metal.
 * Clock insertion is 4.145 ns against 3.5 ns and skew 0.936 ns against 0.7 ns (runs/clock-tree-buffers.rst gives the breakdown), and utilization is 56.83% against 53%.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
 
