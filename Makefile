@@ -71,14 +71,14 @@ route: cts
 	$(STAGE) 5_route flow/route.tcl $(SHARED) $(BUILD_DIR)/4_cts.odb
 
 eco: route
-	$(STAGE) 5_eco flow/eco.tcl $(SHARED) $(BUILD_DIR)/5_route.odb
+	$(STAGE) 5_eco flow/eco.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/5_route.odb
 
 final: eco
-	$(STAGE) 6_final flow/finish.tcl $(SHARED) $(BUILD_DIR)/5_eco.odb
+	$(STAGE) 6_final flow/finish.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/5_eco.odb
 
 # A second ECO round on the final database's own extraction, with fill again.
 eco2: final
-	$(STAGE) 6_eco flow/eco2.tcl $(SHARED) $(BUILD_DIR)/6_final.odb
+	$(STAGE) 6_eco flow/eco2.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/6_final.odb
 
 gds: final
 	$(STAGE) 6_gds flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb

@@ -1,8 +1,7 @@
 source flow/load.tcl
+source flow/eco_round.tcl
 set ::clock_tree_built 1
 load_stage 5_route
-set block [ord::get_db_block]
-set start [clock seconds]
 routing_layers
 
 # PARASITICS
@@ -12,70 +11,6 @@ foreach corner {slow fast} {
 }
 report_corners
 
-# A cell that is added or resized from here on is a change.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-global_route -start_incremental
-
-# SKEW
-# The tree is balanced again on its extracted delays, in two rounds as in the tree stage.
-balance_clock 0.4 0.25
-balance_clock 0.4 0.25
-report_clock_tree
-
-# REPAIR
-# Slew, capacitance and fanout first, then setup, then hold with a small margin. Setup repair keeps
-# every buffer, so that no net loses a driver unseen.
-repair_design
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name $inst
-  }
-}
-puts "ECO: [dict size $changed] cells added or resized"
-
-# PLACEMENT
-# Only the changed cells move: the others are locked while the new ones are legalized.
-if {[dict size $changed]} {
-  foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement -max_displacement {1000 1000}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
-  global_connect
-  check_placement -verbose
-}
-
-# ROUTE
-# Every net on a changed or moved cell loses its wires and is routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $changed $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -congestion_report_file $build/logs/5_eco_congestion.rpt
-if {[dict size $touched]} {
-  set violations [route_details 5_eco]
-  puts "ECO route: [dict size $touched] nets, $violations violations"
-}
-puts "ECO: [expr {[clock seconds] - $start}] s"
-
+eco_start
+eco_repair 5_eco
 write_db $build/5_eco.odb

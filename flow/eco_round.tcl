@@ -1,0 +1,108 @@
+# An ECO round and the final views, shared by the ECO stages and the finish stage.
+
+# Plain filler cells only: IHP's decap cells break rule M1.b.
+proc filler_masters {} {
+  set fillers {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match sg13g2_fill_* [$master getName]]} { lappend fillers [$master getName] }
+    }
+  }
+  return $fillers
+}
+
+# Records every cell's master and place, so that a cell added or resized from here on counts as a
+# change, and opens incremental global routing.
+proc eco_start {} {
+  set ::eco_before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+}
+
+# Balances the tree again on the loaded parasitics, repairs, legalizes only the changed cells and
+# reroutes every net on a changed or moved cell. NAME names the route's database and reports.
+proc eco_repair {name} {
+  set block [ord::get_db_block]
+  set start [clock seconds]
+  set before $::eco_before
+
+  # SKEW
+  # Two rounds, as in the tree stage.
+  balance_clock 0.4 0.25
+  balance_clock 0.4 0.25
+  report_clock_tree
+
+  # REPAIR
+  # Slew, capacitance and fanout first, then setup, then hold with a small margin. Setup repair
+  # keeps every buffer, so that no net loses a driver unseen.
+  repair_design
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.03
+  set changed {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $before $inst_name] || [lindex [dict get $before $inst_name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $inst_name $inst
+    }
+  }
+  puts "$name: [dict size $changed] cells added or resized"
+
+  # PLACEMENT
+  # Only the changed cells move: the others are locked while the new ones are legalized.
+  if {[dict size $changed]} {
+    foreach inst [$block getInsts] {
+      if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement -max_displacement {1000 1000}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    global_connect
+    check_placement -verbose
+  }
+
+  # ROUTE
+  set touched {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $changed $inst_name] || [lindex [dict get $before $inst_name] 1] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -congestion_report_file $::build/logs/${name}_congestion.rpt
+  if {[dict size $touched]} {
+    set violations [route_details $name]
+    puts "$name route: [dict size $touched] nets, $violations violations"
+  }
+  puts "$name: [expr {[clock seconds] - $start}] s"
+}
+
+# Fill, then the database, DEF and netlist as NAME, then extraction and the timing reports. The
+# views are written before extraction, which drops the router's patches.
+proc final_views {name} {
+  set fillers [filler_masters]
+  filler_placement $fillers
+  check_placement
+  global_connect
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+  write_verilog -remove_cells $fillers $::build/$name.v
+
+  extract_corners $name
+  report_clock_tree
+  report_clock_latency -clocks {link_clk spi_clk tck}
+  report_corners
+  report_checks -path_delay max -format full_clock
+  report_checks -path_delay min -format full_clock
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
