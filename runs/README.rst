@@ -28,6 +28,8 @@ global route and antennas    ead0478 global route -1.382  -93.84   -0.819 0     
 detailed route               ead0478 detail route -       -        -      0        0     one diode     clock-tree-and-global-route.rst
                                                                                          unplaced
 clock tree, three trials     ead0478 clock tree   -1.022  -116.81  -2.408 -        -     no repair     clock-tree-buffers.rst
+global route, diodes first   4f605ca global route -3.187  -360.98  -1.093 0        -     stopped:      route-antennas.rst
+                                                                                         EST-0104
 global route, corner strips  86e805d global route -2.258  -61.43   -1.096 0        -     -             route-antennas.rst
 detailed route and ECO       31c9f4d final        -1.007  -14.06   -0.169 0        0     56.83%        route-and-eco.rst
 whole sign-off               31c9f4d sign-off     -1.007  -14.06   -0.385 -        -     56.83%        signoff-first.rst

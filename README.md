@@ -12,7 +12,7 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | setup WNS -1.007 ns (47 endpoints), hold WNS -0.385 ns at the slow corner and -0.169 ns at the fast one; egress output hold -3.0 ns | 31c9f4d, sign-off |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off: setup WNS -1.007 ns (47 endpoints), hold WNS -0.385 ns slow and -0.169 ns fast, egress output hold -3.0 ns; after the second ECO round: setup -0.743 ns (2 endpoints), hold -0.169 ns slow and -0.078 ns fast, egress output hold -0.57 ns; shift-mode misses unchanged | 31c9f4d, sign-off; e7cb30a, signoff timing checks on stage 6_eco |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak` |
 | flops behind clock gates | at least 90% | 97.4% on the final netlist | 31c9f4d, `make gating-share` |
 | clock insertion from the clk pad | at most 3.5 ns | 4.145 ns at the slow corner, no derate | 31c9f4d, `make clock-tree` |
