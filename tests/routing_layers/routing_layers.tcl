@@ -18,7 +18,7 @@ foreach net [$block getNets] {
   incr nets
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
     incr shapes
     if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
       lappend above [$net getName]
