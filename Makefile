@@ -5,6 +5,9 @@ NUM_CORES ?= 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
 export BUILD_DIR ORFS_HOME NUM_CORES RTL
 
+# Everything from RTL to the GDS and the hand-off views.
+all: gds views
+
 STAGE = flow/stage.sh
 SHARED = flow/load.tcl constraints/func.sdc constraints/chip.sdc constraints/lockup.sdc
 
@@ -62,7 +65,7 @@ include tests/power.mk
 ci: model-test function ci-flow early four-state
 
 # LAYOUT
-.PHONY: cts route eco final eco2 gds views signoff signoff-run final-checks picture
+.PHONY: all cts route eco extract shift final gds views signoff signoff-run final-checks picture
 
 cts: place
 	$(STAGE) 4_cts flow/cts.tcl $(SHARED) $(BUILD_DIR)/3_place.odb
@@ -73,12 +76,18 @@ route: cts
 eco: route
 	$(STAGE) 5_eco flow/eco.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/5_route.odb
 
-final: eco
-	$(STAGE) 6_final flow/finish.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/5_eco.odb
+# Fill and extraction after the first ECO round, for the second.
+extract: eco
+	$(STAGE) 5_extract flow/extract.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/5_eco.odb
 
-# A second ECO round on the final database's own extraction, with fill again.
-eco2: final
-	$(STAGE) 6_eco flow/eco2.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/6_final.odb
+# Hold, removal and recovery repair in the shift mode, which the other stages don't time.
+shift: extract
+	$(STAGE) 5_shift flow/shift.tcl constraints/shift.sdc $(SHARED) $(BUILD_DIR)/5_extract.odb
+
+# The second ECO round, on the first one's own extraction, with the shift-mode cells, then fill
+# and the final database.
+final: shift
+	$(STAGE) 6_final flow/eco2.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/5_shift.odb
 
 gds: final
 	$(STAGE) 6_gds flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb
