@@ -22,11 +22,46 @@ global_route -start_incremental
 # slow corner. Repair leaves them alone rather than upsizing their paths for nothing.
 set_false_path -to [get_ports {eg_data[*] eg_valid eg_line[*] eg_frame jtag_tdo}]
 
-# REPAIR
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# TEST CLOCK ROOTS
+# In shift the TCK and SPI flops, on short trees of their own, were clocked up to 2.6 ns before the
+# mean of the port registers at the slow corner, against a limit of 1.5 ns. Two delay cells and a
+# buf_8 ahead of each tree put it about 1.3 ns later. Both clocks are asynchronous to the core in
+# the functional mode, and their port budgets leave tens of nanoseconds.
+proc delay_clock_root {pad_name} {
+  set block [ord::get_db_block]
+  set output [[$block findInst $pad_name] findITerm p2c]
+  set tree [$output getNet]
+  set loads [lmap iterm [$tree getITerms] { if {[$iterm isInputSignal]} { [$iterm getInst] getLocation } else continue }]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+  set net [odb::dbNet_create $block ${pad_name}_root_0]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  foreach index {1 2 3} master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_8} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${pad_name}_root_$index]
+    [$cell findITerm A] connect $net
+    if {$index < 3} {
+      set net [odb::dbNet_create $block ${pad_name}_root_$index]
+      $net setSigType CLOCK
+    } else {
+      set net $tree
+    }
+    [$cell findITerm X] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+}
+delay_clock_root u_pad_jtag_tck
+delay_clock_root u_pad_spi_sclk
+report_clock_latency -clock scan_clk
+
+# REPAIR
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
