@@ -62,8 +62,12 @@ delay_clock_root u_pad_spi_sclk
 report_clock_latency -clock scan_clk
 
 # REPAIR
+# One hold pass stops with a few endpoints left (RSZ-0064), so passes repeat until none is left.
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
+for {set pass 0} {$pass < 4} {incr pass} {
+  repair_timing -hold -hold_margin 0.05
+  if {[sta::worst_slack_cmd min] >= 0} break
+}
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 report_corners
 report_checks -path_delay min -group_path_count 5 -format end
