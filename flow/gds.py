@@ -7,6 +7,7 @@ import pya
 
 design = "indri_feq"
 build = os.environ.get("BUILD_DIR", "build/indri_feq")
+stage = os.environ.get("GDS_STAGE", "6_final")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 start = time.time()
@@ -18,7 +19,7 @@ def stop(message):
 
 # VIEWS
 # Memories come from the kit, where all three sizes are, and everything else from the platform.
-def_file = os.path.join(build, "6_final.def")
+def_file = os.path.join(build, stage + ".def")
 with open(def_file) as text:
     header, _, components = text.read().partition("\nCOMPONENTS ")
 components = components.partition("\nEND COMPONENTS")[0]
@@ -79,24 +80,27 @@ chip.cell(seal).delete()
 print(f"Seal ring added in {time.time() - start:.0f} s", flush=True)
 
 # FILL
-# Fill shapes stand on one grid, each wholly inside the free area of its layer: inside the seal
-# ring, clear of every drawn shape by the rule's spacing, off the kit's no-fill layers, and off the
-# memories, pads and bond pads, which keep their own layout. The die is worked in tiles of 200 um,
-# so that each step reads only the routing and cells near it. KLayout's fill places a pattern cell
-# on the grid, and the result is flattened into the top cell.
+# Fill stays inside the seal ring, clear of every drawn shape, off the kit's no-fill layers and off
+# the memories, pads, bond pads, corners and I/O fillers, which keep their own layout. The die is
+# worked in tiles of 200 um, so that each step reads only the routing and cells near it.
 def um(value):
     return int(round(value / chip.dbu))
 
 
-hard = pya.Region()
+# A cell counts as hard when one of its instances is longer than 50 um, and then every instance of
+# it is kept off. The test must not go by height alone, because the west and east edges turn the
+# I/O fillers on their side, where the narrow ones are only a few microns tall.
 hard_cells = set()
+for instance in chip_top.each_inst():
+    if max(instance.bbox().width(), instance.bbox().height()) > um(50):
+        hard_cells.add(instance.cell_index)
+hard = pya.Region()
 cells = pya.Region()
 for instance in chip_top.each_inst():
     cells.insert(instance.bbox())
-    if instance.bbox().height() > um(10):  # taller than a row: a memory, pad or bond pad
+    if instance.cell_index in hard_cells:
         hard.insert(instance.bbox())
-        hard_cells.add(instance.cell_index)
-hard = hard.merged().sized(um(1))
+hard.merge()
 edge_seal = pya.Region(chip_top.shapes(chip.layer(39, 0)))
 inside = edge_seal.holes().sized(-um(10))
 step = um(200)
@@ -110,63 +114,103 @@ def drawn(number, datatype, box):
     return pya.Region(shapes)
 
 
-def fill(name, shapes, pitch_x, pitch_y, blocked):
-    """shapes: [(layer, datatype, box in um)] of one pattern of pitch_x by pitch_y um;
-    blocked(box): what the fill must stay clear of, near box."""
-    pattern = chip.create_cell("fill_pattern")
-    pattern_index = pattern.cell_index()
-    for number, datatype, box in shapes:
-        pattern.shapes(chip.layer(number, datatype)).insert(pya.DBox(*box))
+def fill(name, passes, gap, clear, blocked, origin=None):
+    """passes: [(shapes, fill box, pitch_x, pitch_y)] in um, largest first. Each pass fills what the
+    ones before it left, gap away from their fill boxes, and stays clear of the hard cells. Without
+    an origin, KLayout places the pattern for each polygon of free area on its own."""
     holder = chip.create_cell("fill_holder")
+    patterns = []
+    for shapes, box, pitch_x, pitch_y in passes:
+        pattern = chip.create_cell("fill_pattern")
+        for number, datatype, shape in shapes:
+            pattern.shapes(chip.layer(number, datatype)).insert(pya.DBox(*shape))
+        patterns.append((pattern.cell_index(), pya.DBox(*box).to_itype(chip.dbu),
+                         pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y))))
+    keep_off = hard.sized(um(clear))
+    margin = pya.Vector(um(gap), um(gap))
     for tile in tiles:
-        free = (inside & pya.Region(tile)) - hard - blocked(tile.enlarged(um(5), um(5)))
-        if not free.is_empty():
-            holder.fill_region(free, pattern_index, pya.Box(0, 0, um(pitch_x), um(pitch_y)), pya.Point())
+        # Each tile loses half the gap along its edges, because fill patterns of neighbouring tiles
+        # do not line up when the origin is chosen per polygon.
+        free = pya.Region(tile.enlarged(-um(gap / 2), -um(gap / 2))) & inside
+        free -= keep_off + blocked(tile.enlarged(um(5), um(5)))
+        for pattern_index, box, row_step, column_step in patterns:
+            if free.is_empty():
+                break
+            remaining = pya.Region()
+            untouched = pya.Region()
+            holder.fill_region(free, pattern_index, box, row_step, column_step, origin,
+                               remaining, margin, untouched)
+            free = remaining + untouched
     holder.flatten(True)
+
+    # Two polygons of free area that meet at a corner or a narrow neck get patterns of their own, and
+    # their fill can come closer than the gap. Shapes that do are dropped in pairs, which costs far
+    # less than one grid for the whole tile would.
     area = 0
-    for number, datatype, _ in shapes:
+    dropped = 0
+    layers = sorted({(number, datatype) for shapes, *_ in passes for number, datatype, _ in shapes})
+    for number, datatype in layers:
         index = chip.layer(number, datatype)
-        area += pya.Region(holder.shapes(index)).area()
-        chip_top.shapes(index).insert(holder.shapes(index))
+        placed = pya.Region(holder.shapes(index))
+        placed.merged_semantics = False
+        if gap > 0:
+            crowded = placed.sized(um(gap / 2) - 1).merged().interacting(placed, 2)
+            kept = placed.not_interacting(crowded)
+            dropped += placed.count() - kept.count()
+            placed = kept
+        area += placed.area()
+        chip_top.shapes(index).insert(placed)
     holder.delete()
-    if chip.is_valid_cell_index(pattern_index):
-        chip.delete_cell(pattern_index)
+    for pattern_index, *_ in patterns:
+        if chip.is_valid_cell_index(pattern_index):
+            chip.delete_cell(pattern_index)
     share = 100.0 * area / (die.width() * die.height())
-    print(f"{name} fill: {share:.1f}% of the die, {time.time() - start:.0f} s", flush=True)
+    print(f"{name} fill: {share:.1f}% of the die, {dropped} shapes dropped, {time.time() - start:.0f} s", flush=True)
 
 
-# Metal1, which routing leaves to the cells, takes 2.6 um squares at a pitch of 3.6 um, 0.6 um clear
-# of drawn metal. Metal2 to Metal5 take 2 um squares at a pitch of 3.2 um, 1 um clear.
-for name, number, size, pitch, clear in (("Metal1", 8, 2.6, 3.6, 0.6), ("Metal2", 10, 2.0, 3.2, 1.0),
-                                          ("Metal3", 30, 2.0, 3.2, 1.0), ("Metal4", 50, 2.0, 3.2, 1.0),
-                                          ("Metal5", 67, 2.0, 3.2, 1.0)):
-    margin = (pitch - size) / 2
-    fill(name, [(number, 22, (margin, margin, margin + size, margin + size))], pitch, pitch,
-         lambda box: drawn(number, 0, box).sized(um(clear)) + drawn(number, 23, box) + drawn(number, 24, box)
-         + drawn(160, 0, box))
+# Metal1 to Metal5 keep 0.5 um from drawn metal and 0.6 um between fill shapes, against 0.42 um in
+# the rules. Open ground takes squares first, 3 um at a pitch of 4.2 um, which cover about half of
+# it. Metal2 and Metal5 take 3.6 um squares at the same pitch, because the memories and pads leave
+# them little else to fill. Metal2 has the least routing, and Metal5 is kept off the memories. Bars
+# of 2 um and 1 um width, 4.8 um long in the routing direction, then go into the gaps between wires,
+# and 1 um squares take what is left.
+metals = (("Metal1", 8, False, 3.0, 4.2), ("Metal2", 10, True, 3.6, 4.2), ("Metal3", 30, False, 3.0, 4.2),
+          ("Metal4", 50, True, 3.0, 4.2), ("Metal5", 67, False, 3.6, 4.2))
+for name, number, vertical, square, pitch in metals:
+    sizes = [(square, square, pitch, pitch), (4.8, 2.0, 5.4, 2.6), (4.8, 1.0, 5.4, 1.6), (2.0, 1.0, 2.6, 1.6),
+             (1.0, 1.0, 1.6, 1.6)]
+    if vertical:
+        sizes = [(height, width, pitch_y, pitch_x) for width, height, pitch_x, pitch_y in sizes]
+    passes = [([(number, 22, (0, 0, width, height))], (0, 0, width, height), pitch_x, pitch_y)
+              for width, height, pitch_x, pitch_y in sizes]
+    fill(name, passes, 0.6, 0.5,
+         lambda box: drawn(number, 0, box).sized(um(0.5)) + drawn(number, 23, box) + drawn(number, 24, box)
+         + drawn(26, 0, box).sized(um(1.0)) + drawn(160, 0, box))
 
-# TopMetal1 and TopMetal2 take 5 x 10 um bars at a pitch of 8.1 x 13.1 um, 3.05 um clear.
+# TopMetal1 and TopMetal2 take 5 x 10 um bars at a pitch of 8.1 x 13.1 um, 3.05 um clear of drawn
+# metal and 3.1 um clear of the bond pads.
 for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
-    fill(name, [(number, 22, (1.55, 1.55, 6.55, 11.55))], 8.1, 13.1,
+    fill(name, [([(number, 22, (0, 0, 5.0, 10.0))], (0, 0, 5.0, 10.0), 8.1, 13.1)], 3.1, 3.1,
          lambda box: drawn(number, 0, box).sized(um(3.05)) + drawn(number, 23, box) + drawn(number, 24, box)
-         + drawn(160, 0, box))
+         + drawn(26, 0, box).sized(um(4.9)) + drawn(160, 0, box))
 
-# Activ takes 4 um squares and GatPoly 4.2 x 2.8 um bars, 1.1 um apart, in one 5 x 9 um pattern.
-# Both stay 1.2 um outside every cell, so that no device changes.
+# Activ takes 4 um squares and GatPoly 4.2 x 2.8 um bars, 1.1 um apart, in one 5 x 9 um pattern on
+# a grid from the die origin. Both stay 1.2 um outside every cell, so that no device changes.
 cell_keep_off = cells.merged().sized(um(1.2))
-fill("Activ and GatPoly", [(1, 22, (0.0, 0.0, 4.0, 4.0)), (5, 22, (0.0, 5.1, 4.2, 7.9))], 5.0, 9.0,
-     lambda box: cell_keep_off & pya.Region(box) | drawn(1, 23, box) + drawn(5, 23, box))
+fill("Activ and GatPoly",
+     [([(1, 22, (0.0, 0.0, 4.0, 4.0)), (5, 22, (0.0, 5.1, 4.2, 7.9))], (0, 0, 5.0, 9.0), 5.0, 9.0)], 0, 1.0,
+     lambda box: cell_keep_off & pya.Region(box) | drawn(1, 23, box) + drawn(5, 23, box), pya.Point())
 
 # STREAM
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
-chip.write(os.path.join(build, "6_final.gds"), save)
+chip.write(os.path.join(build, stage + ".gds"), save)
 print(f"GDS written in {time.time() - start:.0f} s", flush=True)
 
 # PICTURE
 view = pya.LayoutView()
-view.load_layout(os.path.join(build, "6_final.gds"), False)
+view.load_layout(os.path.join(build, stage + ".gds"), False)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.set_config("text-visible", "false")
 view.max_hier()
