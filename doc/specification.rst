@@ -471,6 +471,19 @@ The reports of this design moved a few of the plan's figures:
   about 1.4 ns, against 0.8 ns for the trunk and 1.2 ns for the tree
   (runs/clock-tree-buffers.rst). The routed tree reads 4.145 ns of insertion
   and 0.936 ns of skew (runs/signoff-first.rst).
+* The plan times shift mode only at sign-off. Since the four clock pins
+  take one clock there, paths between domains, ``scan_in`` and the reset
+  bypass get hold and removal checks that the functional mode never has, so
+  the flow repairs them in a stage of its own under the shift constraints
+  (runs/shift-and-second-eco.rst).
+* The TCK and SPI trees each start with two delay cells and a buf_8, about
+  1.3 ns at the slow corner, so that their flops are clocked within 1.5 ns
+  of the mean of the shift-mode port registers. Both clocks are
+  asynchronous to the core in the functional mode.
+* A buf_16 in the core beside the ``ig_clk`` pad drives the link tree, and
+  another drives the ``eg_clk`` pad from the egress clock gate. The loaded
+  ``ig_clk`` pad clocked the falling-edge port registers 1 ns after the
+  rising-edge ones, and the drive-1 gate put ``eg_clk`` 3 ns behind its data.
 
 RTL freeze
 ----------

@@ -57,13 +57,13 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make cases` | writes the bench's inputs in tests/cases/ from the reference model |
 | `make checks` | the project's own checks on a netlist: four-state outputs, clock-gated flops, scan shift through every chain, BIST through JTAG |
 | `make checks-bad` | each own check on its bad input, expected to fail |
+| `make` | everything from synthesis to the filled GDS and the hand-off views |
 | `make gds` | the flow from synthesis to the filled GDS with its seal ring, each stage redone only when the content of its inputs changes |
-| `make eco2` | a second ECO round on the final database's own extraction (stage 6_eco) |
 | `make views` | timing models for each corner, the abstract, netlist, SDC and SPEF of the final database |
 | `make signoff` | the whole `signoff run` and the project's own checks on the final netlist (scan shift, BIST, gating share, clock tree, utilization, power ratios); use `make -k signoff` to see both |
 | `make function` | signoff's lock, design, bench, coverage and mutant checks, which CI runs |
 
-Build results go to `build/`, which may be a link to a cache folder.
+Build results go to `build/`, which may be a link to a cache folder. The layout stages are 1_synth, 2_floorplan, 2_pdn, 3_place, 4_cts, 5_route (global and detailed routing with antenna repair), 5_eco (a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_final (a second ECO round on the first one's extraction, then fill, the final database and its extraction) and 6_gds (seal ring, metal fill and the GDS).
 
 ## Repository
 
