@@ -39,7 +39,7 @@ proc delay_clock_root {pad_name} {
   set loads [lmap iterm [$tree getITerms] { if {[$iterm isInputSignal]} { [$iterm getInst] getLocation } else continue }]
   set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}]
   set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
-  set net [odb::dbNet_create $block ${pad_name}_root_0]
+  set net [odb::dbNet_create $block ${pad_name}_root_net_0]
   $net setSigType CLOCK
   $output disconnect
   $output connect $net
@@ -47,7 +47,7 @@ proc delay_clock_root {pad_name} {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${pad_name}_root_$index]
     [$cell findITerm A] connect $net
     if {$index < 3} {
-      set net [odb::dbNet_create $block ${pad_name}_root_$index]
+      set net [odb::dbNet_create $block ${pad_name}_root_net_$index]
       $net setSigType CLOCK
     } else {
       set net $tree
