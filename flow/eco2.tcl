@@ -18,10 +18,19 @@ remove_fillers
 eco_start
 
 # SHIFT-MODE CELLS
-# What the shift-mode stage added or resized counts as a change of this round.
+# What the shift-mode stage added or resized counts as a change of this round. Incremental global
+# routing knows only the nets that change after it opens, so each pin of those cells is connected
+# again here. Without that, 237 of their nets were left without wires.
 set changes [open $build/5_shift.changes]
 foreach name [split [string trim [read $changes]] \n] {
   dict unset ::eco_before $name
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
 }
 close $changes
 
@@ -124,4 +133,11 @@ repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 
 eco_repair 6_final
+
+# A net with pins but no wire stops the stage.
+set unrouted [lmap net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  $net getName
+}]
+if {[llength $unrouted]} { error "[llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]" }
 final_views 6_final
