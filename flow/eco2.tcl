@@ -18,19 +18,10 @@ remove_fillers
 eco_start
 
 # SHIFT-MODE CELLS
-# What the shift-mode stage added or resized counts as a change of this round. Incremental global
-# routing knows only the nets that change after it opens, so each pin of those cells is connected
-# again here. Without that, 237 of their nets were left without wires.
+# What the shift-mode stage added or resized counts as a change of this round.
 set changes [open $build/5_shift.changes]
 foreach name [split [string trim [read $changes]] \n] {
   dict unset ::eco_before $name
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
 }
 close $changes
 
