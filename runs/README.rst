@@ -34,5 +34,9 @@ global route, corner strips  86e805d global route -2.258  -61.43   -1.096 0     
 detailed route and ECO       31c9f4d final        -1.007  -14.06   -0.169 0        0     56.83%        route-and-eco.rst
 whole sign-off               31c9f4d sign-off     -1.007  -14.06   -0.385 -        -     56.83%        signoff-first.rst
 second ECO round             e7cb30a sign-off     -0.743  -0.78    -0.169 -        0     -             route-and-eco.rst
+shift-mode repair stage      958b65b shift        0.000   0.00     0.050  -        -     928 cells     shift-and-second-eco.rst
+second ECO round, final      958b65b final        -0.816  -1.60    -0.042 -        0     57.26%        shift-and-second-eco.rst
+whole sign-off, new fill     958b65b sign-off     -0.343  -0.59    -0.042 -        0     57.26%        signoff-second.rst
+second round, pins           98e0dba final        -       -        -      -        0     stopped: 237  shift-and-second-eco.rst
+  reconnected                                                                            nets unrouted
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
-

@@ -8,21 +8,21 @@ The picture is the routed and filled database of commit 31c9f4d (`make picture`)
 
 ## Targets and results
 
-Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The whole sign-off ran once on the routed database of commit 31c9f4d (runs/signoff-first.rst).
+Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The whole sign-off last ran by `make signoff` from a clean checkout of commit 958b65b (runs/signoff-second.rst). Its final database has 237 unrouted nets (runs/shift-and-second-eco.rst), and the flow now stops on them at 6_final until the shift stage routes its own changes.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off: setup WNS -1.007 ns (47 endpoints), hold WNS -0.385 ns slow and -0.169 ns fast, egress output hold -3.0 ns; after the second ECO round: setup -0.743 ns (2 endpoints), hold -0.169 ns slow and -0.078 ns fast, egress output hold -0.57 ns; shift-mode misses unchanged | 31c9f4d, sign-off; e7cb30a, signoff timing checks on stage 6_eco |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off: func setup WNS -0.343 ns (4 endpoints, the trellis root gate's enable), hold WNS -0.042 ns fast, egress output hold -0.59 ns; bist setup -0.199 ns; shift hold -0.194 ns, recovery -0.865 ns, and eg_data output setup -4.90 ns, which needs an RTL or constraint decision | 958b65b, sign-off |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak` |
-| flops behind clock gates | at least 90% | 97.4% on the final netlist | 31c9f4d, `make gating-share` |
-| clock insertion from the clk pad | at most 3.5 ns | 4.145 ns at the slow corner, no derate | 31c9f4d, `make clock-tree` |
-| clock skew | at most 0.7 ns | 0.936 ns at the slow corner, no derate | 31c9f4d, `make clock-tree` |
-| idle standard-cell power | at most 15% of full load | 7.4% (2.630 of 35.520 mW, typical corner, with parasitics) | 31c9f4d, `make power-ratios` |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 30.9%, SRAMs 25.0% | 31c9f4d, `make power-ratios` |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.25% on VDD (3.0 mV) and 0.20% on VSS at full load | 31c9f4d, sign-off |
-| core utilization | 53% | 56.83% after routing (53.9% at placement) | 31c9f4d, `make utilization` |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | 31c9f4d, sign-off |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 24 checks pass; electrical, slack, clocks, routing and drc fail; see Status | 31c9f4d, sign-off |
+| flops behind clock gates | at least 90% | 97.4% on the final netlist | 958b65b, `make gating-share` |
+| clock insertion from the clk pad | at most 3.5 ns | 4.185 ns at the slow corner, no derate | 958b65b, `make clock-tree` |
+| clock skew | at most 0.7 ns | 0.773 ns at the slow corner, no derate | 958b65b, `make clock-tree` |
+| idle standard-cell power | at most 15% of full load | 7.6% (2.750 of 35.967 mW, typical corner, with parasitics) | 958b65b, `make power-ratios` |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 31.1%, SRAMs 25.0% | 958b65b, `make power-ratios` |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.25% on VDD (3.0 mV) and 0.20% on VSS at full load | 958b65b, sign-off |
+| core utilization | 53% | 57.26% after routing (53.9% at placement) | 958b65b, `make utilization` |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | 958b65b, sign-off |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 21 checks pass; routing, drc, lvs, parasitics, slack and record fail, clocks and electrical fail only on pending items; see Status | 958b65b, sign-off |
 
 ## Status
 
@@ -32,17 +32,20 @@ What stands:
 
 * The specification, interface and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
 * The RTL passes all eight bench runs, coverage (90% of lines and branches) and the mutant check under signoff, and the four-state check. CI runs them on every commit.
-* The flow runs from synthesis to a filled GDS with a seal ring: two scan chains, the clock trunk and root gates, routing with 0 router and 0 antenna violations, one ECO round, fill and GDS.
+* The flow runs from synthesis to a filled GDS with a seal ring: two scan chains, the clock trunk and root gates, routing with 0 router and 0 antenna violations, a first ECO round, a shift-mode repair stage, a second ECO round, fill and GDS. The fill now meets the kit's density rules (runs/signoff-second.rst).
 * On the final netlist the scan shift through both chains and the BIST simulation on all twelve macros pass, and the power ratios meet their targets.
-* The whole sign-off ran on the routed database of commit 31c9f4d (runs/signoff-first.rst). Lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, parasitics, power, ir, corners, sdc, constrained, exceptions, lvs and goals pass; the verdict is SIGNOFF FAIL on electrical, slack, clocks, routing and drc.
+* The whole sign-off ran by `make signoff` from a clean checkout of commit 958b65b (runs/signoff-second.rst). Design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, sdc, constrained and exceptions and goals pass, and the DRC decks find no error; parasitics, slack, routing and lvs fail, and electrical and clocks fail only on pending items.
 
 Open, each with its figure and cause in signoff/pending:
 
-* Timing: setup -1.007 ns and hold -0.385 ns at the slow corner in func, after the first ECO repaired on wires from before its reroute; egress output hold -3.0 ns, since a drive-1 clock gate drives the eg_clk pad; in shift mode, hold from scan_in, removal from rst_n and the falling-edge egress outputs. A second ECO round on the final extraction (`make eco2`, stage 6_eco, with a buf_16 in front of the eg_clk pad) brings setup to -0.743 ns on 2 endpoints (the trellis root gate's enable), hold to -0.169 ns slow and -0.078 ns fast, and egress output hold to -0.57 ns by signoff's timing checks (runs/route-and-eco.rst); `make signoff` still judges the database before it.
-* Electrical: slew, capacitance and fanout misses on a few dozen pins, and port skew and clock slew on the link clock's ingress registers.
-* The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
-* DRC: the maximum rule sets report no error, but the fill is too sparse for the density rules (5 to 15% of the die against 25% in any 800 um window and 35% over the die), and 72 fill shapes stand too near drawn metal.
-* Clock insertion is 4.145 ns against 3.5 ns and skew 0.936 ns against 0.7 ns (runs/clock-tree-buffers.rst gives the breakdown), and utilization is 56.83% against 53%.
+* The final database of commit 958b65b has 237 nets without wires: nets that the shift stage created, which the second ECO round's incremental global routing, opened in a later session, never routes. Parasitics, routing (opens) and LVS fail on them. A trial that connected their pins again after routing opened left the same 237 nets. The second ECO round now stops on any net without wires, so `make` stops at 6_final until the shift stage legalizes and routes its own changes.
+* Timing: the trellis root gate's enable (setup -0.343 ns), egress output hold (-0.59 ns), a few hold endpoints under 0.05 ns, and in shift mode a recovery and two hold misses that the second ECO round brought back after the shift stage had repaired (its clock changes should come before that stage). The falling-edge egress outputs cannot meet the shift-mode output budget with a 5 pF load at all (-4.90 ns): the falling-edge half must be held in test mode, an RTL change, or the test modes need a budget for DDR outputs.
+* Electrical: slew at two macro inputs (0.70 ns against 0.595 ns) and capacitance at one gate (344 fF) and at macro data outputs (84.5 fF against 64 fF). The fanout misses are gone.
+* Clocks: the falling-edge ingress registers are clocked 1 ns after the other link-clock port registers (port skew 1.006 ns against 0.6 ns), also with the ig_clk pad buffered; in shift mode the link domain sits 1.96 ns before the mean (limit 1.5 ns); clock slew 272 ps against 150 ps at 20 trellis clock pins.
+* The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row, tried again with this run); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
+* DRC: the kit's decks find no error on the new fill; the drc check failed only because its pending row no longer matched a miss, and the row is removed. The 791 pad exit markers inside the pads are recommendations, not counted.
+* The record check failed on figures that moved since the first run (cell area, hold slack, excepted endpoints); runs/signoff.csv is renewed from this database.
+* Clock insertion is 4.185 ns against 3.5 ns and skew 0.773 ns against 0.7 ns (runs/clock-tree-buffers.rst gives the breakdown), and utilization is 57.26% against 53%.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
 
 ## Using the repository
