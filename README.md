@@ -4,7 +4,7 @@ Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It 
 
 ![Indri-FEQ after routing and fill: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the routed and filled database of commit 31c9f4d (`make picture`).
+The picture is the routed and filled database of commit 958b65b (`make picture`).
 
 ## Targets and results
 
