@@ -481,9 +481,10 @@ The reports of this design moved a few of the plan's figures:
   of the mean of the shift-mode port registers. Both clocks are
   asynchronous to the core in the functional mode.
 * A buf_16 in the core beside the ``ig_clk`` pad drives the link tree, and
-  another drives the ``eg_clk`` pad from the egress clock gate. The loaded
-  ``ig_clk`` pad clocked the falling-edge port registers 1 ns after the
-  rising-edge ones, and the drive-1 gate put ``eg_clk`` 3 ns behind its data.
+  another drives the ``eg_clk`` pad from the egress clock gate. The drive-1
+  gate put ``eg_clk`` 3 ns behind its data. The loaded ``ig_clk`` pad was
+  taken for the cause of the falling-edge port registers' 1 ns lag, but
+  that lag stayed with the buffer (runs/signoff-second.rst).
 
 RTL freeze
 ----------

@@ -84,6 +84,14 @@ proc eco_repair {name} {
     set violations [route_details $name]
     puts "$name route: [dict size $touched] nets, $violations violations"
   }
+
+  # A net with pins but no wire stops the round. Incremental routing routes only the nets that
+  # changed in its own session, and the router counts no violation on a net it never saw.
+  set unrouted [lmap net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    $net getName
+  }]
+  if {[llength $unrouted]} { error "$name: [llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]" }
   puts "$name: [expr {[clock seconds] - $start}] s"
 }
 

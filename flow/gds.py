@@ -7,7 +7,6 @@ import pya
 
 design = "indri_feq"
 build = os.environ.get("BUILD_DIR", "build/indri_feq")
-stage = os.environ.get("GDS_STAGE", "6_final")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 start = time.time()
@@ -19,7 +18,7 @@ def stop(message):
 
 # VIEWS
 # Memories come from the kit, where all three sizes are, and everything else from the platform.
-def_file = os.path.join(build, stage + ".def")
+def_file = os.path.join(build, "6_final.def")
 with open(def_file) as text:
     header, _, components = text.read().partition("\nCOMPONENTS ")
 components = components.partition("\nEND COMPONENTS")[0]
@@ -205,12 +204,12 @@ fill("Activ and GatPoly",
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
-chip.write(os.path.join(build, stage + ".gds"), save)
+chip.write(os.path.join(build, "6_final.gds"), save)
 print(f"GDS written in {time.time() - start:.0f} s", flush=True)
 
 # PICTURE
 view = pya.LayoutView()
-view.load_layout(os.path.join(build, stage + ".gds"), False)
+view.load_layout(os.path.join(build, "6_final.gds"), False)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.set_config("text-visible", "false")
 view.max_hier()

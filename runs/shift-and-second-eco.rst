@@ -119,9 +119,11 @@ round's new stop condition failed on the same nets::
     Error: eco2.tcl, 142 237 nets without wires, such as u_pad_jtag_tck_root_net_0 net15861 net15862 net15916 net15917
 
 The reconnection is taken out again (commit 22bdab3). The stop condition
-stays, and it fails on the database of commit 958b65b as well, so
-``make`` stops at 6_final until the shift stage legalizes and routes its
-own changes in its own session.
+stays, now at the end of the routing step that every ECO round shares
+(flow/eco_round.tcl). It fails on the database of commit 958b65b (237
+nets) and passes on the first round's 5_eco database, so ``make`` stops
+at 6_final until the shift stage legalizes and routes its own changes in
+its own session.
 
 Not done here: that routing, the egress outputs' functional hold, and the
 falling-edge outputs in shift mode, which need a decision on the RTL or on

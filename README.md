@@ -34,11 +34,11 @@ What stands:
 * The RTL passes all eight bench runs, coverage (90% of lines and branches) and the mutant check under signoff, and the four-state check. CI runs them on every commit.
 * The flow runs from synthesis to a filled GDS with a seal ring: two scan chains, the clock trunk and root gates, routing with 0 router and 0 antenna violations, a first ECO round, a shift-mode repair stage, a second ECO round, fill and GDS. The fill now meets the kit's density rules (runs/signoff-second.rst).
 * On the final netlist the scan shift through both chains and the BIST simulation on all twelve macros pass, and the power ratios meet their targets.
-* The whole sign-off ran by `make signoff` from a clean checkout of commit 958b65b (runs/signoff-second.rst). Design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, sdc, constrained and exceptions and goals pass, and the DRC decks find no error; parasitics, slack, routing and lvs fail, and electrical and clocks fail only on pending items.
+* The whole sign-off ran by `make signoff` from a clean checkout of commit 958b65b (runs/signoff-second.rst). Design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, sdc, constrained, exceptions and goals pass, and the DRC decks find no error; parasitics, slack, routing and lvs fail, and electrical and clocks fail only on pending items.
 
 Open, each with its figure and cause in signoff/pending:
 
-* The final database of commit 958b65b has 237 nets without wires: nets that the shift stage created, which the second ECO round's incremental global routing, opened in a later session, never routes. Parasitics, routing (opens) and LVS fail on them. A trial that connected their pins again after routing opened left the same 237 nets. The second ECO round now stops on any net without wires, so `make` stops at 6_final until the shift stage legalizes and routes its own changes.
+* The final database of commit 958b65b has 237 nets without wires: nets that the shift stage created, which the second ECO round's incremental global routing, opened in a later session, never routes. Parasitics, routing (opens) and LVS fail on them. A trial that connected their pins again after routing opened left the same 237 nets. Each ECO round now stops on any net without wires, so `make` stops at 6_final until the shift stage legalizes and routes its own changes.
 * Timing: the trellis root gate's enable (setup -0.343 ns), egress output hold (-0.59 ns), a few hold endpoints under 0.05 ns, and in shift mode a recovery and two hold misses that the second ECO round brought back after the shift stage had repaired (its clock changes should come before that stage). The falling-edge egress outputs cannot meet the shift-mode output budget with a 5 pF load at all (-4.90 ns): the falling-edge half must be held in test mode, an RTL change, or the test modes need a budget for DDR outputs.
 * Electrical: slew at two macro inputs (0.70 ns against 0.595 ns) and capacitance at one gate (344 fF) and at macro data outputs (84.5 fF against 64 fF). The fanout misses are gone.
 * Clocks: the falling-edge ingress registers are clocked 1 ns after the other link-clock port registers (port skew 1.006 ns against 0.6 ns), also with the ig_clk pad buffered; in shift mode the link domain sits 1.96 ns before the mean (limit 1.5 ns); clock slew 272 ps against 150 ps at 20 trellis clock pins.
