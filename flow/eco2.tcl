@@ -8,7 +8,7 @@ routing_layers
 # PARASITICS
 # The first ECO repaired on the wires from before it rerouted 1,363 nets. Its own extraction read
 # -1.0 ns of setup and 0.97 ns of skew, so a second round repairs on that extraction. The cells
-# that the shift-mode repair added have no parasitics yet.
+# that the shift stage added have no parasitics yet.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_extract_$corner.spef
 }
@@ -25,94 +25,71 @@ foreach name [split [string trim [read $changes]] \n] {
 }
 close $changes
 
-# FORWARDED CLOCK
-# The egress clock gate, of drive strength 1, drove the eg_clk pad directly. Its 2.1 ns edge put
-# eg_clk 3 ns behind the data at the pins, and output hold failed by 3.0 ns at the slow corner.
-# A buf_16 now drives the pad.
-set forward_gate [$block findInst u_core.u_egress_tx.u_forward_gate.u_cell]
-set gate_output [$forward_gate findITerm GCLK]
-set pad_net [$gate_output getNet]
-set forward_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] eg_clk_driver]
-set forward_net [odb::dbNet_create $block eg_clk_gated]
-$forward_net setSigType CLOCK
-$gate_output connect $forward_net
-[$forward_driver findITerm A] connect $forward_net
-[$forward_driver findITerm X] connect $pad_net
-$forward_driver setLocation {*}[$forward_gate getLocation]
-$forward_driver setPlacementStatus PLACED
-
-# INGRESS CLOCK PAD
-# The ig_clk pad drove 1.4 mm of wire to the two roots of the link clock's tree, about 300 fF. Its
-# falling edge then took 1.2 ns at the slow corner against 0.2 ns for the rising one, and the
-# falling-edge port registers were clocked 1 ns after the rising-edge ones (port skew 0.97 ns).
-# A buf_16 in the core beside the pad now drives that wire. The port skew stayed at 1.0 ns with it,
-# so the late falling edge has another cause as well.
-set ingress_pad [$block findInst u_pad_ig_clk]
-set pad_output [$ingress_pad findITerm p2c]
-set link_net [$pad_output getNet]
-set ingress_driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ig_clk_driver]
-set ingress_net [odb::dbNet_create $block ig_clk_pad]
-$ingress_net setSigType CLOCK
-$pad_output disconnect
-$pad_output connect $ingress_net
-[$ingress_driver findITerm A] connect $ingress_net
-[$ingress_driver findITerm X] connect $link_net
-set pad_box [$ingress_pad getBBox]
-$ingress_driver setLocation [expr {[[$block getCoreArea] xMin] + 10000}] [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
-$ingress_driver setPlacementStatus PLACED
-
-# CLOCK FANOUT
-# The tree builder gave four root buffers of small trees 16 sinks, twice IHP's fanout limit, and a
-# few leaf buffers sinks over more than 1 mm, whose slew broke the clock limit at the typical corner.
-# repair_design leaves clock nets alone. Such a
-# buffer keeps its nearest sinks, ordered along the wider side of their spread, and twins take over
-# the rest in groups of at most 8, each twin at the centre of its group.
-set twins 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
-    }
-  }
-  if {[llength $loads] < 2} continue
-  set xs [lmap load $loads { lindex $load 0 }]
-  set ys [lmap load $loads { lindex $load 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set leaf [expr {![llength [lsearch -all -regexp [lmap load $loads { [[[lindex $load 2] getInst] getMaster] getName }] {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)}]]}]
-  if {[llength $loads] <= 8 && !($leaf && $width + $height > 1000000)} continue
-  set groups [expr {max(2, ([llength $loads] + 7) / 8)}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set origin [$inst getLocation]
-  set distance [expr {abs([lindex $loads 0 0] - [lindex $origin 0]) + abs([lindex $loads 0 1] - [lindex $origin 1])
-                      - abs([lindex $loads end 0] - [lindex $origin 0]) - abs([lindex $loads end 1] - [lindex $origin 1])}]
-  if {$distance > 0} { set loads [lreverse $loads] }
-  set input [[$inst findITerm A] getNet]
-  for {set first $size} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set twin [odb::dbInst_create $block [$inst getMaster] clock_twin_[incr twins]]
-    set twin_net [odb::dbNet_create $block clock_twin_net_$twins]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect $input
-    [$twin findITerm X] connect $twin_net
-    set x [expr {round([tcl::mathfunc::double [expr [join [lmap load $group { lindex $load 0 }] +]]] / [llength $group])}]
-    set y [expr {round([tcl::mathfunc::double [expr [join [lmap load $group { lindex $load 1 }] +]]] / [llength $group])}]
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-    foreach load $group {
-      set iterm [lindex $load 2]
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-  }
-  puts "Clock fanout: [$inst getName] split, [llength $loads] sinks over [expr {$width / 1000}] x [expr {$height / 1000}] um"
+# Incremental global routing knows only the nets made after it opens, in its own session, and routes
+# none of the shift stage's new nets: 237 of them were left without wires in the final database
+# of commit 958b65b, and connecting their pins again did not help. So each net with pins but no
+# wires is made anew here, with its name, type and pins. On the shift stage's database of that
+# commit, all 932 such nets then got routing guides.
+set renewed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  if {[llength $iterms] + [llength $bterms] < 2} continue
+  set name [$net getName]
+  set type [$net getSigType]
+  foreach iterm $iterms { $iterm disconnect }
+  foreach bterm $bterms { $bterm disconnect }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms { $iterm connect $net }
+  foreach bterm $bterms { $bterm connect $net }
+  incr renewed
 }
-global_connect
+puts "Shift-stage nets made anew for routing: $renewed"
+
+# CLOCK-GATE ENABLES
+# The whole sign-off of commit 958b65b found the trellis root gate's enable 0.34 ns late, through
+# three gates of drive 1 or 2 that each drove over 110 fF of wire (1.4 to 2.0 ns a stage).
+# repair_timing left it at -0.15 ns: those gates have no stronger size, and it buffered none of them. On the worst path to each gate's enable with less than
+# MARGIN of setup slack at the slow corner, every stage longer than STAGE ns gets a buf_4 beside its
+# driver to drive the wire. The gain shows only once the nets are routed again.
+proc buffer_gate_enables {margin stage} {
+  set block [ord::get_db_block]
+  set buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+  set count 0
+  set done {}
+  set um [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/GATE]
+    set path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+    if {$path eq "" || [get_property $path slack] >= $margin} continue
+    set previous ""
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $point_pin direction] eq "output" && ![dict exists $done [get_full_name $point_pin]]
+          && [get_full_name [get_cells -of_objects $point_pin]] eq [get_full_name [get_cells -of_objects [lindex $previous 0]]]
+          && $arrival - [lindex $previous 1] > $stage} {
+        dict set done [get_full_name $point_pin] 1
+        set driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $point_pin]]]
+        set net [get_nets -of_objects $point_pin]
+        # Beside the driver, inside the core for a pad.
+        set core [$block getCoreArea]
+        set x [expr {min(max([lindex [$driver getLocation] 0], [$core xMin]), [$core xMax] - 10000) / $um}]
+        set y [expr {min(max([lindex [$driver getLocation] 1], [$core yMin]), [$core yMax] - 10000) / $um}]
+        insert_buffer -buffer_cell $buffer -net $net -location [list $x $y] \
+          -buffer_name gate_enable_buffer_[incr count] -net_name gate_enable_net_$count
+        puts "Gate enable [$inst getName]: [get_full_name $point_pin] took [format %.2f [expr {$arrival - [lindex $previous 1]}]] ns, buffered"
+      }
+      set previous [list $point_pin $arrival]
+    }
+  }
+  return $count
+}
+buffer_gate_enables 0.2 0.8
 
 # MARGINS
 # Rerouting after the first round moved slew, capacitance and setup by up to 0.7 ns past what its
