@@ -485,6 +485,19 @@ The reports of this design moved a few of the plan's figures:
   gate put ``eg_clk`` 3 ns behind its data. The loaded ``ig_clk`` pad was
   taken for the cause of the falling-edge port registers' 1 ns lag, but
   that lag stayed with the buffer (runs/signoff-second.rst).
+* The lag is the input pad's own: at the slow corner its falling output
+  takes about 0.9 ns against about 0.3 ns for the rising one, and each
+  falling-edge register adds an inverter. The twelve falling-edge ingress registers
+  (``upper_half``) therefore take the link clock from two buf_8 fed straight
+  by the pad buffer, ahead of the tree's ten buffer levels
+  (runs/shift-routing.rst).
+* Clock edits (the pad buffers, the TCK and SPI root delays, the early tap
+  and the splits of overloaded clock buffers) all come before the shift-mode
+  repair, so that it times the tree as it stays.
+* A clock gate's enable that reaches it with under 0.2 ns to spare gets a
+  buf_4 behind each gate of its path that drives a long wire, and SRAM pins
+  over their own slew or capacitance limit get a buffer at the pin. Timing
+  repair mends neither (runs/shift-routing.rst).
 
 RTL freeze
 ----------

@@ -39,4 +39,8 @@ second ECO round, final      958b65b final        -0.816  -1.60    -0.042 -     
 whole sign-off, new fill     958b65b sign-off     -0.343  -0.59    -0.042 -        0     57.26%        signoff-second.rst
 second round, pins           98e0dba final        -       -        -      -        0     stopped: 237  shift-and-second-eco.rst
   reconnected                                                                            nets unrouted
+shift stage, clock edits     6bd11e3 shift        0.000   0.00     0.050  -        -     1,055 cells   shift-routing.rst
+  first
+second round, nets made anew 6bd11e3 final        -0.209  -0.44    -0.073 -        0     no net        shift-routing.rst
+                                                                                         unrouted
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
