@@ -43,4 +43,5 @@ shift stage, clock edits     6bd11e3 shift        0.000   0.00     0.050  -     
   first
 second round, nets made anew 6bd11e3 final        -0.209  -0.44    -0.073 -        0     no net        shift-routing.rst
                                                                                          unrouted
+whole sign-off, all routed   6bd11e3 sign-off     -0.209  -0.23    -0.073 -        0     57.28%        signoff-third.rst
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================

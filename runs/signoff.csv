@@ -6,7 +6,7 @@ indri_feq,bench_traffic_start_ns,573712
 indri_feq,cell_area_um2,1.11266e+06
 indri_feq,core_area_um2,6.76333e+06
 indri_feq,die_area_um2,1.09146e+07
-indri_feq,excepted_endpoints,2574
+indri_feq,excepted_endpoints,2578
 indri_feq,exceptions,16
 indri_feq,hold_slack_ns,-0.593397
 indri_feq,max_delays_ns,9.7

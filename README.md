@@ -4,25 +4,25 @@ Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It 
 
 ![Indri-FEQ after routing and fill: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the routed and filled database of commit 958b65b (`make picture`).
+The picture is the routed and filled database of commit 6bd11e3 (`make picture`).
 
 ## Targets and results
 
-Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The whole sign-off last ran by `make signoff` from a clean checkout of commit 958b65b (runs/signoff-second.rst). Its final database has 237 unrouted nets (runs/shift-and-second-eco.rst), and the flow now stops on them at 6_final until the shift stage routes its own changes.
+Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The whole sign-off last ran by `make signoff` from a clean checkout of commit 6bd11e3 (runs/signoff-third.rst), on a final database with every net routed (runs/shift-routing.rst).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off: func setup WNS -0.343 ns (4 endpoints, the trellis root gate's enable), hold WNS -0.042 ns fast, egress output hold -0.59 ns; bist setup -0.199 ns; shift hold -0.194 ns, recovery -0.865 ns, and eg_data output setup -4.90 ns, which needs an RTL or constraint decision | 958b65b, sign-off |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off: func and bist setup WNS -0.209 ns (3 endpoints), hold WNS -0.073 ns fast (7 endpoints), removal -0.012 ns fast (5 endpoints), egress output hold -0.59 ns; shift recovery -0.152 ns, and eg_data output setup -4.99 ns, which needs an RTL or constraint decision | 6bd11e3, sign-off |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak` |
-| flops behind clock gates | at least 90% | 97.4% on the final netlist | 958b65b, `make gating-share` |
-| clock insertion from the clk pad | at most 3.5 ns | 4.185 ns at the slow corner, no derate | 958b65b, `make clock-tree` |
-| clock skew | at most 0.7 ns | 0.773 ns at the slow corner, no derate | 958b65b, `make clock-tree` |
-| idle standard-cell power | at most 15% of full load | 7.6% (2.750 of 35.967 mW, typical corner, with parasitics) | 958b65b, `make power-ratios` |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 31.1%, SRAMs 25.0% | 958b65b, `make power-ratios` |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.25% on VDD (3.0 mV) and 0.20% on VSS at full load | 958b65b, sign-off |
-| core utilization | 53% | 57.26% after routing (53.9% at placement) | 958b65b, `make utilization` |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | 958b65b, sign-off |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 21 checks pass; routing, drc, lvs, parasitics, slack and record fail, clocks and electrical fail only on pending items; see Status | 958b65b, sign-off |
+| flops behind clock gates | at least 90% | 97.4% on the final netlist | 6bd11e3, `make gating-share` |
+| clock insertion from the clk pad | at most 3.5 ns | 4.219 ns at the slow corner, no derate | 6bd11e3, `make clock-tree` |
+| clock skew | at most 0.7 ns | 0.870 ns at the slow corner, no derate | 6bd11e3, `make clock-tree` |
+| idle standard-cell power | at most 15% of full load | 7.7% (2.765 of 35.993 mW, typical corner, with parasitics) | 6bd11e3, `make power-ratios` |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 31.1%, SRAMs 25.0% | 6bd11e3, `make power-ratios` |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.25% on VDD (3.0 mV) and 0.20% on VSS at full load | 6bd11e3, sign-off |
+| core utilization | 53% | 57.28% after routing (53.9% at placement) | 6bd11e3, `make utilization` |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | 6bd11e3, sign-off |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 22 checks pass, DRC among them; slack fails, routing, lvs and parasitics fail only on pending rows with nothing under them (removed since) and routing's 'tool:' row, record on one count, clocks and electrical only on pending items; see Status | 6bd11e3, sign-off |
 
 ## Status
 
@@ -32,20 +32,18 @@ What stands:
 
 * The specification, interface and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
 * The RTL passes all eight bench runs, coverage (90% of lines and branches) and the mutant check under signoff, and the four-state check. CI runs them on every commit.
-* The flow runs from synthesis to a filled GDS with a seal ring: two scan chains, the clock trunk and root gates, routing with 0 router and 0 antenna violations, a first ECO round, a shift-mode repair stage, a second ECO round, fill and GDS. The fill now meets the kit's density rules (runs/signoff-second.rst).
+* The flow runs from synthesis to a filled GDS with a seal ring: two scan chains, the clock trunk and root gates, routing with 0 router and 0 antenna violations, a first ECO round, a shift-mode repair stage that also makes the clock edits, a second ECO round, fill and GDS. `make` rebuilds it from a clean checkout, and every net of the final database is routed (runs/shift-routing.rst).
 * On the final netlist the scan shift through both chains and the BIST simulation on all twelve macros pass, and the power ratios meet their targets.
-* The whole sign-off ran by `make signoff` from a clean checkout of commit 958b65b (runs/signoff-second.rst). Design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, sdc, constrained, exceptions and goals pass, and the DRC decks find no error; parasitics, slack, routing and lvs fail, and electrical and clocks fail only on pending items.
+* The whole sign-off ran by `make signoff` from a clean checkout of commit 6bd11e3 (runs/signoff-third.rst). Design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, sdc, constrained, exceptions and goals (49.362 Mtones/s) pass; LVS, parasitics and routing fail only on pending rows that have nothing left under them (removed since) and on the routing 'tool:' row; DRC passes on the kit's decks (10,202 s); slack fails, and electrical and clocks fail only on pending items.
 
 Open, each with its figure and cause in signoff/pending:
 
-* The final database of commit 958b65b has 237 nets without wires: nets that the shift stage created, which the second ECO round's incremental global routing, opened in a later session, never routes. Parasitics, routing (opens) and LVS fail on them. A trial that connected their pins again after routing opened left the same 237 nets. Each ECO round now stops on any net without wires, so `make` stops at 6_final until the shift stage legalizes and routes its own changes.
-* Timing: the trellis root gate's enable (setup -0.343 ns), egress output hold (-0.59 ns), a few hold endpoints under 0.05 ns, and in shift mode a recovery and two hold misses that the second ECO round brought back after the shift stage had repaired (its clock changes should come before that stage). The falling-edge egress outputs cannot meet the shift-mode output budget with a 5 pF load at all (-4.90 ns): the falling-edge half must be held in test mode, an RTL change, or the test modes need a budget for DDR outputs.
-* Electrical: slew at two macro inputs (0.70 ns against 0.595 ns) and capacitance at one gate (344 fF) and at macro data outputs (84.5 fF against 64 fF). The fanout misses are gone.
-* Clocks: the falling-edge ingress registers are clocked 1 ns after the other link-clock port registers (port skew 1.006 ns against 0.6 ns), also with the ig_clk pad buffered; in shift mode the link domain sits 1.96 ns before the mean (limit 1.5 ns); clock slew 272 ps against 150 ps at 20 trellis clock pins.
+* Timing: func and bist setup -0.209 ns at three endpoints of `u_table_ctrl.word_data`, slowed by shift-stage delay cells on their data pins; hold -0.073 ns at the fast corner (7 endpoints, the scan data pin of `u_pack.fill[0]`); removal -0.012 ns at `spi_cs_n`; egress output hold -0.59 ns, since the `eg_clk` pad's rising edge into 5 pF is 0.64 ns slower than a falling data bit; shift recovery -0.152 ns. The falling-edge egress outputs cannot meet the shift-mode output budget with a 5 pF load at all (-4.99 ns): the falling-edge half must be held in test mode, an RTL change, or the test modes need a budget for DDR outputs.
+* Electrical: three standard-cell slews 0.014 ns over 2.507 ns and two loads of 314 fF against 300 fF, left by the last reroute. The SRAM pins are within their own limits.
+* Clocks: link-clock port skew 0.961 ns against 0.6 ns, now from the falling-edge egress registers (the ingress ones take an early tap); in shift mode the link domain sits 1.91 ns before the mean (limit 1.5 ns); clock slew 264.9 ps against 150 ps at 19 trellis clock pins, behind a leaf buffer 200 um from its sinks.
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row, tried again with this run); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
-* DRC: the kit's decks find no error on the new fill; the drc check failed only because its pending row no longer matched a miss, and the row is removed. The 791 pad exit markers inside the pads are recommendations, not counted.
-* The record check failed on figures that moved since the first run (cell area, hold slack, excepted endpoints); runs/signoff.csv is renewed from this database.
-* Clock insertion is 4.185 ns against 3.5 ns and skew 0.773 ns against 0.7 ns (runs/clock-tree-buffers.rst gives the breakdown), and utilization is 57.26% against 53%.
+* The record check failed on one count, excepted endpoints 2,578 against 2,574 recorded; runs/signoff.csv is renewed for it (`signoff run --only exceptions --record`).
+* Clock insertion is 4.219 ns against 3.5 ns and skew 0.870 ns against 0.7 ns (runs/clock-tree-buffers.rst gives the breakdown), and utilization is 57.28% against 53%.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
 
 ## Using the repository
