@@ -487,10 +487,11 @@ The reports of this design moved a few of the plan's figures:
   that lag stayed with the buffer (runs/signoff-second.rst).
 * The lag is the input pad's own: at the slow corner its falling output
   takes about 0.9 ns against about 0.3 ns for the rising one, and each
-  falling-edge register adds an inverter. The twelve falling-edge ingress registers
-  (``upper_half``) therefore take the link clock from two buf_8 fed straight
-  by the pad buffer, ahead of the tree's ten buffer levels
-  (runs/shift-routing.rst).
+  falling-edge register adds an inverter. The twelve falling-edge ingress
+  registers (``upper_half``) therefore take the link clock from two buf_8
+  fed straight by the pad buffer, ahead of the tree's ten buffer levels
+  (runs/shift-routing.rst). The falling-edge egress registers have the
+  same lag and no such tap yet (runs/signoff-third.rst).
 * Clock edits (the pad buffers, the TCK and SPI root delays, the early tap
   and the splits of overloaded clock buffers) all come before the shift-mode
   repair, so that it times the tree as it stays.

@@ -121,5 +121,6 @@ The verdict::
 
 The record was renewed for the exceptions' figures with ``signoff run
 signoff/indri_feq.toml --only exceptions --record`` on the same database
-(297 s). The run took 184 minutes from the start of 6_gds; the DRC decks
+(297 s). The other figures in runs/signoff.csv stay those of commit
+958b65b, which this run met within the record check's 2%. The run took 184 minutes from the start of 6_gds; the DRC decks
 were the last to end.

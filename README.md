@@ -13,7 +13,7 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off: func and bist setup WNS -0.209 ns (3 endpoints), hold WNS -0.073 ns fast (7 endpoints), removal -0.012 ns fast (5 endpoints), egress output hold -0.59 ns; shift recovery -0.152 ns, and eg_data output setup -4.99 ns, which needs an RTL or constraint decision | 6bd11e3, sign-off |
-| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak` |
+| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late; the goals check of the latest sign-off read the same 49.362 Mtones/s | d30caaa, `test=peak`; 6bd11e3, sign-off |
 | flops behind clock gates | at least 90% | 97.4% on the final netlist | 6bd11e3, `make gating-share` |
 | clock insertion from the clk pad | at most 3.5 ns | 4.219 ns at the slow corner, no derate | 6bd11e3, `make clock-tree` |
 | clock skew | at most 0.7 ns | 0.870 ns at the slow corner, no derate | 6bd11e3, `make clock-tree` |
@@ -38,7 +38,7 @@ What stands:
 
 Open, each with its figure and cause in signoff/pending:
 
-* Timing: func and bist setup -0.209 ns at three endpoints of `u_table_ctrl.word_data`, slowed by shift-stage delay cells on their data pins; hold -0.073 ns at the fast corner (7 endpoints, the scan data pin of `u_pack.fill[0]`); removal -0.012 ns at `spi_cs_n`; egress output hold -0.59 ns, since the `eg_clk` pad's rising edge into 5 pF is 0.64 ns slower than a falling data bit; shift recovery -0.152 ns. The falling-edge egress outputs cannot meet the shift-mode output budget with a 5 pF load at all (-4.99 ns): the falling-edge half must be held in test mode, an RTL change, or the test modes need a budget for DDR outputs.
+* Timing: func and bist setup -0.209 ns at three endpoints of `u_table_ctrl.word_data`, slowed by shift-stage delay cells on their data pins; hold -0.073 ns at the fast corner (7 endpoints, the scan data pin of `u_pack.fill[0]`); removal -0.012 ns at `spi_cs_n`; egress output hold -0.59 ns, since at the fast corner the `eg_clk` pad's rising edge into 5 pF takes 0.64 ns longer than a falling data bit; shift recovery -0.152 ns. The falling-edge egress outputs cannot meet the shift-mode output budget with a 5 pF load at all (-4.99 ns): the falling-edge half must be held in test mode, an RTL change, or the test modes need a budget for DDR outputs.
 * Electrical: three standard-cell slews 0.014 ns over 2.507 ns and two loads of 314 fF against 300 fF, left by the last reroute. The SRAM pins are within their own limits.
 * Clocks: link-clock port skew 0.961 ns against 0.6 ns, now from the falling-edge egress registers (the ingress ones take an early tap); in shift mode the link domain sits 1.91 ns before the mean (limit 1.5 ns); clock slew 264.9 ps against 150 ps at 19 trellis clock pins, behind a leaf buffer 200 um from its sinks.
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row, tried again with this run); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
