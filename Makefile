@@ -58,11 +58,12 @@ early: place
 	signoff run signoff/indri_feq.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early -j $(NUM_CORES)
 
 include tests/checks.mk
+include tests/test_mode.mk
 include tests/layout.mk
 include tests/power.mk
 
 # The test command of the README, and of CI.
-ci: model-test function ci-flow early four-state
+ci: model-test function ci-flow early four-state test-mode-outputs func-equivalence
 
 # LAYOUT
 .PHONY: all cts route eco extract shift final gds views signoff signoff-run final-checks picture

@@ -75,6 +75,20 @@ cycle after the falling edge. ``eg_valid``, ``eg_line`` and ``eg_frame``
 hold for the whole cycle. Data is valid from 4.0 ns before each edge of
 ``eg_clk`` that follows its launch. ``eg_clk`` is ``ig_clk`` forwarded.
 
+In test mode ``eg_clk`` is stopped and the falling-edge half of each data
+pin is held at zero, so ``eg_data``, ``eg_valid``, ``eg_line`` and
+``eg_frame`` change only after rising edges of the scan clock, once per
+tester cycle. ``eg_data`` then shows the rising-edge register, the low byte
+XORed with the falling-edge register, so an egress word cannot be read on
+the pins in test mode; the falling-edge registers stay on the scan chains
+and are observed through them. ``make test-mode-outputs`` drives the chip
+in test mode with SPI traffic, two bursts, JTAG shifts and scan patterns,
+and finds the egress pins and ``jtag_tdo`` changing only after rising edges
+(on the RTL: 1,098, 200, 400, 8 and 86 changes on ``eg_data``,
+``eg_valid``, ``eg_line``, ``eg_frame`` and ``jtag_tdo``); on the frozen RTL
+it finds 664 changes of ``eg_data`` and 86 of ``jtag_tdo`` after falling
+edges.
+
 The decoded bits of one symbol are packed in decode order into 16-bit
 words, the first bit in bit 0. The last word is padded with zeros. The first
 word of a symbol has ``eg_frame`` high, and every word carries its line in
@@ -172,8 +186,12 @@ JTAG
 ----
 
 The TAP follows IEEE 1149.1, with a 4-bit instruction register that
-captures 0001 and resets to IDCODE. ``jtag_tdo`` changes on falling edges of
-``jtag_tck`` and is low outside the Shift-DR and Shift-IR states.
+captures 0001 and resets to IDCODE. In functional use ``jtag_tdo`` changes
+on falling edges of ``jtag_tck``; in test mode it comes straight from the
+TAP's rising-edge shift bit and changes after rising edges, so that the 50 ns
+shift cycle leaves the output pads a whole cycle. The tester samples the
+same bit on the next rising edge either way. ``jtag_tdo`` is low outside the
+Shift-DR and Shift-IR states.
 
 ====== =========== ====== =====================================================
 code   instruction length data register

@@ -68,6 +68,11 @@ module egress_tx (
     end
   end
 
-  assign eg_data = rising_byte ^ falling_byte;
+  // TEST MODE
+  // In test mode the falling-edge half is held at zero, so each pin changes once per tester
+  // cycle, after the rising edge. A pin that also changed after the falling edge would leave the
+  // tester half a 50 ns shift cycle for the output pads. The falling-edge registers stay on the
+  // scan chains and are observed through them.
+  assign eg_data = rising_byte ^ (falling_byte & {8{!test_mode}});
 
 endmodule

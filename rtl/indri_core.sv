@@ -636,6 +636,7 @@ module indri_core #(
   jtag_tap u_tap (
     .tck               (jtag_tck),
     .trst_n            (jtag_trst_n),
+    .test_mode         (test_mode),
     .tms               (jtag_tms),
     .tdi               (jtag_tdi),
     .tdo               (jtag_tdo),

@@ -2,6 +2,7 @@
 module jtag_tap (
   input  logic         tck,
   input  logic         trst_n,
+  input  logic         test_mode,
   input  logic         tms,
   input  logic         tdi,
   output logic         tdo,
@@ -144,16 +145,31 @@ module jtag_tap (
   end
 
   // TDO
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      tdo <= 1'b0;
-    end else if (state == SHIFT_IR) begin
-      tdo <= instruction_shift[0];
+  // IEEE 1149.1 launches TDO on the falling edge of TCK, and so does the TAP in functional use.
+  // In test mode TDO comes straight from the rising-edge shift bit: the falling-edge launch, 25 ns
+  // into a 50 ns shift cycle, would leave less time than the output pads take. The tester samples
+  // the same bit on the next rising edge either way.
+  logic tdo_rising;
+  logic tdo_falling;
+
+  always_comb begin
+    if (state == SHIFT_IR) begin
+      tdo_rising = instruction_shift[0];
     end else if (state == SHIFT_DR) begin
-      tdo <= data_shift[0];
+      tdo_rising = data_shift[0];
     end else begin
-      tdo <= 1'b0;
+      tdo_rising = 1'b0;
     end
   end
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_falling <= 1'b0;
+    end else begin
+      tdo_falling <= tdo_rising;
+    end
+  end
+
+  assign tdo = test_mode ? tdo_rising : tdo_falling;
 
 endmodule
