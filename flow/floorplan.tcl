@@ -57,7 +57,9 @@ foreach inst [$block getInsts] {
 }
 
 # CORE SIZE
-# The core holds cells and macros at 53% utilization, but never less than the macro ring needs.
+# The core holds cells and macros at 53% utilization once placed, but never less than the macro
+# ring needs. Placement's repair adds buffers and resizes cells: the placed cells of commit 6bd11e3
+# took 924,312 um2 against 813,011 um2 after synthesis, 13.7% more, and the core is sized for that.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -70,18 +72,21 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization 0.53
+set placement_growth 1.137
 set ring_side [expr {2 * 336.46 + 2 * 100.0 + 2 * 784.48 + 60.0 + 2 * 10.0}]
-set core_side [expr {max(sqrt(($cell_area + $macro_area) / $utilization), $ring_side)}]
+set core_side [expr {max(sqrt(($cell_area * $placement_growth + $macro_area) / $utilization), $ring_side)}]
 
-# The core side is a whole number of sites (0.48 um) and rows (3.78 um), so a multiple of 30.24 um.
-set core_side [expr {ceil($core_side / 30.24) * 30.24}]
+# The core side is a whole number of sites (0.48 um) and rows (3.78 um), so the nearest multiple of
+# 30.24 um, which keeps the placed figure within a point of 53%.
+set core_side [expr {max(round($core_side / 30.24), ceil($ring_side / 30.24)) * 30.24}]
 
 # The seal ring (70 um), bond pads (70 um) and I/O cells (180 um) take 320 um, and about 30 um more
 # hold the core ring. The core's corner lies on the site and row grid, 1.14 um off centre in x.
 set core_x 350.40
 set core_y 351.54
 set die_side [expr {$core_side + 2 * $core_y}]
-puts [format "Cell area %.0f um2, macro area %.0f um2, core %.2f um, die %.2f um" $cell_area $macro_area $core_side $die_side]
+puts [format "Cell area %.0f um2 (%.0f um2 expected after placement), macro area %.0f um2, core %.2f um, die %.2f um" \
+  $cell_area [expr {$cell_area * $placement_growth}] $macro_area $core_side $die_side]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \

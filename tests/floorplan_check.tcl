@@ -22,15 +22,15 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, as the specification counts it. Repair after placement
-# adds a few points to the synthesized area that sized the core.
+# Cells, taps and macros over the core of the placed design, as the specification counts it,
+# within one point. The floorplan sizes the core for the area that placement's repair adds.
 set area 0.0
 foreach inst [concat $macros $cells] {
   set box [$inst getBBox]
   set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-verdict utilization [expr {abs($utilization - 53.0) <= 3.0}] [format "%.1f%% (53%% +- 3)" $utilization]
+verdict utilization [expr {abs($utilization - 53.0) <= 1.0}] [format "%.2f%% (53%% +- 1)" $utilization]
 
 # MACRO RING
 # Rows and columns in the planned order, each macro's pin edge facing the core's centre.

@@ -8,9 +8,10 @@ CLOCK_CHECK_CORNER ?= slow
 CLOCK_TREE = CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
   CLOCK_CHECK_CORNER=$(CLOCK_CHECK_CORNER) tests/clock_tree/run
 
-# Cells, diodes, taps and macros over the core, in percent, and the allowed distance in points.
+# Cells, diodes, taps and macros over the core of the placed database, in percent, and the allowed
+# distance in points. The routed figure is printed beside it for information.
 UTILIZATION_TARGET ?= 53
-UTILIZATION_TOLERANCE ?= 2
+UTILIZATION_TOLERANCE ?= 1
 UTILIZATION = UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
   openroad -no_init -exit -threads 1 tests/clock_tree/utilization.tcl
 
@@ -33,12 +34,12 @@ clock-tree-bad:
 
 # UTILIZATION
 utilization:
-	DB=$(DB) $(UTILIZATION)
+	DB=$(PLACED_DB) ROUTED_DB=$(DB) $(UTILIZATION)
 
 # Fails on purpose: the core 12% wider and taller within the same ring.
 utilization-bad:
 	mkdir -p $(LAYOUT_CHECKS_DIR)
-	! DB=$(DB) UTILIZATION_CASE=tests/cases/utilization_wide_core.tcl $(UTILIZATION) > $(LAYOUT_CHECKS_DIR)/utilization_bad.log
+	! DB=$(PLACED_DB) UTILIZATION_CASE=tests/cases/utilization_wide_core.tcl $(UTILIZATION) > $(LAYOUT_CHECKS_DIR)/utilization_bad.log
 	grep -q '^UTILIZATION FAIL: .* below' $(LAYOUT_CHECKS_DIR)/utilization_bad.log
 
 # ROUTING LAYERS
