@@ -75,7 +75,7 @@ route: cts
 	$(STAGE) 5_route flow/route.tcl $(SHARED) $(BUILD_DIR)/4_cts.odb
 
 eco: route
-	$(STAGE) 5_eco flow/eco.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/5_route.odb
+	$(STAGE) 5_eco flow/eco.tcl flow/eco_round.tcl flow/io_delay.tcl $(SHARED) $(BUILD_DIR)/5_route.odb
 
 # Fill and extraction after the first ECO round, for the second.
 extract: eco
@@ -88,7 +88,7 @@ shift: extract
 # The second ECO round, on the first one's own extraction, with the shift-mode cells, then fill
 # and the final database.
 final: shift
-	$(STAGE) 6_final flow/eco2.tcl flow/eco_round.tcl $(SHARED) $(BUILD_DIR)/5_shift.odb
+	$(STAGE) 6_final flow/eco2.tcl flow/eco_round.tcl flow/io_delay.tcl $(SHARED) $(BUILD_DIR)/5_shift.odb
 
 gds: final
 	$(STAGE) 6_gds flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb

@@ -144,3 +144,84 @@ Found during design
      - high
      - Every unit clock runs while the datapath is in reset.
      - every bench run from a random start; gate-level runs
+
+Clock redesign and test-mode outputs
+------------------------------------
+
+The whole sign-off of commit 6bd11e3 left the clock trees, the test-mode
+outputs and the egress hold short of their targets. Cases CR-1 to CR-5 came
+from a reading of that sign-off and of the redesign that followed it; the
+later cases from a review of the scripted clock trees before they entered
+the flow, by a reviewer who had no part in them and had the requirements,
+the plan, the specification, the flow and one trial's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - An early tap for the falling-edge ingress registers, one buffer after the ``ig_clk`` pad, clocks them at about 0.5 ns, 1.7 ns or more ahead of the core sinks in shift mode, where the port skew limit is 1.5 ns; at the fast corner it still clocks after data that enters through the same pad type.
+     - high
+     - No early tap: every link port register takes one latency, from a link tree whose delay chain brings it to the core clock's mean; the falling-edge sinks have a head and chain of their own for the pad's slower falling output. Ingress hold is met by a fixed delay on the 14 ingress inputs.
+     - runs/clock-tree-scripted.rst (link port registers within 0.42 ns, each clock's mean within 0.5 ns of the core's at the fast corner); sign-off clocks check (port skew in every mode)
+   * - CR-2
+     - The TAP launches ``jtag_tdo`` on the falling edge of TCK, 25 ns into the 50 ns shift cycle, which leaves 4.7 ns against 5.8 ns of pads at the slow corner.
+     - high
+     - In test mode TDO comes from the rising-edge shift bit; in functional use it keeps the falling-edge launch of IEEE 1149.1.
+     - ``make test-mode-outputs`` (TDO changes only after rising edges in test mode); ``make func-equivalence``; sign-off slack check (shift output setup)
+   * - CR-3
+     - Macro clock gates hung from taps chosen by latency, not distance: a gate fed from the trunk where it passes ``tab_b0`` would clock that macro about 2 ns before ``coef1``, and both clock pins of every macro count in the skew.
+     - medium
+     - A macro's clock gate is a leaf gate of its unit's distribution, with a head and a leaf buffer like any gate copy, so both clock pins pass the same levels as a flop; early branches get delay cells.
+     - ``make clock-tree`` (both clock pins of every macro in insertion and skew); runs/clock-tree-scripted.rst
+   * - CR-4
+     - Merging each stage's enable with its unit's root enable would put the merged gates at root level, about 1.5 ns ahead of the leaf gates that they replace.
+     - medium
+     - Not used: the scripted tree meets the insertion budget with the two gate levels of the RTL, so the RTL keeps its enables.
+     - runs/clock-tree-scripted.rst (insertion with both gate levels)
+   * - CR-5
+     - A delay on the egress data pins alone leaves ``eg_valid``, ``eg_line`` and ``eg_frame`` launched on the same edge as ``eg_clk``; ``eg_valid`` is the worst output hold endpoint today.
+     - high
+     - The same fixed delay goes behind all 13 egress outputs.
+     - sign-off slack check (output hold at all 13 egress ports in every corner)
+   * - CR-6
+     - The link balance was sized on the platform's clock wire RC; re-timed with the Metal4 and Metal5 layer RC, which matches routed insertion, the 68 link port registers spread 0.627 ns against 0.6 ns, and nothing balanced the link clock after the tree stage.
+     - high
+     - The tree stage estimates clock wires with the Metal4 and Metal5 layer RC; both ECO rounds balance the link clock as well as the core clock on their extractions.
+     - runs/clock-tree-scripted.rst (t8 and t10: link port registers within 0.42 ns); sign-off clocks check
+   * - CR-7
+     - Bisection cuts forced by the fanout alone joined sinks 1.5 mm apart behind one distribution buffer (the falling-edge link branch), so one ingress register came 0.7 ns late and set the link port skew.
+     - high
+     - Cuts go at the widest gap that the fanout allows, and a level takes more groups, up to eight, while any group spreads wider than 500 um per level below it.
+     - runs/clock-tree-scripted.rst (t9, t10)
+   * - CR-8
+     - At the typical corner 41 clock pins on 17 nets slewed past 150 ps: heads driving eight buffers up to 1.7 mm away, and pad buffers clamped 670 um from their pads.
+     - high
+     - Repeaters every 350 um on heads and distribution nets, those nets at double width and spacing, the pad nets at the trunk's triple rule, and pad buffers as near their pads as the ring's placement blockages allow.
+     - runs/clock-tree-scripted.rst (t10: 14 pins over on the estimate, all on the four pads' own nets, which the routed extraction of commit 6bd11e3 kept within the limit); sign-off clocks check (slew)
+   * - CR-9
+     - The balance rounds its delay cells down, so sinks stay up to window plus step early (0.65 ns for a 0.4 ns window), and the specification's "within 0.4 ns" was wrong.
+     - medium
+     - A 0.3 ns window, about 0.55 ns in all, and the specification states it.
+     - runs/clock-tree-scripted.rst (t10: 0.56 ns at the tree stage); ``make clock-tree``
+   * - CR-10
+     - The eg_clk pad's buf_16 stood beside the egress clock gate 2.2 mm from the pad, whose input then slewed 2.0 ns at the typical corner, and the branch latency walk counted the pad as a link sink.
+     - medium
+     - The egress clock gate and its buf_16 stand beside the eg_clk pad; the walk stops at pads.
+     - runs/clock-tree-scripted.rst (t10); sign-off slack check (egress output timing)
+   * - CR-11
+     - The trial's figures came from settings and scripts other than those committed (trunk spacing, group span), and a comment understated the copies that share an enable (up to 58).
+     - medium
+     - The flow's defaults are the trial's settings and the specification's; every trial is logged with the script that ran it.
+     - runs/clock-tree-scripted.rst (t8 onwards ran the flow's script)
+   * - CR-12
+     - The shift stage still made the clock edits that the tree stage now makes (the eg_clk pad buffer, the ingress early tap, the TCK and SPI root delays), so it would stop on names that exist or undo the balance.
+     - low
+     - The shift stage keeps only its repair; the specification's changes list is updated.
+     - the flow's shift stage (its log states cells added and delay cells)
+

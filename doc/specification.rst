@@ -377,8 +377,18 @@ Floorplan
 
 The die is square, with the seal ring 70 um inside its edge, 70 um bond
 pads inside that and 180 um deep I/O cells inside those, so the core starts
-about 340 um in from each edge. The core is sized at 53% utilization
-(standard cells, taps and macros over the core area).
+about 340 um in from each edge. Utilization is 53% of the floorplan and of
+the placed design: standard cells, taps and macros over the core area,
+fillers left out. The floorplan takes the synthesized cell area, adds the
+13.7% that placement's repair added on commit 6bd11e3 (924,312 um2 placed
+against 813,011 um2 synthesized), and sizes the square core for 53%,
+rounded to the nearest whole number of 30.24 um steps (a multiple of the
+0.48 um site and the 3.78 um row). ``make utilization`` judges the placed
+database against 53% within one point and prints the routed figure beside
+it, for information only: the clock tree, timing repair and hold cells come
+after placement. The RTL with the test-mode outputs gives a core of
+2,630.88 um and a die of 3,333.96 um (11.12 mm2, against the outline goal of
+11.2 mm2), and the placed design 53.21% (``make utilization``).
 
 =========== ===========================================================
 side        pads, in order from the corner
@@ -411,16 +421,86 @@ that their routing stays free.
 Clock tree and power grid
 -------------------------
 
-``clk`` enters at the southwest corner. A buffered trunk on Metal4 and
-Metal5 with a non-default rule carries it to the centre of the core, where
-the root clock gates of the units sit, followed by the tree. Insertion from
-the pad must stay within 3.5 ns and skew within 0.7 ns. The budget is 0.3 ns
-for the pad, 0.8 ns for the trunk, 0.3 ns for the root gate, 1.2 ns for the
-tree and 0.3 ns for the leaf gate, 2.9 ns in all, which leaves 0.6 ns. IHP's
-Liberty limits fanout to 8, the clock included. At least 90% of the flops
-sit behind clock gates (``sg13g2_slgcp_1`` through the ``clock_gate``
-wrapper). Idle power rests on the root gates of the datapath units and on
-gating every macro clock when no line is active.
+``clk`` enters at the southwest corner. The flow builds every clock tree
+by script, level by level, so that all sinks of a clock pass the same
+cells. A sink of the core clock passes:
+
+1. the pad;
+2. the trunk: a buf_16 at the inner corner of the macro ring nearest the
+   pad, then one about every 600 um along a vertical run on Metal4 and a horizontal run on
+   Metal5, under a non-default rule of three times the minimum width and
+   spacing, to the weighted centre of the units' loads, where the last
+   buffer drives only the roots beside it;
+3. its unit's root gate (``sg13g2_slgcp_1``) and a buf_16 head beside it;
+   what hangs on the pad without a root gate has a buf_16 in the gate's
+   place;
+4. two distribution levels of buf_16, each buffer at the centre of the at
+   most eight loads that it drives; the loads are split by bisection along
+   the wider side of their spread, at the widest gap that the fanout allows,
+   and a level takes more groups, up to eight, while a group would spread
+   wider than 500 um per level below it; repeaters (buf_16) every 350 um
+   on the long wires of these nets;
+5. a copy of its leaf gate, one for each group of at most 64 of the gate's
+   sinks within 100 um, at the group's centre with a buf_16 head beside it;
+   sinks that hang on a root gate or the pad without a leaf gate are grouped
+   the same way behind a buf_16 and its head;
+6. a leaf buf_8 at the centre of at most eight sinks.
+
+A macro's clock gate counts as a leaf gate with one or two sinks, so both
+clock pins of every macro pass the same levels as a flop. Then delay cells
+of about 0.25 ns go ahead of the highest node of each branch that comes out
+more than 0.3 ns before the latest sink at the slow corner, which leaves
+about 0.55 ns of skew before routing; no branch is made faster. The stage
+estimates clock wires with the layer RC of Metal4 and Metal5, which gave
+the insertion of the routed tree of commit 6bd11e3 within 0.03 ns. Insertion
+from the pad must stay within 3.5 ns and skew within 0.7 ns at the slow
+corner, over every sink and both clock pins of every macro.
+
+The budget at the slow corner, without derate, beside the levels that the
+tree builder made (commit ead0478, runs/clock-tree-buffers.rst) and those of
+the scripted tree (trial t10 of runs/clock-tree-scripted.rst), each at the
+latest sink on placement parasitics:
+
+============ ========= ============================ =========================
+level        plan, ns  tree builder, ns             scripted tree, ns
+============ ========= ============================ =========================
+pad          0.30      0.27                         0.27
+trunk        0.80      1.10 (five buf_16 on a       0.78 (four buf_16, 600 um
+                       diagonal)                    apart, triple width)
+root gate    0.25      0.17                         0.21
+root head    0.20      0.32 (a buf_8 and a buf_4)   0.23
+distribution 0.60      0.98 (four buf_16 levels)    1.03 (two levels and four
+                                                    repeaters)
+leaf gate    0.30      0.19                         0.22
+leaf head    0.15      1.39 for the leaf gate's     0.29
+leaf buffer  0.20      tree of five levels
+latest sink  2.80      4.43                         3.03
+============ ========= ============================ =========================
+
+The heads' and distribution buffers' nets run at double width with their
+repeaters, since at minimum width and without them 64 clock pins slewed
+past the 150 ps limit at the typical corner in a trial. The latest sink
+leaves 0.47 ns for the routed wires. The link, SPI and TCK clocks have the
+same levels from their pads: a buf_16 beside the pad, a chain of delay
+cells, a head, as many distribution levels as their loads need, and the
+leaves. In shift mode one scan clock enters at all four pads, so each chain
+brings its clock's mean latency within a delay cell of the core clock's
+mean at the slow corner, and the port registers of every domain stay within
+the 1.5 ns port skew of shift mode. The falling-edge sinks of a clock, each
+behind an inverter, have a head and a chain of their own, since the input
+pad's falling output takes about 0.55 ns more than its rising one at the
+slow corner. Every link port register thus takes one latency; ingress hold
+is met by a fixed delay on the 14 ingress inputs, and egress hold by a fixed
+delay on the 13 egress outputs, both chains of ``sg13g2_dlygate4sd3_1``
+beside the pads, sized after routing on the extraction one corner at a time
+(the first ECO round; an egress chain that cannot meet hold and keep setup at
+the slow corner is left out). Removal and recovery of the asynchronous
+clears are repaired by a step of their own in the second ECO round, in
+every mode and corner, since timing repair leaves both alone. IHP's Liberty limits fanout to 8, the clock
+included. At least 90% of the flops sit behind clock gates
+(``sg13g2_slgcp_1`` through the ``clock_gate`` wrapper). Idle power rests on
+the root gates of the datapath units and on gating every macro clock when
+no line is active.
 
 Layer directions are Metal1 horizontal, Metal4 vertical, Metal5 horizontal,
 TopMetal1 vertical and TopMetal2 horizontal. The core ring uses TopMetal1
@@ -448,9 +528,10 @@ Changes from the plan
 
 The reports of this design moved a few of the plan's figures:
 
-* The standard cells take 0.79 mm2 after scan replacement, not 0.6 mm2, so
-  53% utilization gives a core of 2,600.64 um and a die of 3,303.72 um
-  instead of about 2,550 and 3,230 um (runs/placement-first.rst).
+* The standard cells take 0.79 mm2 after scan replacement, not 0.6 mm2,
+  and 0.92 mm2 once placed, so 53% utilization gives a core of 2,630.88 um
+  and a die of 3,333.96 um instead of about 2,550 and 3,230 um
+  (runs/placement-first.rst; Floorplan above).
 * ``ACS_UNITS`` is 4, the smallest legal value, because the chip synthesizes
   to 51,350 cells (about 41,000 without buffers) against the planned 32,000
   (runs/synthesis-acs-units.rst).
@@ -465,36 +546,39 @@ The reports of this design moved a few of the plan's figures:
   there for a diode (runs/route-antennas.rst), so a 20 um strip of rows
   stays open in front of those pin edges, 5 um away, under soft blockages
   that keep the placer out.
-* The clock tree misses its budget. At the slow corner the pad takes
-  0.27 ns, the trunk 1.1 ns, the root gate and its driver 0.32 ns, a unit's
-  tree down to its leaf gates about 1.35 ns and a leaf gate's own tree
-  about 1.4 ns, against 0.8 ns for the trunk and 1.2 ns for the tree
-  (runs/clock-tree-buffers.rst). The routed tree reads 4.145 ns of insertion
-  and 0.936 ns of skew (runs/signoff-first.rst).
+* The tree builder's clock tree missed the budget: at the slow corner the
+  pad took 0.27 ns, the trunk 1.1 ns, the root gate and its driver
+  0.32 ns, a unit's tree down to its leaf gates about 1.35 ns and a leaf
+  gate's own tree about 1.4 ns (runs/clock-tree-buffers.rst), and the routed
+  tree read 4.219 ns of insertion and 0.870 ns of skew (runs/signoff-third.rst).
+  The flow now builds every clock tree by script, with the levels and budget
+  given above (runs/clock-tree-scripted.rst). The tree stage estimates clock
+  wires with the layer RC of Metal4 and Metal5, which read the routed
+  insertion of commit 6bd11e3 within 0.03 ns where the platform's clock wire
+  RC read 0.9 ns over.
 * The plan times shift mode only at sign-off. Since the four clock pins
   take one clock there, paths between domains, ``scan_in`` and the reset
   bypass get hold and removal checks that the functional mode never has, so
   the flow repairs them in a stage of its own under the shift constraints
-  (runs/shift-and-second-eco.rst).
-* The TCK and SPI trees each start with two delay cells and a buf_8, about
-  1.3 ns at the slow corner, so that their flops are clocked within 1.5 ns
-  of the mean of the shift-mode port registers. Both clocks are
-  asynchronous to the core in the functional mode.
-* A buf_16 in the core beside the ``ig_clk`` pad drives the link tree, and
-  another drives the ``eg_clk`` pad from the egress clock gate. The drive-1
-  gate put ``eg_clk`` 3 ns behind its data. The loaded ``ig_clk`` pad was
-  taken for the cause of the falling-edge port registers' 1 ns lag, but
-  that lag stayed with the buffer (runs/signoff-second.rst).
-* The lag is the input pad's own: at the slow corner its falling output
-  takes about 0.9 ns against about 0.3 ns for the rising one, and each
-  falling-edge register adds an inverter. The twelve falling-edge ingress
-  registers (``upper_half``) therefore take the link clock from two buf_8
-  fed straight by the pad buffer, ahead of the tree's ten buffer levels
-  (runs/shift-routing.rst). The falling-edge egress registers have the
-  same lag and no such tap yet (runs/signoff-third.rst).
-* Clock edits (the pad buffers, the TCK and SPI root delays, the early tap
-  and the splits of overloaded clock buffers) all come before the shift-mode
-  repair, so that it times the tree as it stays.
+  (runs/shift-and-second-eco.rst). With the old trees the link tree led the
+  core tree by 2.2 ns in shift mode and that stage added about 1,000 delay
+  cells, some on functional data pins; the delay chains of the scripted
+  trees bring every clock to the core clock's mean latency instead.
+* A buf_16 beside each clock pad, or as near as the hard blockages of the
+  macro ring allow, drives the wire into the core, and another drives the
+  ``eg_clk`` pad from the egress clock gate, which stands beside that pad.
+  The drive-1 gate had put ``eg_clk`` 3 ns behind its data.
+* The input pad's falling output takes about 0.55 ns more than its rising
+  one at the slow corner, and each falling-edge register adds an inverter,
+  so the falling-edge sinks of a clock have a head and a delay chain of
+  their own. The early tap that the falling-edge ingress registers took
+  from the ``ig_clk`` pad buffer is gone: it clocked them 1.7 ns or more
+  ahead of the core in shift mode.
+* In test mode the falling-edge half of each egress data pin is held and
+  ``jtag_tdo`` comes from the TAP's rising-edge shift bit, so that every
+  output changes once per tester cycle, after the rising edge (doc/interface.rst).
+  Launched on the falling edge, 25 ns into the 50 ns shift cycle, they
+  missed the shift-mode output budget by 4.99 ns (runs/signoff-third.rst).
 * A clock gate's enable that reaches it with under 0.2 ns to spare gets a
   buf_4 behind each gate of its path that drives a long wire, and SRAM pins
   over their own slew or capacitance limit get a buffer at the pin. Timing

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/eco_round.tcl
+source flow/io_delay.tcl
 set ::clock_tree_built 1
 load_stage 5_route
 routing_layers
@@ -12,5 +13,13 @@ foreach corner {slow fast} {
 report_corners
 
 eco_start
+
+# LINK PORTS
+# Fixed delays after the 14 ingress pads and ahead of the 13 egress pads, sized on the routed
+# extraction one corner at a time. An egress chain that cannot meet hold and keep setup is left
+# out, and sign-off reports the miss.
+delay_ingress_inputs 0.2 $build/5_route
+if {[catch {delay_egress_outputs 0.15 $build/5_route} message]} { puts "Egress delay left out: $message" }
+
 eco_repair 5_eco
 write_db $build/5_eco.odb

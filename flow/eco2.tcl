@@ -1,5 +1,7 @@
+set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
+source flow/io_delay.tcl
 set ::clock_tree_built 1
 load_stage 5_shift
 set block [ord::get_db_block]
@@ -12,6 +14,7 @@ routing_layers
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_extract_$corner.spef
 }
+read_spef -corner typ $build/5_extract.spef
 report_corners
 remove_fillers
 
@@ -132,13 +135,37 @@ buffer_macro_pins
 
 # MARGINS
 # Rerouting after the first round moved slew, capacitance and setup by up to 0.7 ns past what its
-# repair had left, and hold by up to 0.2 ns. This round balances the tree first and then repairs
-# with margins, ahead of the round's own repair.
-balance_clock 0.4 0.25
-balance_clock 0.4 0.25
+# repair had left, and hold by up to 0.2 ns. This round repairs with margins, ahead of the round's
+# own balance and repair.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 
 eco_repair 6_final
 final_views 6_final
+
+# ASYNCHRONOUS CLEARS
+# Removal and recovery are timed in every mode and corner on the final extraction and mended by
+# their own step (flow/io_delay.tcl), since timing repair leaves both alone.
+remove_fillers
+eco_start
+repair_async_clears 0.1 $build/6_final
+eco_place_route 6_final
+final_views 6_final
+
+# FINAL REPAIR
+# The reroute above moves hold, slew and load past what the repair before it left: hold -0.073 ns at
+# the fast corner and slews of 2.521 ns in the whole sign-off of commit 6bd11e3. So the final
+# database is timed again on its own extraction at all three corners, and design rules and then
+# hold are repaired and their cells routed, until nothing is left, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![final_misses]} break
+  puts "Final repair, round $round"
+  remove_fillers
+  eco_start
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin 0.05
+  eco_place_route 6_final
+  final_views 6_final
+}
+if {[final_misses]} { puts "Final repair: misses remain after three rounds" }

@@ -21,17 +21,17 @@ proc eco_start {} {
   global_route -start_incremental
 }
 
-# Balances the tree again on the loaded parasitics, repairs, legalizes only the changed cells and
+# Balances the trees again on the loaded parasitics, repairs, legalizes only the changed cells and
 # reroutes every net on a changed or moved cell. NAME names the route's database and reports.
 proc eco_repair {name} {
-  set block [ord::get_db_block]
   set start [clock seconds]
-  set before $::eco_before
 
   # SKEW
   # Two rounds, as in the tree stage.
-  balance_clock 0.4 0.25
-  balance_clock 0.4 0.25
+  foreach round {1 2} {
+    balance_clock 0.3 0.25
+    balance_clock 0.3 0.25 link_clk
+  }
   report_clock_tree
 
   # REPAIR
@@ -40,6 +40,15 @@ proc eco_repair {name} {
   repair_design
   repair_timing -setup -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin 0.03
+  eco_place_route $name $start
+}
+
+# Legalizes only the cells added, resized or moved since eco_start and reroutes every net on them.
+# NAME names the route's database and reports.
+proc eco_place_route {name {start ""}} {
+  set block [ord::get_db_block]
+  if {$start eq ""} { set start [clock seconds] }
+  set before $::eco_before
   set changed {}
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
@@ -113,4 +122,22 @@ proc final_views {name} {
   report_checks -path_delay max -format full_clock
   report_checks -path_delay min -format full_clock
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Corners whose hold slack is below zero, and pins over their slew or capacitance limit.
+proc final_misses {} {
+  set misses 0
+  foreach corner $::flow_corners {
+    set slack [sta::worst_slack_scene [sta::find_scene $corner] min]
+    if {$slack < 0} {
+      puts [format "Final misses: hold %s ns at the %s corner" [sta::format_time $slack 3] $corner]
+      incr misses
+    }
+  }
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set pins [regexp -all {VIOLATED} $text]
+  if {$pins} { puts "Final misses: $pins slew or capacitance violations" }
+  return [expr {$misses + $pins}]
 }

@@ -4,12 +4,16 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 
 # CORNERS
-# The kit's fast SRAM view is characterised at -55 C, the nearest to the cells' -40 C.
-define_corners slow fast
+# The kit's fast SRAM view is characterised at -55 C, the nearest to the cells' -40 C. A stage that
+# sets ::three_corners before it sources this file times the typical corner too.
+set ::flow_corners [expr {[info exists ::three_corners] && $::three_corners ? {slow typ fast} : {slow fast}}]
+define_corners {*}$::flow_corners
 foreach {corner cells pads macros} {
   slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C
+  typ  sg13g2_stdcell_typ_1p20V_25C   sg13g2_io_typ_1p2V_3p3V_25C    typ_1p20V_25C
   fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
 } {
+  if {$corner ni $::flow_corners} continue
   read_liberty -corner $corner $platform/lib/$cells.lib
   read_liberty -corner $corner $platform/lib/$pads.lib
   foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
@@ -35,16 +39,21 @@ proc read_constraints {} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   set_input_delay -clock core_clk 0.0 [get_ports {test_mode scan_en}]
   set_max_delay 20.0 -from [get_ports {test_mode scan_en}]
+  # test_mode also selects the TDO launch, a path that no tester cycle times.
+  set_false_path -from [get_ports test_mode] -to [get_ports jtag_tdo]
   if {[[ord::get_db_block] findInst scan_lockup_0] ne "NULL"} { read_sdc constraints/lockup.sdc }
 
-  # With both corners in one session, the forwarded egress clock's latency mixes them, so the
-  # egress data ports are left out of repair here. Sign-off judges them one corner at a time.
-  set_false_path -to [get_ports {eg_data[*] eg_valid eg_line[*] eg_frame}]
+  # With both corners in one session, the forwarded egress clock's latency mixes them, so hold at
+  # the egress ports is left out of repair here: fixed delays cover it, sized one corner at a time
+  # (flow/io_delay.tcl). Setup repair still sees those ports and buffers the long wires to their pads.
+  set_false_path -hold -to [get_ports {eg_data[*] eg_valid eg_line[*] eg_frame}]
+  # Ingress hold is met by fixed delays after the pads, not by repair cells on the inputs.
+  set_false_path -hold -from [get_ports {ig_data[*] ig_valid ig_frame}]
 }
 
 # Setup and hold at each corner, after a stage.
 proc report_corners {} {
-  foreach corner {slow fast} {
+  foreach corner $::flow_corners {
     set scene [sta::find_scene $corner]
     puts [format "Timing %s: setup WNS %s TNS %s, hold WNS %s TNS %s" $corner \
       [sta::format_time [sta::worst_slack_scene $scene max] 3] [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 2] \
@@ -79,6 +88,7 @@ proc extract_corners {name} {
     close $spef
     read_spef -corner $corner $::build/${name}_$corner.spef
   }
+  if {"typ" in $::flow_corners} { read_spef -corner typ $::build/$name.spef }
 }
 
 # Diodes where antenna ratios break the rule with 30% to spare. A diode that repair_antennas cannot
@@ -117,17 +127,23 @@ proc route_details {name} {
 }
 
 # Latest and earliest arrival of a clock at each register and macro clock pin, the slow corner's
-# and the fast one's, in ns. Both macro clock pins count, though only one has timing checks.
+# and the fast one's, in ns from the edge that the pin takes. Both macro clock pins count, though
+# only one has timing checks. A pin behind an odd number of inverters takes the falling edge, half
+# a period after the rising one.
 proc clock_sink_latencies {clock} {
   sta::worst_slack_cmd max
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
   set latencies {}
-  foreach pin [concat [all_registers -clock $clock -clock_pins] [get_pins -quiet */A_BIST_CLK]] {
+  set bist_pins [expr {$clock eq "core_clk" ? [get_pins -quiet */A_BIST_CLK] : {}}]
+  foreach pin [concat [all_registers -clock $clock -clock_pins] $bist_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    set offset [expr {[lindex [clock_root $db_pin] 1] % 2 ? $half : 0.0}]
     set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
     set arrivals {}
-    while {[$iterator has_next]} { lappend arrivals [expr {[[$iterator next] arrival] * 1e9}] }
+    while {[$iterator has_next]} { lappend arrivals [expr {[[$iterator next] arrival] * 1e9 - $offset}] }
     $iterator finish
     if {[llength $arrivals]} {
-      dict set latencies [sta::sta_to_db_pin $pin] [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+      dict set latencies $db_pin [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
     }
   }
   return $latencies
@@ -154,11 +170,11 @@ proc clock_input {inst} {
   }
 }
 
-# Delay cells go in front of the highest node of the core clock's tree whose whole branch is early,
+# Delay cells go in front of the highest node of a clock's tree whose whole branch is early,
 # until every sink at the slow corner is within WINDOW ns of the latest, as the parasitics already
 # loaded give them. STEP is a delay cell's expected delay. The walk up from each sink ends at the
 # pad, where nothing is added.
-proc balance_clock {window step} {
+proc balance_clock {window step {clock core_clk}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   if {![info exists ::clock_delays]} {
@@ -167,7 +183,7 @@ proc balance_clock {window step} {
       if {[regexp {^clock_delay_(\d+)$} [$inst getName] -> index]} { set ::clock_delays [expr {max($::clock_delays, $index)}] }
     }
   }
-  set latencies [clock_sink_latencies core_clk]
+  set latencies [clock_sink_latencies $clock]
   set latest [tcl::mathfunc::max {*}[lmap pair [dict values $latencies] { lindex $pair 0 }]]
   set need {}
   set parent {}
@@ -219,7 +235,7 @@ proc balance_clock {window step} {
     $input connect $net
     incr cells $count
   }
-  puts [format "Clock balance: latest %.3f ns, %d delay cells" $latest $cells]
+  puts [format "Clock balance %s: latest %.3f ns, %d delay cells" $clock $latest $cells]
 }
 
 # Unconstrained endpoints or unclocked registers stop the flow.

@@ -1,0 +1,460 @@
+# CORNER SESSIONS
+# With two corners in one session, OpenSTA gives the forwarded egress clock the latency of one
+# corner at both. Every figure here therefore comes from sessions that load one corner's Liberty
+# alone, as sign-off does.
+set io_corners {
+  slow    {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typical {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
+  fast    {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+
+# Writes the database as it stands and times it in one openroad session for each mode and corner.
+# SPEF names an extraction (SPEF_slow.spef, SPEF.spef, SPEF_fast.spef), or is empty for placement
+# parasitics. Returns a dict from {mode corner} to the records that QUERY printed there.
+proc time_corners {modes query spef} {
+  set database $::build/io_delay.odb
+  write_db $database
+  file mkdir $::build/logs
+  set jobs {}
+  foreach mode $modes {
+    foreach corner [dict keys $::io_corners] {
+      set script $::build/io_delay_${mode}_$corner.tcl
+      set output [open $script w]
+      puts $output [list set ::platform $::platform]
+      puts $output [list set ::build $::build]
+      puts $output [list source flow/io_delay.tcl]
+      puts $output [list corner_session $corner $mode $database $spef $query]
+      close $output
+      lappend jobs [list $mode $corner $script $::build/logs/io_delay_${mode}_$corner.log]
+    }
+  }
+
+  set results {}
+  set width [expr {max(1, $::env(NUM_CORES))}]
+  for {set first 0} {$first < [llength $jobs]} {incr first $width} {
+    set batch [lrange $jobs $first [expr {$first + $width - 1}]]
+    set command "pids=;"
+    foreach job $batch {
+      lassign $job mode corner script log
+      append command " openroad -no_init -threads 1 -exit $script > $log 2>&1 & pids=\"\$pids \$!\";"
+    }
+    append command { failed=0; for pid in $pids; do wait $pid || failed=1; done; exit $failed}
+    set status [catch {exec bash -c $command}]
+
+    # A session that stopped early, or printed no end record, stops the stage.
+    foreach job $batch {
+      lassign $job mode corner script log
+      set records {}
+      set complete 0
+      set source [open $log]
+      foreach line [split [read $source] \n] {
+        if {![string match "IO_DELAY *" $line]} continue
+        if {[lindex $line 1] eq "end"} {
+          set complete 1
+        } else {
+          lappend records [lrange $line 1 end]
+        }
+      }
+      close $source
+      if {$status || !$complete} { error "timing session $mode $corner failed, see $log" }
+      dict set results [list $mode $corner] $records
+      file delete $script
+    }
+  }
+  file delete $database
+  return $results
+}
+
+# One session: the corner's Liberty, the database, its parasitics and the mode's constraints, then
+# QUERY. Records go out as Tcl lists that start with IO_DELAY.
+proc corner_session {corner mode database spef query} {
+  lassign [dict get $::io_corners $corner] cells pads macros
+  read_liberty $::platform/lib/$cells.lib
+  read_liberty $::platform/lib/$pads.lib
+  set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+  foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    read_liberty $sram/lib/${macro}_$macros.lib
+  }
+  read_db $database
+
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  if {$mode ne "shift" && [[ord::get_db_block] findInst scan_lockup_0] ne "NULL"} { read_sdc constraints/lockup.sdc }
+
+  source $::platform/setRC.tcl
+  set ::io_spef $spef
+  if {$spef eq ""} {
+    estimate_parasitics -placement
+  } else {
+    read_spef $spef[dict get {slow _slow typical {} fast _fast} $corner].spef
+  }
+  {*}$query
+  puts [list IO_DELAY end]
+}
+
+# DELAY CELLS
+# sg13g2_dlygate4sd3_1 gives the most delay per cell and per area in the kit, so a chain stays
+# short. Buffers spread as much across corners and would take five times as many cells. The
+# figures below are its Liberty delay at 0.1 ns input slew into a light load, in ns.
+set io_delay_master sg13g2_dlygate4sd3_1
+set io_delay_ns {slow 0.58 typical 0.39 fast 0.27}
+
+# An egress chain ends in a buf_8 that drives the wire over the macro column to the pad. Driven by
+# a drive-1 cell, that wire and the pad's 42 fF gave the pad a 1.9 ns input edge at the slow
+# corner, which made its own delay 1.1 ns longer and took that much from output setup.
+set io_pad_driver sg13g2_buf_8
+
+# Puts a chain of cells of MASTERS, in order, between NET and the input pins LOADS, all at
+# LOCATION. Cells are named PREFIX_N and their output nets PREFIX_net_N, numbered on from those
+# that exist.
+proc add_delay_cells {net loads masters prefix location} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_[expr {$index + 1}]] ne "NULL"} { incr index }
+  foreach master $masters {
+    incr index
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    [$cell findITerm X] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# The point of a placement row nearest PIN, 5 um in from the row's end.
+proc row_point {pin} {
+  set block [ord::get_db_block]
+  set inset [expr {5 * [$block getDefUnits]}]
+  set box [$pin getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set point_x [expr {min(max($x, [$row_box xMin] + $inset), [$row_box xMax] - $inset)}]
+    set point_y [$row_box yMin]
+    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $point_x $point_y] }
+  }
+  return [lrange $best 1 2]
+}
+
+# LINK PORTS
+proc link_ports {side} {
+  set patterns [dict get {egress {eg_data[*] eg_valid eg_line[*] eg_frame} ingress {ig_data[*] ig_valid ig_frame}} $side]
+  set ports [lmap port [get_ports $patterns] { get_full_name $port }]
+  if {[llength $ports] != [dict get {egress 13 ingress 14} $side]} { error "[llength $ports] $side ports found" }
+  return $ports
+}
+
+# Adds COUNT delay cells at the core side of PORT's pad: between the pad and its driver for an
+# output, between the pad and its loads for an input. They stand at the row point nearest the pad
+# and are named SIDE_delay_PORT_N (egress_delay_eg_valid_1). A chain that exists grows at its
+# input end, so that an egress chain keeps its buf_8 at the pad.
+proc delay_port {side port count} {
+  set block [ord::get_db_block]
+  set pad ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} { set pad [$iterm getInst] }
+  }
+  if {$pad eq ""} { error "$port: no pad" }
+  set prefix ${side}_delay_[string map {[ _ ] {}} $port]
+  set masters [lrepeat $count $::io_delay_master]
+
+  # Chain head
+  set head ""
+  if {$side eq "egress"} {
+    set pin [$pad findITerm c2p]
+    set driver [[$pin getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match ${prefix}_\[0-9\]* [[$driver getInst] getName]]} {
+      set head [$driver getInst]
+      set driver [[[$head findITerm A] getNet] getFirstOutput]
+    }
+  } else {
+    set pin [$pad findITerm p2c]
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[string match ${prefix}_\[0-9\]* [[$iterm getInst] getName]]} { set head [$iterm getInst] }
+    }
+  }
+
+  if {$head ne ""} {
+    set net [[$head findITerm A] getNet]
+    set loads [list [$head findITerm A]]
+  } elseif {$side eq "egress"} {
+    set net [$pin getNet]
+    set loads [list $pin]
+    lappend masters $::io_pad_driver
+  } else {
+    set net [$pin getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
+    }
+  }
+  add_delay_cells $net $loads $masters $prefix [row_point $pin]
+}
+
+# Session query: the worst hold and setup slack of each port of SIDE, as it stands and then with
+# one delay cell more at every port, up to STEPS more. Records: port STEP PORT HOLD SETUP.
+proc port_slacks {side steps} {
+  set ports [link_ports $side]
+  set direction [dict get {egress -to ingress -from} $side]
+  for {set step 0} {$step <= $steps} {incr step} {
+    if {$step > 0} {
+      foreach port $ports { delay_port $side $port 1 }
+      if {$::io_spef eq ""} { estimate_parasitics -placement }
+    }
+    foreach port $ports {
+      set slacks {}
+      foreach delay {min max} {
+        set paths [find_timing_paths $direction [get_ports $port] -path_delay $delay -group_path_count 1]
+        if {![llength $paths]} { error "$port: no $delay path" }
+        lappend slacks [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+      }
+      puts [list IO_DELAY port $step $port {*}$slacks]
+    }
+  }
+}
+
+# Worst hold and setup slack over the port records of one step, and the port with the worst hold.
+proc worst_port {records step} {
+  set hold Inf
+  set setup Inf
+  set worst ""
+  foreach record $records {
+    lassign $record kind record_step port port_hold port_setup
+    if {$kind ne "port" || $record_step != $step} continue
+    if {$port_hold < $hold} {
+      set hold $port_hold
+      set worst $port
+    }
+    set setup [expr {min($setup, $port_setup)}]
+  }
+  return [list $hold $setup $worst]
+}
+
+# The same chain goes behind every port of SIDE. The first cell also takes over the wire to the pad
+# or from it, so its gain differs from that of each further cell, and both are measured: with H0,
+# H1 and H2 the worst hold slack at a corner with no, one and two cells, that corner needs none if
+# H0 reaches MARGIN, else one, else 1 + (MARGIN - H1) / (H2 - H1) rounded up. The chain takes the
+# most that any corner needs. Setup at the slow corner must keep 1 ns, or the stage stops.
+proc delay_link_ports {side margin spef} {
+  set label [string totitle $side]
+  set floor 1.0
+  set measured [time_corners func [list port_slacks $side 2] $spef]
+  set count 0
+  foreach corner [dict keys $::io_corners] {
+    set records [dict get $measured [list func $corner]]
+    lassign [worst_port $records 0] hold setup port
+    lassign [worst_port $records 1] hold_one setup_one
+    lassign [worst_port $records 2] hold_two setup_two
+    set step [expr {$hold_two - $hold_one}]
+    if {$hold_one <= $hold || $step <= 0.0} { error "$label delay $corner: a delay cell gained no hold slack" }
+    if {$hold >= $margin} {
+      set needed 0
+    } elseif {$hold_one >= $margin} {
+      set needed 1
+    } else {
+      set needed [expr {1 + int(ceil(($margin - $hold_one) / $step))}]
+    }
+    set count [expr {max($count, $needed)}]
+    puts [format "%s delay %s: hold %.3f ns at %s, setup %.3f ns; the first cell adds %.3f ns of hold slack, each further one %.3f ns; %d cells needed" \
+      $label $corner $hold $port $setup [expr {$hold_one - $hold}] $step $needed]
+    if {$corner eq "slow"} { set setups [list $setup $setup_one $setup_two] }
+  }
+  lassign $setups setup setup_one setup_two
+  set expected [expr {$count == 0 ? $setup : $setup_one - ($count - 1) * ($setup_one - $setup_two)}]
+  if {$expected < $floor} {
+    error [format "%s delay: %d cells would leave %.3f ns of setup at the slow corner" $label $count $expected]
+  }
+  set ports [link_ports $side]
+  puts [format "%s delay: %d %s at each of %d ports for %.2f ns of hold margin" $label $count $::io_delay_master [llength $ports] $margin]
+  if {$count == 0} { return 0 }
+
+  # A corner left a few picoseconds short gets up to two more cells.
+  foreach port $ports { delay_port $side $port $count }
+  for {set extra 0} {1} {incr extra} {
+    set timed [time_corners func [list port_slacks $side 0] $spef]
+    set short 0
+    foreach corner [dict keys $::io_corners] {
+      lassign [worst_port [dict get $timed [list func $corner]] 0] hold setup port
+      puts [format "%s delay %s with %d cells: hold %.3f ns at %s, setup %.3f ns" $label $corner $count $hold $port $setup]
+      if {$hold < $margin} { set short 1 }
+      if {$corner eq "slow" && $setup < $floor} { error [format "%s delay: setup %.3f ns at the slow corner" $label $setup] }
+    }
+    if {!$short} break
+    if {$extra == 2} { error "$label delay: hold under [format %.2f $margin] ns with $count cells" }
+    foreach port $ports { delay_port $side $port 1 }
+    incr count
+  }
+  return $count
+}
+
+# EGRESS OUTPUTS
+# At the fast corner the eg_clk pad's rising edge into the 5 pF board load takes about 0.64 ns
+# longer than a falling data bit, so data launched on an edge of the link clock reached its pin
+# before that edge of eg_clk. A fixed chain beside each of the 13 egress pads covers that at every
+# corner. Timing repair cannot do it, because it sees both corners at once.
+#
+# Both chains are sized from the clock nets' parasitics, so they need an extraction that holds the
+# ig_clk and eg_clk pad buffers. A placement estimate put the link tree and the eg_clk pad about
+# 1 ns late at the slow corner, and an extraction from before the buffers were added left their
+# nets without parasitics and eg_clk 0.3 ns early at the fast corner.
+proc delay_egress_outputs {margin {spef ""}} {
+  delay_link_ports egress $margin $spef
+}
+
+# INGRESS INPUTS
+# Ingress data may change at the very edge that captures it (minimum input delay 0), so its hold
+# slack is the pad and wire delay less the link tree's latency. A fixed chain after each of the 14
+# ingress pads meets it against the tree as it stands, and every link port register keeps the one
+# latency of that tree.
+proc delay_ingress_inputs {margin {spef ""}} {
+  delay_link_ports ingress $margin $spef
+}
+
+# ASYNCHRONOUS CLEARS
+# Session query: the worst removal and recovery slack at the asynchronous pins, and each endpoint
+# under MARGIN with its worst path as pin and arrival pairs. Records: worst CHECK SLACK, and
+# CHECK ENDPOINT SLACK POINTS.
+proc clear_slacks {margin} {
+  set pins [all_registers -async_pins]
+  foreach {check delay} {removal min recovery max} {
+    set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} { error "no $check path" }
+    puts [list IO_DELAY worst $check [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]]
+    foreach path [find_timing_paths -to $pins -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+      set points [lmap point [get_property $path points] { list [get_full_name [get_property $point pin]] [get_property $point arrival] }]
+      puts [list IO_DELAY $check [get_full_name [get_property $path endpoint]] [get_property $path slack] $points]
+    }
+  }
+}
+
+# The slowest stage of a path, from a standard cell's input pin on it to the next cell's input
+# pin. Returns that cell's name, its output pin and the stage's delay in ns, or nothing. Pads,
+# registers and clock gates are passed over.
+proc slowest_stage {points} {
+  set block [ord::get_db_block]
+  set slowest ""
+  set delay 0.0
+  for {set index 0} {$index < [llength $points] - 2} {incr index} {
+    lassign [lindex $points $index] pin arrival
+    lassign [lindex $points [expr {$index + 1}]] output
+    lassign [lindex $points [expr {$index + 2}]] next_pin next_arrival
+    if {[string first / $pin] < 0 || [string first / $output] < 0} continue
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set output_iterm [sta::sta_to_db_pin [get_pins $output]]
+    if {$iterm eq "NULL" || $output_iterm eq "NULL" || [$iterm getInst] ne [$output_iterm getInst]} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isCore]} continue
+    if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} continue
+    if {$next_arrival - $arrival > $delay} {
+      set delay [expr {$next_arrival - $arrival}]
+      set slowest [list [$inst getName] $output]
+    }
+  }
+  if {$slowest eq ""} { return {} }
+  return [list {*}$slowest $delay]
+}
+
+# The flow's repair times removal and recovery only in the functional mode, and no step after the
+# shift stage times the shift mode again. The whole sign-off of commit 6bd11e3 still found removal
+# 0.012 ns short at spi_cs_n and shift recovery 0.152 ns short from rst_n, so this step judges both
+# checks in every mode after the last repair.
+#
+# Removal endpoints under MARGIN get delay cells on a branch of their clear net that feeds only
+# them, so the other endpoints keep their recovery. A branch takes (MARGIN - slack) / (a cell's
+# delay at the corner of that slack) cells, rounded up, for its worst endpoint. For a recovery
+# endpoint under MARGIN, the slowest stage of its worst path gets its cell one size up, or, for a
+# delay cell or a cell at its largest size, a buf_4 beside it that drives its net. Up to three
+# rounds of changes are made.
+proc repair_async_clears {margin {spef ""}} {
+  set block [ord::get_db_block]
+  set buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+  set um [$block getDefUnits]
+  for {set round 1} {1} {incr round} {
+    set timed [time_corners {func bist shift} [list clear_slacks $margin] $spef]
+    set worst {}
+    set removal {}
+    set recovery {}
+    dict for {key records} $timed {
+      foreach record $records {
+        lassign $record check endpoint slack points
+        if {$check eq "worst"} {
+          dict set worst $key $endpoint $slack
+          continue
+        }
+        if {[dict exists [set $check] $endpoint] && [lindex [dict get [set $check] $endpoint] 0] <= $slack} continue
+        dict set $check $endpoint [list $slack $key $points]
+      }
+    }
+    puts [format "Asynchronous clears, timing %d: %d removal and %d recovery endpoints under %.2f ns" \
+      $round [dict size $removal] [dict size $recovery] $margin]
+    if {$round > 3 || [dict size $removal] + [dict size $recovery] == 0} break
+
+    # REMOVAL
+    set branches {}
+    set counts {}
+    dict for {endpoint entry} $removal {
+      lassign $entry slack key
+      set count [expr {int(ceil(($margin - $slack) / [dict get $::io_delay_ns [lindex $key 1]]))}]
+      puts [format "Removal %s: %.3f ns (%s)" $endpoint $slack [join $key " "]]
+      set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
+      set net_name [[$iterm getNet] getName]
+      dict lappend branches $net_name $iterm
+      if {![dict exists $counts $net_name] || [dict get $counts $net_name] < $count} { dict set counts $net_name $count }
+    }
+    dict for {net_name iterms} $branches {
+      set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+      set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      add_delay_cells [$block findNet $net_name] $iterms [lrepeat [dict get $counts $net_name] $::io_delay_master] clear_delay $location
+      puts "Removal: [dict get $counts $net_name] delay cells between $net_name and [llength $iterms] of its clear pins"
+    }
+
+    # RECOVERY
+    set done {}
+    dict for {endpoint entry} $recovery {
+      lassign $entry slack key points
+      lassign [slowest_stage $points] inst_name output delay
+      puts [format "Recovery %s: %.3f ns (%s), slowest stage %s %.3f ns" $endpoint $slack [join $key " "] $inst_name $delay]
+      if {$inst_name eq "" || [dict exists $done $inst_name]} continue
+      dict set done $inst_name 1
+      set inst [$block findInst $inst_name]
+      set master [[$inst getMaster] getName]
+      set larger ""
+      if {[regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive] && ![string match *dlygate* $family]} {
+        foreach candidate [[ord::get_db] getLibs] {
+          foreach cell [$candidate getMasters] {
+            if {[regexp "^${family}_(\\d+)\$" [$cell getName] -> size] && $size > $drive && ($larger eq "" || $size < [lindex $larger 0])} {
+              set larger [list $size $cell]
+            }
+          }
+        }
+      }
+      if {$larger ne ""} {
+        $inst swapMaster [lindex $larger 1]
+        puts "Recovery: $inst_name from $master to [[lindex $larger 1] getName]"
+      } else {
+        set net [get_nets -of_objects [get_pins $output]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $buffer -net $net -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
+          -buffer_name clear_buffer_ -net_name clear_buffer_net_
+        puts "Recovery: a buf_4 drives the net of $inst_name"
+      }
+    }
+  }
+
+  foreach mode {func bist shift} {
+    foreach corner [dict keys $::io_corners] {
+      set slacks [dict get $worst [list $mode $corner]]
+      puts [format "Asynchronous clears %s %s: removal %.3f ns, recovery %.3f ns" $mode $corner \
+        [dict get $slacks removal] [dict get $slacks recovery]]
+    }
+  }
+}
