@@ -16,9 +16,9 @@ eco_start
 
 # LINK PORTS
 # Fixed delays after the 14 ingress pads and ahead of the 13 egress pads, sized on the routed
-# extraction one corner at a time. An egress chain that cannot meet hold and keep setup is left
-# out, and sign-off reports the miss.
-delay_ingress_inputs 0.2 $build/5_route
+# extraction one corner at a time. A chain that cannot meet hold and keep setup is left out, and
+# sign-off reports the miss.
+if {[catch {delay_ingress_inputs 0.2 $build/5_route} message]} { puts "Ingress delay left out: $message" }
 if {[catch {delay_egress_outputs 0.15 $build/5_route} message]} { puts "Egress delay left out: $message" }
 
 eco_repair 5_eco

@@ -44,4 +44,7 @@ shift stage, clock edits     6bd11e3 shift        0.000   0.00     0.050  -     
 second round, nets made anew 6bd11e3 final        -0.209  -0.44    -0.073 -        0     no net        shift-routing.rst
                                                                                          unrouted
 whole sign-off, all routed   6bd11e3 sign-off     -0.209  -0.23    -0.073 -        0     57.28%        signoff-third.rst
+clock tree, scripted,        5c25dd0 clock tree   -0.049  -0.55    -0.007 -        -     53.21%        clock-tree-scripted.rst
+  t1 to t10, insertion                                                                   placed
+  3.029 ns, skew 0.559 ns
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
