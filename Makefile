@@ -61,6 +61,7 @@ include tests/checks.mk
 include tests/test_mode.mk
 include tests/layout.mk
 include tests/power.mk
+include tests/handoff.mk
 
 # The test command of the README, and of CI.
 ci: model-test function ci-flow early four-state test-mode-outputs func-equivalence
@@ -94,7 +95,7 @@ gds: final
 	$(STAGE) 6_gds flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb
 
 # Timing models for each corner, the abstract, the netlist, the SDC and the SPEF files.
-views: final
+views: gds
 	for corner in slow typ fast; do \
 	  CORNER=$$corner openroad -no_init -exit -threads $(NUM_CORES) flow/views.tcl > $(BUILD_DIR)/logs/6_views_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/logs/6_views_$$corner.log; exit 1; }; \
@@ -108,7 +109,7 @@ signoff-run: gds
 
 final-checks: final
 	$(MAKE) -k -j 3 NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v DB=$(BUILD_DIR)/6_final.odb \
-	  scan-shift bist-netlist gating-share clock-tree utilization routing-layers power-ratios
+	  scan-shift bist-netlist bist-netlist-faults gating-share clock-tree utilization routing-layers power-ratios
 
 # Writes runs/layout.png from a stage's database: macros blue, pads grey, cells green, clock cells red.
 PICTURE_DB ?= $(BUILD_DIR)/6_final.odb

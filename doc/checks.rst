@@ -14,10 +14,21 @@ gating share              flops behind clock gates, at least 90%        gating-s
 scan shift                every chain of a netlist shifts a pattern     scan-shift, scan-shift-bad
 BIST on a netlist         March C- through JTAG on all twelve macros    bist-netlist, bist-netlist-bad
 clock tree                insertion and skew of the core clock          clock-tree, clock-tree-bad
-utilization               cells and macros over the core                utilization, utilization-bad
+utilization               cells and macros over the placed core         utilization, utilization-bad
 power ratios              idle and two-line power against full load     power-ratios, power-ratios-bad
 routing layers            routed wires on Metal5 and below              routing-layers, routing-layers-bad
+test-mode outputs         egress pins and TDO change only after rising  test-mode-outputs,
+                          edges in test mode                            test-mode-outputs-bad
+functional equivalence    egress and TAP unchanged in functional use    func-equivalence,
+                          since the freeze (formal)                     func-equivalence-bad
+BIST stuck bits           each macro logs its own injected stuck bit    bist-netlist-faults,
+                          and no other macro fails                      bist-netlist-faults-bad
+hand-off views            every view of make views exists and loads     views-check, views-check-bad
 ========================= ============================================= ==========================
+
+``make power-figures`` and ``make egress-timing`` print the power table and
+eg_clk against the egress outputs at each corner for doc/integration.rst;
+they judge nothing beyond the power ratios.
 
 Clock tree and utilization
 --------------------------
@@ -87,7 +98,11 @@ but fillers (``sg13g2_fill_*``) and decaps (``sg13g2_decap_*``) do not,
 because they only occupy gaps. Pads, bond pads and the seal ring stand
 outside the core and do not count.
 
-The check passes when utilization is within 2 points of 53%. It also gives
+The specification's 53% is the floorplan's and the placed design's figure,
+so the check judges the placed database (``PLACED_DB``, by default
+``3_place.odb``) and passes when it is within one point of 53%. It prints the
+routed database's figure (``DB``) beside it for information only, since the
+clock trees, timing repair and hold cells come after placement. It also gives
 the core that would hold the present cells and macros at exactly 53% (same
 aspect ratio) and the die that follows with the pad ring's present width on
 each side, so that a change of the floorplan can be sized from it.
@@ -99,7 +114,7 @@ parameter (make variable)       value      meaning
 ``CLOCK_SKEW_MAX``              0.7 ns     latest minus earliest, slow, no derate
 ``CLOCK_CHECK_CORNER``          slow       the corner that is judged
 ``UTILIZATION_TARGET``          53%        specification's core utilization
-``UTILIZATION_TOLERANCE``       2 points   allowed distance from the target
+``UTILIZATION_TOLERANCE``       1 point    allowed distance from the target
 =============================== ========== ===============================
 
 ``make clock-tree-bad`` puts one coefficient macro's clock pins behind

@@ -29,12 +29,24 @@ read_spef $build/$spef
 # TIMING MODEL
 write_timing_model -library_name indri_feq_$corner -cell_name indri_feq $views/indri_feq_$corner.lib
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# ABSTRACT, NETLIST, LAYOUT AND PARASITICS
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/indri_feq.lef
   write_verilog $views/indri_feq.v
-  write_sdc -no_timestamp $views/indri_feq.sdc
+  file copy -force $build/6_final.gds $views/indri_feq.gds
   file copy -force $build/6_final.spef $views/indri_feq_typ.spef
   file copy -force $build/6_final_slow.spef $views/indri_feq_slow.spef
   file copy -force $build/6_final_fast.spef $views/indri_feq_fast.spef
+
+  # CONSTRAINTS BY MODE
+  # Every set_mode starts a mode with no constraints, and the first one also drops the default
+  # mode that holds the functional constraints, so those are written before it.
+  write_sdc -no_timestamp $views/indri_feq_func.sdc
+  set_mode shift
+  read_sdc constraints/shift.sdc
+  write_sdc -no_timestamp $views/indri_feq_shift.sdc
+  set_mode bist
+  read_sdc constraints/bist.sdc
+  read_sdc constraints/lockup.sdc
+  write_sdc -no_timestamp $views/indri_feq_bist.sdc
 }

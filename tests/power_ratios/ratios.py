@@ -72,16 +72,19 @@ def main():
     parser.add_argument('--idle', required=True)
     parser.add_argument('--two-lines', required=True)
     parser.add_argument('--workload', required=True)
+    parser.add_argument('--peak')
     parser.add_argument('--output', required=True)
     arguments = parser.parse_args()
     paths = {'idle': arguments.idle, 'two_lines': arguments.two_lines, 'workload': arguments.workload}
+    if arguments.peak:
+        paths['peak'] = arguments.peak
 
     try:
         runs = {name: read_report(path) for name, path in paths.items()}
         for key in ('netlist', 'parasitics'):
             if len({run[key] for run in runs.values()}) != 1:
                 raise Broken(f'the reports differ in their {key}')
-        for category in ('cells', 'sram'):
+        for category in ('cells', 'sram', 'total'):
             if runs['workload'][category] <= 0.0:
                 raise Broken(f'full-load {category} power is {runs["workload"][category]} mW')
     except Broken as error:
@@ -100,8 +103,15 @@ def main():
     for name, run in runs.items():
         lines.append(f'{name:<10} {run["window"]:>10.1f} {run["cells"]:>10.3f} {run["sram"]:>10.3f} '
                      f'{run["pads"]:>10.3f} {run["total"]:>10.3f}')
-    lines += ['', f'{"share of full load":<18} {"measured":>10} {"limit":>10}']
 
+    lines += ['', f'{"share of full load":<18} {"cells":>10} {"SRAM":>10} {"total":>10}']
+    for name, run in runs.items():
+        if name == 'workload':
+            continue
+        shares = [100.0 * run[category] / full_load[category] for category in ('cells', 'sram', 'total')]
+        lines.append(f'{name:<18} ' + ' '.join(f'{share:>9.1f}%' for share in shares))
+
+    lines += ['', f'{"target":<18} {"measured":>10} {"limit":>10}']
     over = []
     for label, name, category, limit in LIMITS:
         share = 100.0 * runs[name][category] / full_load[category]
@@ -110,6 +120,7 @@ def main():
             over.append(label)
         lines.append(f'{label:<18} {share:>9.1f}% {limit:>9.0f}%  {verdict}')
 
+    lines += ['', 'SRAM and total figures rest on the SRAM Liberty power tables and are estimates.']
     lines.append('')
     if over:
         lines.append(f'POWER RATIOS FAIL: {", ".join(over)} over the limit')

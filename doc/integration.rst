@@ -1,0 +1,435 @@
+Indri-FEQ integration notes
+===========================
+
+Indri-FEQ is a flat chip in IHP SG13G2: a square die of 3,333.96 um with a
+seal ring, 64 pads with 70 um bond pads, a core of 2,630.88 um that holds
+twelve single-port SRAM macros and about 51,000 standard cells, and a core
+clock of 103 MHz. These notes give what chip and board integration need
+from it: pins, supplies, clocks, port timing, test, power and the hand-off
+views.
+
+The design is **not signed off**. Every figure below comes from the final
+database of commit 6bd11e3, the last one routed and run through the whole
+sign-off (runs/signoff-third.rst), and names the run that gave it; that
+database has a die of 3,303.72 um and a core of 2,600.64 um, so pad
+positions along each side move by up to 30 um with the larger outline. The
+work after that commit changes the RTL (test-mode outputs), the floorplan
+and the clock trees, so the figures will move. Where integration needs a figure from the final database, the table
+has a column for it that the same make target fills. The misses that stand
+are listed at the end.
+
+Pinout
+------
+
+Positions are the centres of the bond pads in the abstract from
+``make views``, in um from the die's lower left corner: along x on the
+south and north sides, along y on the west and east sides. Each side lists
+its pads from the corner it starts at.
+
+======= ===== ========================= ====================== ======================
+side    order pad                       cell                   position (um)
+======= ===== ========================= ====================== ======================
+south   1     clk                       sg13g2_IOPadIn         584
+south   2     rst_n                     sg13g2_IOPadIn         888
+south   3-6   VDD, VSS, VDD, VSS        sg13g2_IOPadVdd, Vss   1,192 to 2,104
+south   7-8   IOVDD, IOVSS              sg13g2_IOPadIOVdd, Vss 2,408 and 2,712
+west    1     ig_clk                    sg13g2_IOPadIn         417
+west    2-13  ig_data[0] to ig_data[11] sg13g2_IOPadIn         554 to 2,061
+west    14-15 ig_valid, ig_frame        sg13g2_IOPadIn         2,198 and 2,335
+west    16-19 VDD, VSS, IOVDD, IOVSS    supply                 2,472 to 2,883
+east    1     eg_clk                    sg13g2_IOPadOut16mA    424
+east    2-9   eg_data[0] to eg_data[7]  sg13g2_IOPadOut16mA    568 to 1,576
+east    10    eg_valid                  sg13g2_IOPadOut16mA    1,720
+east    11-13 eg_line[0] to eg_line[2]  sg13g2_IOPadOut16mA    1,864 to 2,152
+east    14    eg_frame                  sg13g2_IOPadOut16mA    2,296
+east    15-18 VDD, VSS, IOVDD, IOVSS    supply                 2,440 to 2,872
+north   1-3   spi_sclk, spi_cs_n,       sg13g2_IOPadIn         417 to 691
+              spi_mosi
+north   4     spi_miso                  sg13g2_IOPadOut16mA    828
+north   5-7   jtag_tck, jtag_tms,       sg13g2_IOPadIn         965 to 1,239
+              jtag_tdi
+north   8     jtag_tdo                  sg13g2_IOPadOut16mA    1,376
+north   9-13  jtag_trst_n, test_mode,   sg13g2_IOPadIn         1,513 to 2,061
+              scan_en, scan_in[0],
+              scan_in[1]
+north   14-15 scan_out[0], scan_out[1]  sg13g2_IOPadOut16mA    2,198 and 2,335
+north   16-19 VDD, VSS, IOVDD, IOVSS    supply                 2,472 to 2,883
+======= ===== ========================= ====================== ======================
+
+The south side runs west to east, the west and east sides south to north,
+and the north side west to east. The pad pitch is 304 um on the south side,
+137 um on the west and north sides and 144 um on the east side. Ports are
+described in the interface specification (Ports).
+
+Every input is an ``sg13g2_IOPadIn`` (0.22 pF at the pad, 3.5 ns maximum
+input transition in the kit's Liberty) and every output an
+``sg13g2_IOPadOut16mA`` with 16 mA of drive. No pad is bidirectional.
+``test_mode`` and ``scan_en`` must be held low on the board in functional
+use.
+
+Supplies
+--------
+
+======== ============================= ============ ===================
+net      pads                          nominal      corners timed
+======== ============================= ============ ===================
+VDD      5 x sg13g2_IOPadVdd           1.20 V       1.08 V and 1.32 V
+VSS      5 x sg13g2_IOPadVss           0 V
+IOVDD    4 x sg13g2_IOPadIOVdd         3.3 V        3.0 V and 3.6 V
+IOVSS    4 x sg13g2_IOPadIOVss         0 V
+======== ============================= ============ ===================
+
+The core pads are two pairs on the south side and one pair on each other
+side. They feed a core ring on TopMetal1 and TopMetal2, from which the grid
+reaches the cells and macros. Each side has one I/O supply pair. The
+abstract also lists the core ring's and grid's TopMetal2 stripes as ports
+of VDD and VSS. The supply is bonded at the pads alone.
+
+The sign-off corners are slow (1.08 V core, 3.0 V I/O, 125 C), typical
+(1.20 V, 3.3 V, 25 C) and fast (1.32 V, 3.6 V, -40 C). The fast SRAM
+timing comes from the kit's -55 C view, the nearest that it ships.
+
+Board load
+----------
+
+Timing assumes 5 pF on every output and an input driven like an
+``sg13g2_IOPadOut16mA`` pad. The 5 pF lie above the output pad's Liberty
+``max_capacitance`` (2.1 pF at the slow corner) but inside its delay tables,
+which reach 15 pF. A larger load slows every output edge, and the egress
+interface below has no margin for it.
+
+Clocks
+------
+
+========== ================ ========== =========== ===================================
+clock      pin              func, bist shift       relation
+========== ================ ========== =========== ===================================
+core_clk   clk              103 MHz    20 MHz      asynchronous to the others
+link_clk   ig_clk           50 MHz     20 MHz      from the line DSP, asynchronous
+egress_clk eg_clk (output)  50 MHz     stopped     ig_clk forwarded through one clock
+                                                   gate and the pad
+spi_clk    spi_sclk         25 MHz     20 MHz      runs only inside SPI frames
+tck        jtag_tck         10 MHz     20 MHz      asynchronous
+========== ================ ========== =========== ===================================
+
+The frequencies are maxima. In func and bist every clock is asynchronous to
+the others, and all crossings go through synchronizers or Gray-pointer
+FIFOs, so no phase relation is needed at the pins. In shift the tester
+drives ``clk``, ``ig_clk``, ``spi_sclk`` and ``jtag_tck`` from one 20 MHz
+scan clock, and ``eg_clk`` stays low.
+
+``eg_clk`` leaves on the east side beside the egress data, and the egress
+outputs are timed against it at the pins. The table gives, at each corner
+without on-chip variation, the delay of ``eg_clk`` at its pin after the
+``ig_clk`` edge at its pin, and the earliest and latest change of an egress
+output after that ``eg_clk`` edge (``make egress-timing``). The rising edge
+launches all 13 outputs, the falling edge the eight data pins. The column
+for the final database stays empty until that database exists.
+
+====== ===== =============== ======================= =======================
+corner edge  eg_clk delay    outputs change after    outputs change after
+             (6bd11e3)       eg_clk (6bd11e3)        eg_clk (final database)
+====== ===== =============== ======================= =======================
+slow   rise  5.645 ns        0.097 to 1.967 ns
+slow   fall  6.138 ns        0.718 to 3.094 ns
+typ    rise  3.610 ns        -0.223 to 1.068 ns
+typ    fall  3.752 ns        0.384 to 1.948 ns
+fast   rise  2.594 ns        -0.313 to 0.542 ns
+fast   fall  2.575 ns        0.200 to 1.191 ns
+====== ===== =============== ======================= =======================
+
+The earliest change is ``eg_valid`` and the latest ``eg_data[7]`` after the
+rising edge, and ``eg_data[6]`` and ``eg_data[7]`` after the falling edge.
+The receiver must capture each half on the edge after its launch and hold
+it for 0 ns past the launching edge. A negative figure is a hold miss at the
+pins, caused by the ``eg_clk`` pad's slow rising edge into 5 pF (1.77 ns at
+the fast corner against 1.13 ns for a falling data output). Sign-off, with
+5% on-chip variation and 50 ps of uncertainty, reads it as -0.474 ns slow,
+-0.593 ns typical and -0.588 ns fast. The 6.138 ns against 5.645 ns at the
+slow corner also shortens the low phase of ``eg_clk`` at its pin to 9.51 ns.
+
+Reset
+-----
+
+``rst_n`` resets the whole chip. It is asserted asynchronously and released
+through one reset synchronizer per clock domain, so ``clk`` and ``ig_clk``
+must run for the core and link domains to leave reset. After ``rst_n``
+rises the core leaves reset at the second rising edge of ``clk`` and the
+link domain at the second rising edge of ``ig_clk``. A header captured at
+the third rising ``ig_clk`` edge or later is received. ``spi_cs_n`` must
+stay high while ``rst_n`` is low, and an SPI frame may start 100 ns after
+``rst_n`` rises. ``jtag_trst_n`` resets the TAP alone, and a BIST run goes
+on through it.
+
+We expect the board to hold ``rst_n`` and ``jtag_trst_n`` low until both
+supplies and ``clk`` are stable, with ``test_mode`` and ``scan_en`` low,
+and to start SPI and JTAG traffic only after the intervals above.
+CONTROL.DATAPATH and CONTROL.LINK reset parts of the chip under host
+control (interface specification, Registers).
+
+Port timing
+-----------
+
+The budgets at the pins are the specification's, and every clock edge is
+taken at its own pin.
+
+========== ====================== =============================================
+interface  pins                   timing at the pins
+========== ====================== =============================================
+ingress    ig_data, ig_valid,     DDR on ig_clk: launched on each edge, valid
+           ig_frame               at most 4.5 ns after it, held 0 ns, captured
+                                  on the opposite edge
+egress     eg_data, eg_valid,     DDR on eg_clk: valid from 4.0 ns before each
+           eg_line, eg_frame      eg_clk edge after the launch, held 0 ns past
+                                  the launching edge (figures above)
+SPI        spi_mosi, spi_cs_n     sampled on rising spi_sclk, valid at most
+                                  18 ns after the previous rising edge
+SPI        spi_miso               changes after rising spi_sclk, valid at most
+                                  20 ns after it, sampled on the next rising edge
+JTAG       jtag_tdi, jtag_tms     sampled on rising jtag_tck, valid at most
+                                  40 ns after the previous rising edge
+JTAG       jtag_tdo               changes after falling jtag_tck in functional
+                                  use, valid 40 ns before the next rising edge
+reset      rst_n, jtag_trst_n     asynchronous, released as described above
+========== ====================== =============================================
+
+``ig_valid`` and ``ig_frame`` hold for the whole link cycle. The formats of
+the words and frames are given in the interface specification (Ingress,
+Egress, SPI).
+
+Test
+----
+
+============= ========= ========= ===============================================
+state         test_mode scan_en   effect
+============= ========= ========= ===============================================
+functional    0         0         normal operation
+scan shift    1         1         every flop shifts and every clock gate is open
+scan capture  1         0         flops capture, resets come straight from rst_n
+============= ========= ========= ===============================================
+
+Every flop is a scan flop on one of two chains, traced on the netlist of
+commit 6bd11e3 by ``tests/scan_shift/trace_chains.tcl``, the first step of
+``make scan-shift``:
+
+======= ========== =========== =============================== ===========
+chain   input      output      elements                        inversion
+======= ========== =========== =============================== ===========
+0       scan_in[0] scan_out[0] 4,078 flops, 5 lockup latches   none
+1       scan_in[1] scan_out[1] 4,078 flops                     none
+======= ========== =========== =============================== ===========
+
+A lockup latch adds no shift cycle, so a full load or unload takes 4,078
+cycles, 203.9 us at the 20 MHz shift clock. In shift every input may
+change up to 20 ns after a rising edge of the scan clock, and every output
+is valid 20 ns before the next one.
+
+In test mode the synchronized resets are bypassed to ``rst_n``, ``eg_clk``
+is stopped, and the falling-edge half of each egress data pin is held at
+zero. The egress pins thus change only after rising edges of the scan
+clock, once per tester cycle, and ``eg_data`` shows the rising-edge
+register alone. ``jtag_tdo`` comes from the TAP's rising-edge shift bit in
+test mode, while in functional use it launches on the falling edge of
+``jtag_tck``. The tester samples the same bit on the next rising edge in
+both. The database of commit 6bd11e3 predates both changes, so in its
+netlist the falling-edge egress half and ``jtag_tdo`` still change after
+falling edges in test mode.
+
+JTAG and BIST
+~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+
+====== =========== ====== =====================================================
+code   instruction length data register
+====== =========== ====== =====================================================
+0001   IDCODE      32     0x1F4ED001, the instruction after a TAP reset
+1000   BIST_START  1      a 1 at Update-DR requests a run
+1001   BIST_STATUS 16     0 running, 1 done, 2 start refused, 3 pass,
+                          15:4 fail of macros 0 to 11
+1010   BIST_LOG    204    for macro k, bits 17k+16 : 17k hold
+                          {fail, address[9:0], bit[5:0]} of its first failing read
+1111   BYPASS      1      also every unlisted code
+====== =========== ====== =====================================================
+
+Registers shift least significant bit first. Macros are numbered 0 to 3 for
+``u_coef0`` to ``u_coef3``, 4 ``u_tab_a0``, 5 ``u_tab_a1``, 6 ``u_tab_b0``,
+7 ``u_tab_b1``, 8 ``u_snr0``, 9 ``u_snr1``, 10 ``u_surv`` and 11
+``u_delay``. A 256-word macro gives its address in bits 7:0.
+
+A BIST run goes as follows:
+
+1. Leave every line disabled (the state after reset). A request while a
+   line is enabled, a sweep or swap completion runs or the pipeline holds
+   data sets the start-refused bit and runs nothing.
+2. Load BIST_START and shift a 1 through Update-DR.
+3. Wait for the run, about 20,500 core cycles (199 us at 103 MHz, or
+   2,000 TCK cycles at 10 MHz).
+4. Load BIST_STATUS and shift its 16 bits until done is set. Pass is set
+   when no macro failed.
+5. Load BIST_LOG and shift 204 bits for the first failing address and bit
+   of each macro that failed.
+6. Reload the tables and enable the lines again, since a run leaves every
+   macro's contents undefined.
+
+All twelve macros run March C- at core speed in parallel, first on a
+background of zeros and then of ones. The BIST enable of the macros is high
+for 20,482 core cycles (2 x 10 x 1,024 operations and one cycle on each
+side), and 20,545 core cycles pass from the start of the BIST_START data
+scan until the last macro leaves BIST (20,544 in some runs, as TCK and
+``clk`` drift against each other). The bench's own sequence takes 2,308 TCK
+cycles from the BIST_START instruction to the end of the log scan, with a
+status poll every 50 TCK. These counts come from the netlist bench's
+counters in ``make bist-netlist`` and ``make bist-netlist-faults`` on the
+netlist of commit 6bd11e3.
+
+Both targets pass on that netlist. ``make bist-netlist`` runs a clean run
+on all twelve macros and a run with three stuck bits in ``u_tab_b1``.
+``make bist-netlist-faults`` runs each macro in turn with one stuck bit
+from ``tests/cases/bist_stuck_bits.txt``, at its own address and bit and of
+either value, and every run logged exactly that address and bit for its
+macro and no failure for the other eleven. ``make bist-netlist-faults-bad``
+runs it with macro models that lose address bit 4 and fails as it should,
+with ``u_coef3`` logging address 16 bit 0 and every other macro failing.
+
+Power and IR drop
+-----------------
+
+Power is taken at the typical corner from the final netlist with its
+extracted parasitics and the activity of the testbench's own runs
+(``make power-figures``, which runs ``make power-ratios`` and the peak run,
+on the final database of commit 6bd11e3: 28 minutes of Verilator build,
+then 30 minutes with three jobs). Standard cells are OpenSTA's sequential,
+combinational and clock groups. The SRAM figures rest on the macros'
+Liberty power tables, with the clock pin energy counted per edge (own
+checks, Power ratios). Power is in mW, and the SRAM and total columns are
+estimates.
+
+========== ======= ======== ======== ======== ========= ======================== ========================
+run        window  cells    SRAMs    pads     total     share of full load       target
+========== ======= ======== ======== ======== ========= ======================== ========================
+idle       100 us  2.765    0.008    3.598    6.371     cells 7.7%               cells at most 15%, met
+two_lines  750 us  11.197   5.413    5.931    22.540    cells 31.1%, SRAMs 25.0% cells at most 40% and
+                                                                                 SRAMs at most 35%, met
+workload   750 us  35.993   21.616   12.885   70.494    full load
+peak       332 us  51.259   34.114   17.880   103.252   cells 142%, SRAMs 158%   none
+========== ======= ======== ======== ======== ========= ======================== ========================
+
+The peak run sends back-to-back bursts at the link rate and decodes
+49.362 Mtones/s, 1.51 times full load. Most of the idle pad power is
+``eg_clk`` forwarding the link clock into 5 pF.
+
+Static IR drop comes from the sign-off command's ir check alone, which
+drops the power of its own full-load run (35.38 mW, of which 8.40 mW in the
+pads, whose current it leaves out) onto the grid from the supply pads. The
+command reads its database only from the flow's build folder, so we did not
+run it on the copy. The figures are those of the whole sign-off of commit 6bd11e3
+(``make signoff``, runs/signoff-third.rst), whose final database is
+byte-identical to the one measured here. The limit is 2% at 1.25 times
+full-load power, and 1.6% in the sign-off run at full load.
+
+========================================= ============ ============ =========
+load                                      VDD          VSS          limit
+========================================= ============ ============ =========
+sign-off ir check, full load              0.252%       0.198%       1.6%
+                                          (3.02 mV)    (2.38 mV)
+1.25 x the check's load                   0.315%       0.248%       2%
+1.25 x full load of the table (estimate)  0.672%       0.530%       2%
+                                          (8.07 mV)    (6.35 mV)
+peak run of the table (estimate)          0.797%       0.628%
+========================================= ============ ============ =========
+
+The check's power run counts far less SRAM clock energy than our own
+(1.89 mW for the macros against 21.6 mW). The last two rows therefore scale
+the check's drop by the ratio of our core power (cells and SRAMs, 57.61 mW
+at full load and 85.37 mW at peak) to the check's (26.98 mW). Static drop
+is linear in the currents, but the scaled figures assume that the current
+keeps the check's distribution over the die, so they are estimates. Every
+figure stays below a third of the 2% limit.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database, each corner in an
+OpenROAD session of its own, into ``build/indri_feq/views``. It copies the
+GDS of the 6_gds stage, so it runs after ``make gds``, as ``make`` with no
+target does. ``make views-check`` reads each view back and fails if one is
+missing or does not load.
+
+====================== ====================================== ===============================
+file                   content and source                     read back by
+====================== ====================================== ===============================
+indri_feq.gds          the filled GDS with its seal ring      KLayout: one top cell, the
+                       (6_gds stage)                          abstract's outline, every SRAM
+                                                              and pad of the netlist placed
+indri_feq.lef          abstract, pins on the bond pads,       OpenROAD, on a test top that
+                       obstruction over the die               instantiates indri_feq
+indri_feq_slow.lib,    timing model per corner                OpenROAD, on the same test top:
+_typ.lib, _fast.lib    (write_timing_model, func mode)        every pin, and eg_valid timed
+                                                              slowest at the slow corner
+indri_feq.v            final netlist                          OpenSTA, linked with the kit's
+                                                              Liberty
+indri_feq_slow.spef,   parasitics of the final database, the  OpenSTA, every driven net but
+_typ.spef, _fast.spef  corners scaled from the typical        the pad nets and dummy clock
+                       extraction (capacitance x1.12, x0.88)  loads annotated
+indri_feq_func.sdc,    constraints of each mode as OpenSTA    OpenSTA, each in its own mode
+_shift.sdc, _bist.sdc  writes them for the netlist            with the mode's clocks
+====================== ====================================== ===============================
+
+For these notes the views were written from a copy of the final database of
+commit 6bd11e3 (2 minutes 37 seconds for the three corners at three
+threads), and ``make views-check`` passed on them in under a minute. The copy
+lacked the two corner SPEF files, which we made again from its typical SPEF
+with the flow's capacitance scaling.
+
+The views have these limits:
+
+* The timing models are written in the functional mode only. Their input
+  arcs include the constraints' driving cell, a 16 mA output pad on every
+  input.
+* The models give ``eg_clk`` its arcs against itself, which OpenSTA drops
+  with warning STA-1212, and time the egress outputs from ``ig_clk``. The
+  egress interface against ``eg_clk`` must be taken from the table in
+  Clocks, not from the models.
+* The abstract's obstruction covers the die inside the seal ring on every
+  layer from Metal1 to TopMetal2, the pins included.
+
+Misses and estimates
+--------------------
+
+Sign-off of commit 6bd11e3 leaves these misses, each with its figure and
+cause in signoff/pending:
+
+* Setup in func and bist: -0.209 ns at the slow corner at three endpoints
+  of ``u_table_ctrl.word_data``, behind delay cells of the shift stage.
+* Hold: -0.073 ns at the fast corner at seven endpoints, the scan data pin
+  of ``u_pack.fill[0]`` among them.
+* Removal: -0.012 ns at the fast corner from ``spi_cs_n`` into the SPI edge
+  counter.
+* Egress output hold: -0.474 ns slow, -0.593 ns typical and -0.588 ns fast,
+  from the ``eg_clk`` pad's slow rising edge (see Clocks).
+* Shift mode: ``eg_data`` output setup -4.993 ns at the slow corner and
+  recovery -0.152 ns into the falling-edge egress registers. The RTL now
+  holds the falling-edge half in test mode, which the next database will
+  show.
+* Clocks: link clock port skew 0.961 ns against 0.6 ns, shift-mode port
+  skew 1.91 ns against 1.5 ns, and a clock slew of 264.9 ps against 150 ps
+  at 19 pins.
+* Electrical: three slews of 2.521 ns against 2.507 ns and two loads of
+  314.8 fF and 313.7 fF against 300 fF at the slow corner.
+* Clock insertion 4.219 ns against 3.5 ns and skew 0.870 ns against 0.7 ns
+  (``make clock-tree``), and utilization 57.28% against 53%
+  (``make utilization``).
+
+What rests on estimates or was not run:
+
+* SRAM power and every total that contains it rest on the kit's Liberty
+  power tables.
+* The IR drop at 1.25 times our full-load power and at peak is the check's
+  drop scaled by power.
+* The corner SPEF files are the typical extraction with scaled capacitance,
+  not extractions of their own.
+* The sign-off command was not run on the copy of the database. Its figures
+  here are those of the whole sign-off of the identical database.
+* The egress figures leave out on-chip variation, and the board's trace
+  delays are not in them.
