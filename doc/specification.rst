@@ -439,7 +439,7 @@ cells. A sink of the core clock passes:
    the wider side of their spread, at the widest gap that the fanout allows,
    and a level takes more groups, up to eight, while a group would spread
    wider than 500 um per level below it; repeaters (buf_16) every 350 um
-   on the long wires of these nets;
+   on the long wires of these nets, which run at minimum width;
 5. a copy of its leaf gate, one for each group of at most 64 of the gate's
    sinks within 100 um, at the group's centre with a buf_16 head beside it;
    sinks that hang on a root gate or the pad without a leaf gate are grouped
@@ -477,9 +477,12 @@ leaf buffer  0.20      tree of five levels
 latest sink  2.80      4.43                         3.03
 ============ ========= ============================ =========================
 
-The heads' and distribution buffers' nets run at double width with their
-repeaters, since at minimum width and without them 64 clock pins slewed
-past the 150 ps limit at the typical corner in a trial. The latest sink
+Without the repeaters 64 clock pins slewed past the 150 ps limit at the
+typical corner in a trial, on an estimate at minimum width; with them only
+the four pads' own nets did, which the routed extraction of commit 6bd11e3
+kept within the limit. A double-width rule on the heads' and distribution
+nets was tried as well and dropped, since the estimate met the limit
+without it and the first global route with it stopped on an overflow. The latest sink
 leaves 0.47 ns for the routed wires. The link, SPI and TCK clocks have the
 same levels from their pads: a buf_16 beside the pad, a chain of delay
 cells, a head, as many distribution levels as their loads need, and the

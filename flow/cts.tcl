@@ -140,7 +140,7 @@ proc split_size {items size span} {
 }
 
 set ::clock_cells {}
-set ::wide_nets {}
+set ::upper_nets {}
 proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -184,7 +184,7 @@ proc build_leaf {net items prefix} {
 # A distribution of DEPTH levels of buf_16 from NET to the items, each buffer at the centre of what
 # it drives and driving at most eight. Every item passes DEPTH buffers.
 proc distribute {net items depth prefix} {
-  lappend ::wide_nets $net
+  lappend ::upper_nets $net
   if {$depth == 0} {
     if {[llength $items] > $::fanout} { error "$prefix: [llength $items] loads on one net" }
     connect_items $items $net
@@ -460,7 +460,7 @@ foreach {pad_name clock} {u_pad_ig_clk link_clk u_pad_spi_sclk spi_clk u_pad_jta
   [$driver findITerm A] connect $driver_net
   [$driver findITerm X] connect $pad_net
   assign_ndr -ndr clock_trunk -net [$driver_net getName]
-  lappend ::wide_nets $pad_net
+  lappend ::upper_nets $pad_net
   foreach edge {rise fall} {
     set sinks [lmap iterm $loads {
       if {([string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] ? "fall" : "rise") ne $edge} continue
@@ -496,7 +496,7 @@ foreach {pad_name clock} {u_pad_ig_clk link_clk u_pad_spi_sclk spi_clk u_pad_jta
 # to their centre, and the new net is judged the same way, so that no clock net above the leaves
 # spans more than about REACH from its driver to a load. The balance evens out the stages added.
 set repeaters 0
-set queue [lsort -unique $::wide_nets]
+set queue [lsort -unique $::upper_nets]
 set repeat_reach [expr {350 * $dbu}]
 while {[llength $queue]} {
   set queue [lassign $queue net]
@@ -519,7 +519,7 @@ while {[llength $queue]} {
     set repeated [clock_cell $buf16 clock_repeater_[incr repeaters] $net \
       [expr {$dx + ($gx - $dx) * $share}] [expr {$dy + ($gy - $dy) * $share}]]
     connect_items $group $repeated
-    lappend ::wide_nets $repeated
+    lappend ::upper_nets $repeated
     lappend queue $repeated
   }
 }
@@ -619,20 +619,6 @@ dict for {branch entry} $test_heads {
   puts [format "Clock branch %s: mean %.3f ns, %.3f to %.3f ns over %d sinks" $branch [mean $latencies] \
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [llength $latencies]]
 }
-
-# WIDE RULE
-# The heads and distribution buffers drive up to a millimetre of wire each. At minimum width their
-# nets slewed past the 150 ps limit of the typical corner on 17 nets of a trial, so they route at
-# double width and spacing.
-set widths {}
-set spacings {}
-foreach layer {Metal4 Metal5} {
-  lappend widths $layer [expr {2.0 * [[$tech findLayer $layer] getWidth] / $dbu}]
-  lappend spacings $layer [expr {2.0 * [[$tech findLayer $layer] getSpacing] / $dbu}]
-}
-create_ndr -name clock_wide -width $widths -spacing $spacings
-foreach net [lsort -unique $::wide_nets] { assign_ndr -ndr clock_wide -net [$net getName] }
-puts "Clock nets at double width: [llength [lsort -unique $::wide_nets]]"
 
 # SKEW
 # Delay cells go ahead of the branches that come out early: of the core clock, and of the link

@@ -44,8 +44,12 @@ of the RTL with the test-mode outputs. t4 repeated t3 with the delay chains
 of the test clocks timed cell by cell, and t6 stopped for a missing
 parasitics update before the design-rule repair. A review of t4 before the
 tree entered the flow gave the cases CR-6 to CR-12 of doc/design_review.rst;
-t8 to t10 answer them. t10 is the flow's script as committed with these
-figures.
+t8 to t10 answer them. t10 ran the flow's script of commit 5c25dd0. Its
+global route in the flow stopped on one overflow, a gate-enable net at a
+corner of the surv macro's blockage, with the heads and distribution nets at
+double width. The flow then dropped that rule (the estimate above already
+takes minimum width); its tree stage gave the same insertion and skew
+(3.029 and 0.560 ns), and its global route no overflow.
 
 Wire estimate
 -------------
