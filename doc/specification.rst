@@ -517,6 +517,33 @@ them through stacks. Static drop must stay within 2% at 1.25 times
 full-load power; since static drop scales with current, the sign-off run at
 full load is held to 1.6%.
 
+Power
+-----
+
+Power at the typical corner (1.20 V, 25 C) on the final database of commit
+6bd11e3 with its extracted parasitics, from the bench's own activity in each
+run's power window (``make power-figures``). SRAM figures rest on the SRAM
+Liberty power tables and are estimates, and so are the totals; pads draw
+from the I/O supply.
+
+============ ========= ========= ========= ========== ===========================
+run          cells, mW SRAMs, mW pads, mW  total, mW  share of full load
+============ ========= ========= ========= ========== ===========================
+idle         2.765     0.008     3.598     6.371      cells 7.7% (target 15%)
+two lines    11.197    5.413     5.931     22.540     cells 31.1% (target 40%),
+(0 and 5)                                             SRAMs 25.0% (target 35%)
+full load    35.993    21.616    12.885    70.494     -
+peak         51.259    34.114    17.880    103.252    cells 142%, SRAMs 158%
+============ ========= ========= ========= ========== ===========================
+
+Static IR drop at full load, from the sign-off ir check of the same commit,
+is 0.252% on VDD (3.02 mV) and 0.198% on VSS against the 1.6% that the 2%
+at 1.25 times full load allows; scaled to 1.25 times, 0.315% and 0.248%.
+That check's own power run counts less SRAM clock energy than the bench's
+full load (1.89 mW of macros against 21.6 mW); scaled by the ratio of core
+power, 57.61 mW against 26.98 mW, 1.25 times the bench's full load gives an
+estimated 0.672% on VDD and 0.530% on VSS.
+
 Test
 ----
 

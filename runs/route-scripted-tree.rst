@@ -1,0 +1,126 @@
+Routing the scripted clock trees
+================================
+
+The flow of commit a315340 from synthesis, with the RTL of the test-mode
+outputs (5c16d09), the core of 2,630.88 um (95f940d) and the scripted clock
+trees, at eight threads (`make gds`, build folder linked to the cache).
+
+Stages
+------
+
+========== ======== ==================================================================
+stage      time     result
+========== ======== ==================================================================
+3_place    290 s    53.21% utilization of the placed design
+4_cts      263 s    core clock 3.029 ns latest, 0.560 ns skew at the slow corner
+                    (placement parasitics, Metal4 and Metal5 clock RC); after repair
+                    setup -1.144 ns (egress outputs, see below), hold -0.007 ns fast
+5_route    3,914 s  global route 908 s without overflow, 135 and 5 diodes, detailed
+                    route 2,904 s with 0 violations and 0 antenna faults
+========== ======== ==================================================================
+
+The first global route of the trees, with the heads and distribution nets
+at double width (commit 5c25dd0), stopped on one overflow: a gate-enable net
+at the lower left corner of the surv macro's placement blockage, in a gcell
+with no horizontal Metal3 capacity. Without that rule (a315340) the tree
+stage gave the same clock figures and global route finished clean.
+
+The setup figure of the tree stage is the egress outputs' own: with two
+corners in one session the forwarded clock takes one corner's latency at
+both, so that path reads -1.14 ns at the slow corner in the flow while the
+sessions of one corner each (below) find 3.1 ns.
+
+Routed clock trees
+------------------
+
+On the route's own extraction, before any ECO round (5_route.odb with
+5_route_slow.spef and 5_route_fast.spef):
+
+``make clock-tree DB=build/indri_feq/5_route.odb``::
+
+    PASS clock slow: insertion 2.959 ns at u_core.u_feq_eq.stage[338]$_DFFE_PP_/CLK, at most 3.5 ns
+    PASS clock slow: skew 0.582 ns, at most 0.7 ns
+    Clock core_clk fast without derate: insertion 1.301 ns, earliest 1.040 ns, skew 0.261 ns
+    CLOCK TREE PASS
+
+``signoff run signoff/indri_feq.toml -D stage=5_route --only clocks,electrical``
+(566 s): clocks 27 of 29 items pass in func, shift and bist at all three
+corners; the two that fail are the pending rows for port skew and clock
+slew, with nothing left under them. Its figures: port skew 0.508 ns at
+most (link_clk limit 0.6 ns, shift 1.5 ns), clock slew 48.6 ps at the
+typical corner (limit 150 ps), and mean arrivals at the slow corner of
+2.617 ns for the core clock, 2.847 ns for the link clock, 2.525 ns for TCK
+and 2.281 ns for SPI (shift: 2.636 ns). Against the whole sign-off of commit
+6bd11e3: link port skew 0.961 to at most 0.508 ns, clock slew 264.9 to
+48.6 ps, insertion 4.219 to 2.959 ns, skew 0.870 to 0.582 ns.
+
+The electrical check of the same run fails, as expected before the ECO
+rounds' repair: 66 slews over 2.507 ns (worst 3.285 ns) and 40 loads over
+their limits at the slow corner, among them the delay macro's data outputs
+at 114 fF against their own 64 fF.
+
+Link port delays
+----------------
+
+The first ECO round sized the fixed chains on the route's extraction, one
+corner in each session (5_eco log):
+
+======== ====== =========================== =========================== ======
+ports    corner before: hold, setup (ns)    after: hold, setup (ns)     cells
+======== ====== =========================== =========================== ======
+ingress  slow   -2.578, 5.872               1.165, 1.513                7
+ingress  typ    -1.745, 5.622               0.618, 2.910                7
+ingress  fast   -1.223, 5.514               0.398, 3.703                7
+egress   slow   -1.011, 3.140               0.795, 1.552                3
+egress   typ    -0.676, 4.135               0.477, 3.137                3
+egress   fast   -0.492, 4.774               0.274, 4.056                3
+======== ====== =========================== =========================== ======
+
+Each port takes the same chain of sg13g2_dlygate4sd3_1 beside its pad, the
+egress ones ending in a buf_8; the worst port was ig_data[9] and eg_data[7].
+On commit 6bd11e3 the egress chain could not meet hold and keep setup; with
+every link port register at one latency it keeps 1.55 ns of setup at the
+slow corner.
+
+First ECO round and shift stage
+-------------------------------
+
+========== ======== ==================================================================
+stage      time     result
+========== ======== ==================================================================
+5_eco      2,226 s  the link port chains above, 273 cells added or resized, 412 nets
+                    rerouted with 0 violations
+5_extract  88 s     fill and extraction
+5_shift    76 s     185 cells added, all of them delay cells (1,032 of 1,055 on
+                    commit 6bd11e3); shift hold -1.739 ns slow and -0.841 ns fast
+                    before its repair, +0.107 and +0.050 ns after
+========== ======== ==================================================================
+
+``make clock-tree DB=build/indri_feq/5_extract.odb``: insertion 2.839 ns,
+skew 0.537 ns at the slow corner, CLOCK TREE PASS.
+
+``signoff run signoff/indri_feq.toml -D stage=5_extract --only
+slack,clocks,electrical`` (commit a315340, 531 s): clocks 27 of 27 pass.
+Slack passes 49 of 65 items. Shift output setup and shift recovery have
+nothing left under their pending rows, which are removed. What fails:
+
+=================== ============================================ =================================
+item                worst                                        cause
+=================== ============================================ =================================
+setup, func, slow   -1.802 ns, u_pack.fill[5] to the enable of   leaf gate copies stand ahead of
+                    leaf_clock_gate_190, 20 endpoints            their flops; the second round's
+                                                                 enable buffers and repair follow
+output hold, func   -0.952 slow, -0.622 typ, -0.455 fast ns at   the round's setup repair sped the
+                    eg_data[5], 8 to 11 of 15                    egress chains up (fixed in
+                                                                 11d6c5e)
+removal, shift      -1.598 slow to -0.812 fast ns, jtag_trst_n   TCK tree at the core's latency,
+                    into the TAP's resets, 70 to 82 endpoints    reset input at none; the second
+                                                                 round's clear repair follows
+hold, shift         -1.739 ns slow, scan_in[1] to a scan data    before the shift stage, which
+                    pin, 11 to 22 endpoints                      repairs it
+=================== ============================================ =================================
+
+Electrical on the same database: 34 loads over their limits at the slow
+corner (fanout14855/X 358.2 fF against 300 fF, the delay macro's data
+outputs at up to 114.2 fF against their own 64 fF), before the second
+round's macro-pin buffers and repair.

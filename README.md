@@ -8,42 +8,51 @@ The picture is the routed and filled database of commit 6bd11e3 (`make picture`)
 
 ## Targets and results
 
-Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The whole sign-off last ran by `make signoff` from a clean checkout of commit 6bd11e3 (runs/signoff-third.rst), on a final database with every net routed (runs/shift-routing.rst).
+Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The whole sign-off last ran by `make signoff` from a clean checkout of commit 6bd11e3 (runs/signoff-third.rst). Since then the test-mode outputs changed in the RTL (5c16d09), the floorplan grew by one row step (95f940d) and every clock tree is built by script (5c25dd0, a315340); the flow is being rebuilt on them, and the figures of that rebuild are those of its stages, not of a sign-off.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off: func and bist setup WNS -0.209 ns (3 endpoints), hold WNS -0.073 ns fast (7 endpoints), removal -0.012 ns fast (5 endpoints), egress output hold -0.59 ns; shift recovery -0.152 ns, and eg_data output setup -4.99 ns, which needs an RTL or constraint decision | 6bd11e3, sign-off |
-| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late; the goals check of the latest sign-off read the same 49.362 Mtones/s | d30caaa, `test=peak`; 6bd11e3, sign-off |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off of 6bd11e3: func and bist setup WNS -0.209 ns, hold WNS -0.073 ns fast, removal -0.012 ns fast, egress output hold -0.59 ns, shift recovery -0.152 ns, shift eg_data output setup -4.99 ns. Rebuild, on the route's extraction before the ECO rounds: setup -0.730 ns (the egress ports, whose forwarded clock mixes corners in the flow's two-corner session), hold -0.053 ns fast | 6bd11e3, sign-off; a315340, flow stages |
+| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; 6bd11e3 and 5c16d09, signoff bench |
 | flops behind clock gates | at least 90% | 97.4% on the final netlist | 6bd11e3, `make gating-share` |
-| clock insertion from the clk pad | at most 3.5 ns | 4.219 ns at the slow corner, no derate | 6bd11e3, `make clock-tree` |
-| clock skew | at most 0.7 ns | 0.870 ns at the slow corner, no derate | 6bd11e3, `make clock-tree` |
-| idle standard-cell power | at most 15% of full load | 7.7% (2.765 of 35.993 mW, typical corner, with parasitics) | 6bd11e3, `make power-ratios` |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 31.1%, SRAMs 25.0% | 6bd11e3, `make power-ratios` |
+| clock insertion from the clk pad | at most 3.5 ns | 2.959 ns at the slow corner, no derate, on the routed database before the ECO rounds (4.219 ns on 6bd11e3) | a315340, `make clock-tree DB=build/indri_feq/5_route.odb` |
+| clock skew | at most 0.7 ns | 0.582 ns at the slow corner, same database (0.870 ns on 6bd11e3) | a315340, `make clock-tree` on 5_route |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | port skew at most 0.508 ns and clock slew 48.6 ps in every mode and corner, same database (0.961 ns and 264.9 ps on 6bd11e3) | a315340, `signoff run -D stage=5_route --only clocks` |
+| idle standard-cell power | at most 15% of full load | 7.7% (2.765 of 35.993 mW, typical corner, with parasitics) | 6bd11e3, `make power-figures` |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 31.1%, SRAMs 25.0% (SRAM figures are estimates) | 6bd11e3, `make power-figures` |
 | static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.25% on VDD (3.0 mV) and 0.20% on VSS at full load | 6bd11e3, sign-off |
-| core utilization | 53% | 57.28% after routing (53.9% at placement) | 6bd11e3, `make utilization` |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | 6bd11e3, sign-off |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 22 checks pass, DRC among them; slack fails, routing, lvs and parasitics fail only on pending rows with nothing under them (removed since) and routing's 'tool:' row, record on one count, clocks and electrical only on pending items; see Status | 6bd11e3, sign-off |
+| core utilization | 53% of the placed design | 53.21% placed (routed 57.28% on 6bd11e3, for information) | a315340, `make utilization` |
+| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | 95f940d, floorplan |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells on 6bd11e3, about 41,000 without ABC buffers | 6bd11e3, sign-off |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL on 6bd11e3 (22 checks pass; slack, clocks, electrical and record fail); not yet run on the rebuild | 6bd11e3, sign-off |
+
+Power at the typical corner on the final database of 6bd11e3 (`make power-figures`; SRAM figures and totals rest on the SRAM Liberty tables and are estimates):
+
+| run | cells | SRAMs | pads | total | share of full load |
+|---|---|---|---|---|---|
+| idle | 2.765 mW | 0.008 mW | 3.598 mW | 6.371 mW | cells 7.7% |
+| two lines (0 and 5) | 11.197 mW | 5.413 mW | 5.931 mW | 22.540 mW | cells 31.1%, SRAMs 25.0% |
+| full load | 35.993 mW | 21.616 mW | 12.885 mW | 70.494 mW | - |
+| peak | 51.259 mW | 34.114 mW | 17.880 mW | 103.252 mW | cells 142%, SRAMs 158% |
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit ead0478 (doc/specification.rst, RTL freeze); an RTL change now needs a reason from a report, a review or a failing test, named in its commit.
+The design is **not signed off**. The RTL was frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason from the sign-off report in its commit, and `make func-equivalence` proves the functional mode unchanged.
 
 What stands:
 
-* The specification, interface and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
-* The RTL passes all eight bench runs, coverage (90% of lines and branches) and the mutant check under signoff, and the four-state check. CI runs them on every commit.
-* The flow runs from synthesis to a filled GDS with a seal ring: two scan chains, the clock trunk and root gates, routing with 0 router and 0 antenna violations, a first ECO round, a shift-mode repair stage that also makes the clock edits, a second ECO round, fill and GDS. `make` rebuilds it from a clean checkout, and every net of the final database is routed (runs/shift-routing.rst).
-* On the final netlist the scan shift through both chains and the BIST simulation on all twelve macros pass, and the power ratios meet their targets.
-* The whole sign-off ran by `make signoff` from a clean checkout of commit 6bd11e3 (runs/signoff-third.rst). Design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, sdc, constrained, exceptions and goals (49.362 Mtones/s) pass; LVS, parasitics and routing fail only on pending rows that have nothing left under them (removed since) and on the routing 'tool:' row; DRC passes on the kit's decks (10,202 s); slack fails, and electrical and clocks fail only on pending items.
+* The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
+* The RTL passes all bench runs, coverage and the mutant check under signoff, the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (15 min on a clean clone of c43f57c with an empty HOME).
+* The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout. The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; and the final stage repairs hold and design rules again on its own extraction.
+* The placed design is at 53.21% utilization, and the die of 11.12 mm2 is within the outline goal.
+* On the final netlist of 6bd11e3 the scan shift, the BIST on all twelve macros, each macro's stuck-bit run and the power ratios pass, and every hand-off view loads (`make views-check`).
 
 Open, each with its figure and cause in signoff/pending:
 
-* Timing: func and bist setup -0.209 ns at three endpoints of `u_table_ctrl.word_data`, slowed by shift-stage delay cells on their data pins; hold -0.073 ns at the fast corner (7 endpoints, the scan data pin of `u_pack.fill[0]`); removal -0.012 ns at `spi_cs_n`; egress output hold -0.59 ns, since at the fast corner the `eg_clk` pad's rising edge into 5 pF takes 0.64 ns longer than a falling data bit; shift recovery -0.152 ns. The falling-edge egress outputs cannot meet the shift-mode output budget with a 5 pF load at all (-4.99 ns): the falling-edge half must be held in test mode, an RTL change, or the test modes need a budget for DDR outputs.
-* Electrical: three standard-cell slews 0.014 ns over 2.507 ns and two loads of 314 fF against 300 fF, left by the last reroute. The SRAM pins are within their own limits.
-* Clocks: link-clock port skew 0.961 ns against 0.6 ns, now from the falling-edge egress registers (the ingress ones take an early tap); in shift mode the link domain sits 1.91 ns before the mean (limit 1.5 ns); clock slew 264.9 ps against 150 ps at 19 trellis clock pins, behind a leaf buffer 200 um from its sinks.
-* The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row, tried again with this run); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
-* The record check failed on one count, excepted endpoints 2,578 against 2,574 recorded; runs/signoff.csv is renewed for it (`signoff run --only exceptions --record`).
-* Clock insertion is 4.219 ns against 3.5 ns and skew 0.870 ns against 0.7 ns (runs/clock-tree-buffers.rst gives the breakdown), and utilization is 57.28% against 53%.
+* The rebuild on the scripted clock trees has not yet reached the final database; REBUILD_STATE. Every figure of the whole sign-off of 6bd11e3 stands until a sign-off run on the rebuild replaces it: slack (setup, hold, removal, recovery, egress output hold, shift output setup), electrical (three slews, two loads), clocks (link port skew, shift port skew, clock slew), clock insertion and skew.
+* The egress delay chain could not meet hold and keep setup on the database of 6bd11e3 (three cells met hold and left -0.216 ns of setup at the slow corner); the flow leaves the chain out where that holds, and sign-off then reports the hold miss.
+* The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
+* runs/signoff.csv holds the figures of 6bd11e3 (excepted endpoints renewed); the record check needs a renewal from the next whole sign-off.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
 
 ## Using the repository
@@ -52,25 +61,32 @@ The project needs these tools, all installed on this kind of machine: the `signo
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, signoff's lock, design, bench, coverage and mutant checks, the flow through placement with its stop conditions and the floorplan and scan check, `signoff run --early` on the placed database, and the four-state check |
+| `make ci` | the test command: model tests, signoff's lock, design, bench, coverage and mutant checks, the flow through placement with its stop conditions and the floorplan and scan check, `signoff run --early` on the placed database, the four-state check, the test-mode output check and the functional equivalence proof |
 | `make bench` | the eight bench runs under signoff |
 | `make place` | synthesis, floorplan, power grid and placement, each redone only when the content of its inputs changes |
 | `make cases` | writes the bench's inputs in tests/cases/ from the reference model |
 | `make checks` | the project's own checks on a netlist: four-state outputs, clock-gated flops, scan shift through every chain, BIST through JTAG |
 | `make checks-bad` | each own check on its bad input, expected to fail |
+| `make test-mode-outputs` | the chip in test mode: egress pins and `jtag_tdo` change only after rising edges (RTL, or `NETLIST=`) |
+| `make func-equivalence` | formal proof that the egress transmitter and the TAP are unchanged in functional use since the freeze |
+| `make utilization` | the placed database against 53% within one point, with the routed figure for information |
+| `make power-figures` | power of the idle, two-line, full-load and peak runs on the final netlist with its parasitics, and the ratios |
+| `make bist-netlist-faults` | one stuck bit per macro in turn on the final netlist; each macro must log exactly its own |
+| `make views-check` | every hand-off view exists and loads (OpenROAD, STA, KLayout) |
+| `make egress-timing` | `eg_clk` against the egress outputs at each corner on the final database |
 | `make` | everything from synthesis to the filled GDS and the hand-off views |
 | `make gds` | the flow from synthesis to the filled GDS with its seal ring, each stage redone only when the content of its inputs changes |
 | `make views` | timing models for each corner, the abstract, netlist, SDC and SPEF of the final database |
 | `make signoff` | the whole `signoff run` and the project's own checks on the final netlist (scan shift, BIST, gating share, clock tree, utilization, power ratios); use `make -k signoff` to see both |
 | `make function` | signoff's lock, design, bench, coverage and mutant checks, which CI runs |
 
-Build results go to `build/`, which may be a link to a cache folder. The layout stages are 1_synth, 2_floorplan, 2_pdn, 3_place, 4_cts, 5_route (global and detailed routing with antenna repair), 5_eco (a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_final (a second ECO round on the first one's extraction, then fill, the final database and its extraction) and 6_gds (seal ring, metal fill and the GDS).
+Build results go to `build/`, which may be a link to a cache folder. The layout stages are 1_synth, 2_floorplan, 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_final (a second ECO round on the first one's extraction, the repair of asynchronous clears, then fill, extraction and up to three rounds of hold and design-rule repair on that extraction) and 6_gds (seal ring, metal fill and the GDS).
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (the plan, with floorplan and clocking), interface (ports, formats, registers, JTAG), design review |
+| `doc/` | specification (the plan, with floorplan, clocking and power), interface (ports, formats, registers, JTAG), integration notes, design review, own checks |
 | `rtl/` | SystemVerilog, one module per file; `indri_feq` is the chip with its pads |
 | `model/` | bit-exact reference model in Python and its tests |
 | `tb/` | the self-checking testbench |
