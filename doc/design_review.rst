@@ -202,7 +202,7 @@ the plan, the specification, the flow and one trial's database.
    * - CR-8
      - At the typical corner 41 clock pins on 17 nets slewed past 150 ps: heads driving eight buffers up to 1.7 mm away, and pad buffers clamped 670 um from their pads.
      - high
-     - Repeaters every 350 um on heads and distribution nets, the pad nets at the trunk's triple rule, and pad buffers as near their pads as the ring's placement blockages allow. A double-width rule on the heads and distribution nets was tried and dropped: the estimate met the limit without it, and the first global route with it stopped on an overflow.
+     - Repeaters every 350 um on heads and distribution nets, the pad nets at the trunk's double-width rule, and pad buffers as near their pads as the ring's placement blockages allow. A double-width rule on the heads and distribution nets was tried and dropped: the estimate met the limit without it, and the first global route with it stopped on an overflow.
      - runs/clock-tree-scripted.rst (t10: 14 pins over on the estimate, all on the four pads' own nets, which the routed extraction of commit 6bd11e3 kept within the limit); sign-off clocks check (slew)
    * - CR-9
      - The balance rounds its delay cells down, so sinks stay up to window plus step early (0.65 ns for a 0.4 ns window), and the specification's "within 0.4 ns" was wrong.

@@ -428,7 +428,7 @@ cells. A sink of the core clock passes:
 1. the pad;
 2. the trunk: a buf_16 at the inner corner of the macro ring nearest the
    pad, then one about every 600 um along a vertical run on Metal4 and a horizontal run on
-   Metal5, under a non-default rule of three times the minimum width and
+   Metal5, under a non-default rule of twice the minimum width and
    spacing, to the weighted centre of the units' loads, where the last
    buffer drives only the roots beside it;
 3. its unit's root gate (``sg13g2_slgcp_1``) and a buf_16 head beside it;
@@ -466,7 +466,7 @@ level        plan, ns  tree builder, ns             scripted tree, ns
 ============ ========= ============================ =========================
 pad          0.30      0.27                         0.27
 trunk        0.80      1.10 (five buf_16 on a       0.78 (four buf_16, 600 um
-                       diagonal)                    apart, triple width)
+                       diagonal)                    apart, double width)
 root gate    0.25      0.17                         0.21
 root head    0.20      0.32 (a buf_8 and a buf_4)   0.23
 distribution 0.60      0.98 (four buf_16 levels)    1.03 (two levels and four

@@ -28,7 +28,7 @@ proc setting {name default} {
   return $default
 }
 set trunk_spacing [expr {[setting TRUNK_SPACING 600] * $dbu}]
-set trunk_width [setting TRUNK_WIDTH 3]
+set trunk_width [setting TRUNK_WIDTH 2]
 set group_size [setting GROUP_SIZE 64]
 set group_span [expr {[setting GROUP_SPAN 100] * $dbu}]
 set leaf_size 8

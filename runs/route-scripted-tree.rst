@@ -124,3 +124,15 @@ Electrical on the same database: 34 loads over their limits at the slow
 corner (fanout14855/X 358.2 fF against 300 fF, the delay macro's data
 outputs at up to 114.2 fF against their own 64 fF), before the second
 round's macro-pin buffers and repair.
+
+Second ECO round
+----------------
+
+The second round (6_final, commit 11d6c5e's flow with the first round's
+database of a315340) stopped in its first detailed route with DRT-0206: the
+router left pins of clock_trunk_0_net and clock_trunk_2_net unvisited, both
+trunk nets under the rule of three times the minimum width and spacing. The
+first ECO round had routed around them, and the trunk of the tree builder,
+at twice the minimum width and spacing, went through both rounds of every
+earlier build. The trunk rule is back at twice the minimum (commit after
+11d6c5e), and the flow is rebuilt from the tree stage.
