@@ -134,5 +134,5 @@ router left pins of clock_trunk_0_net and clock_trunk_2_net unvisited, both
 trunk nets under the rule of three times the minimum width and spacing. The
 first ECO round had routed around them, and the trunk of the tree builder,
 at twice the minimum width and spacing, went through both rounds of every
-earlier build. The trunk rule is back at twice the minimum (commit after
-11d6c5e), and the flow is rebuilt from the tree stage.
+earlier build. The trunk rule is back at twice the minimum (commit
+e821d64), and the flow is rebuilt from the tree stage.
