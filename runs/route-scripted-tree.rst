@@ -136,3 +136,22 @@ first ECO round had routed around them, and the trunk of the tree builder,
 at twice the minimum width and spacing, went through both rounds of every
 earlier build. The trunk rule is back at twice the minimum (commit
 e821d64), and the flow is rebuilt from the tree stage.
+
+Trial of the second round's code
+--------------------------------
+
+The second ECO round's new steps were first tried on the shift-stage
+database of commit 6bd11e3 (old trees, flow/eco2.tcl of commit 5c25dd0,
+four threads, its own build folder). The three corners loaded and timed
+(hold +0.053, +0.056 and +0.034 ns slow, typical, fast before the round),
+the net renewal made 1,019 nets anew, the gate-enable and macro-pin buffers
+and the repair changed 2,127 cells, and the round's reroute and extraction
+finished after 6,498 s. The clear repair then timed func, bist and shift at
+three corners, one session each: 8 removal and 2 recovery endpoints under
+0.1 ns in the first round, mended with delay cells and a buf_4 on the rst_n
+path; that buffer sped up the resets of u_spi.reg_write_data, and the
+second timing round found 20 removal endpoints under 0.1 ns (worst
+-0.016 ns, shift, fast), which it was mending when the trial's time-out of
+7,000 s stopped it. The final repair loop was not reached, so it has not
+run yet. Each timing round of the clear repair took about 15 minutes at
+four sessions at a time.
