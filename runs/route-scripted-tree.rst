@@ -155,3 +155,20 @@ second timing round found 20 removal endpoints under 0.1 ns (worst
 7,000 s stopped it. The final repair loop was not reached, so it has not
 run yet. Each timing round of the clear repair took about 15 minutes at
 four sessions at a time.
+
+A second trial ran one pass of the final repair loop on the database that
+the first trial's round wrote (6_final.odb with its own extraction, three
+corners): it found hold -0.157, -0.090 and -0.075 ns at the slow, typical
+and fast corners and 42 slew or capacitance violations, repaired 15 cells,
+and its detailed route finished; it then stopped on the trial folder's
+missing logs folder, before the extraction, so the loop's effect is not
+measured yet.
+
+Rebuild with the double-width trunk
+-----------------------------------
+
+The flow of commit e821d64 from the tree stage: 4_cts in 282 s with the
+same 3.029 ns and 0.560 ns; global route without overflow, 3.234 ns and
+0.573 ns on global-routing parasitics; the first detailed route pass ended
+with 0 violations, and the antenna rounds were running when this record was
+written.

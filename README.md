@@ -49,7 +49,7 @@ What stands:
 
 Open, each with its figure and cause in signoff/pending:
 
-* The rebuild on the scripted clock trees went through routing, the first ECO round and the shift stage (runs/route-scripted-tree.rst); its second ECO round stopped in detailed routing on the two trunk nets under a triple-width rule, so the trunk is back at the double-width rule of every earlier build (e821d64) and the flow is being rebuilt from the tree stage. The final database, the own checks on it and a whole sign-off come next. On the first round's database, `signoff run -D stage=5_extract --only slack,clocks,electrical` passed clocks in every mode and corner and left: func setup -1.802 ns at the enables of leaf gate copies (20 endpoints), egress output hold -0.95 ns (the round's setup repair sped up the fixed egress delays; both rounds keep the egress ports out of repair since commit 11d6c5e), shift removal -1.60 ns from `jtag_trst_n` (the TCK tree now has the core's latency; the second round's clear repair follows), shift hold before the shift stage, and 34 loads over their limits before the second round's repair. Each stands in signoff/pending.
+* The rebuild on the scripted clock trees went through routing, the first ECO round and the shift stage (runs/route-scripted-tree.rst); its second ECO round stopped in detailed routing on the two trunk nets under a triple-width rule, so the trunk is back at the double-width rule of every earlier build (e821d64) and the flow is being rebuilt from the tree stage: its tree stage gave the same 3.029 ns and 0.560 ns, its global route finished without overflow (3.234 ns and 0.573 ns on global-routing parasitics), and its detailed route reached 0 violations before its antenna rounds, which were still running when this was written. The second ECO round, the final database, the own checks on it and a whole sign-off come next. On the first round's database, `signoff run -D stage=5_extract --only slack,clocks,electrical` passed clocks in every mode and corner and left: func setup -1.802 ns at the enables of leaf gate copies (20 endpoints), egress output hold -0.95 ns (the round's setup repair sped up the fixed egress delays; both rounds keep the egress ports out of repair since commit 11d6c5e), shift removal -1.60 ns from `jtag_trst_n` (the TCK tree now has the core's latency; the second round's clear repair follows), shift hold before the shift stage, and 34 loads over their limits before the second round's repair. Each stands in signoff/pending.
 * The egress delay chain could not meet hold and keep setup on the database of 6bd11e3 (three cells met hold and left -0.216 ns of setup at the slow corner); the flow leaves the chain out where that holds, and sign-off then reports the hold miss.
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
 * runs/signoff.csv holds the figures of 6bd11e3 (excepted endpoints renewed); the record check needs a renewal from the next whole sign-off.
