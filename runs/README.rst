@@ -51,4 +51,6 @@ route, scripted trees        a315340 detail route -0.730  -4.09    -0.053 0     
                                                                                          skew 0.582 ns
 first ECO round, shift       a315340 shift        -1.802  -15.85   0.050  -        0     185 delay     route-scripted-tree.rst
   stage (sign-off items)                                                                 cells
+route, double-width trunk    e821d64 detail route -0.526  -3.68    -0.075 0        0     ins. 2.943 ns route-scripted-tree.rst
+                                                                                         skew 0.574 ns
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================

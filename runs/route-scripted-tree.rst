@@ -168,7 +168,11 @@ Rebuild with the double-width trunk
 -----------------------------------
 
 The flow of commit e821d64 from the tree stage: 4_cts in 282 s with the
-same 3.029 ns and 0.560 ns; global route without overflow, 3.234 ns and
-0.573 ns on global-routing parasitics; the first detailed route pass ended
-with 0 violations, and the antenna rounds were running when this record was
-written.
+same 3.029 ns and 0.560 ns; 5_route in 4,335 s, global route without
+overflow (3.234 ns and 0.573 ns on global-routing parasitics), detailed
+route 3,145 s with 0 violations and 0 antenna faults. On its extraction the
+flow reads setup -0.526 ns (the egress ports, seen with one corner's
+latency) and hold -0.075 ns fast, and ``make clock-tree
+DB=build/indri_feq/5_route.odb`` gives insertion 2.943 ns and skew 0.574 ns
+at the slow corner, CLOCK TREE PASS. The first ECO round had just started
+when this record was written.

@@ -15,8 +15,8 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 | core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off of 6bd11e3: func and bist setup WNS -0.209 ns, hold WNS -0.073 ns fast, removal -0.012 ns fast, egress output hold -0.59 ns, shift recovery -0.152 ns, shift eg_data output setup -4.99 ns. Rebuild, on the route's extraction before the ECO rounds: setup -0.730 ns (the egress ports, whose forwarded clock mixes corners in the flow's two-corner session), hold -0.053 ns fast | 6bd11e3, sign-off; a315340, flow stages |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; 6bd11e3 and 5c16d09, signoff bench |
 | flops behind clock gates | at least 90% | 97.4% on the final netlist | 6bd11e3, `make gating-share` |
-| clock insertion from the clk pad | at most 3.5 ns | 2.959 ns at the slow corner, no derate, on the routed database before the ECO rounds (4.219 ns on 6bd11e3) | a315340, `make clock-tree DB=build/indri_feq/5_route.odb` |
-| clock skew | at most 0.7 ns | 0.582 ns at the slow corner, same database (0.870 ns on 6bd11e3) | a315340, `make clock-tree` on 5_route |
+| clock insertion from the clk pad | at most 3.5 ns | 2.943 ns at the slow corner, no derate, on the routed database before the ECO rounds (2.959 ns with the triple-width trunk of a315340; 4.219 ns on 6bd11e3) | e821d64, `make clock-tree DB=build/indri_feq/5_route.odb` |
+| clock skew | at most 0.7 ns | 0.574 ns at the slow corner, same database (0.582 ns on a315340; 0.870 ns on 6bd11e3) | e821d64, `make clock-tree` on 5_route |
 | port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | port skew at most 0.508 ns and clock slew 48.6 ps in every mode and corner, same database (0.961 ns and 264.9 ps on 6bd11e3) | a315340, `signoff run -D stage=5_route --only clocks` |
 | idle standard-cell power | at most 15% of full load | 7.7% (2.765 of 35.993 mW, typical corner, with parasitics) | 6bd11e3, `make power-figures` |
 | two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 31.1%, SRAMs 25.0% (SRAM figures are estimates) | 6bd11e3, `make power-figures` |
@@ -49,7 +49,7 @@ What stands:
 
 Open, each with its figure and cause in signoff/pending:
 
-* The rebuild on the scripted clock trees went through routing, the first ECO round and the shift stage (runs/route-scripted-tree.rst); its second ECO round stopped in detailed routing on the two trunk nets under a triple-width rule, so the trunk is back at the double-width rule of every earlier build (e821d64) and the flow is being rebuilt from the tree stage: its tree stage gave the same 3.029 ns and 0.560 ns, its global route finished without overflow (3.234 ns and 0.573 ns on global-routing parasitics), and its detailed route reached 0 violations before its antenna rounds, which were still running when this was written. The second ECO round, the final database, the own checks on it and a whole sign-off come next. On the first round's database, `signoff run -D stage=5_extract --only slack,clocks,electrical` passed clocks in every mode and corner and left: func setup -1.802 ns at the enables of leaf gate copies (20 endpoints), egress output hold -0.95 ns (the round's setup repair sped up the fixed egress delays; both rounds keep the egress ports out of repair since commit 11d6c5e), shift removal -1.60 ns from `jtag_trst_n` (the TCK tree now has the core's latency; the second round's clear repair follows), shift hold before the shift stage, and 34 loads over their limits before the second round's repair. Each stands in signoff/pending.
+* The rebuild on the scripted clock trees went through routing, the first ECO round and the shift stage (runs/route-scripted-tree.rst); its second ECO round stopped in detailed routing on the two trunk nets under a triple-width rule, so the trunk is back at the double-width rule of every earlier build (e821d64) and the flow is being rebuilt from the tree stage: its tree stage gave the same 3.029 ns and 0.560 ns, and its route finished with 0 violations and 0 antenna faults; on that route's extraction `make clock-tree` reads insertion 2.943 ns and skew 0.574 ns (CLOCK TREE PASS). The second ECO round, the final database, the own checks on it and a whole sign-off come next. On the first round's database, `signoff run -D stage=5_extract --only slack,clocks,electrical` passed clocks in every mode and corner and left: func setup -1.802 ns at the enables of leaf gate copies (20 endpoints), egress output hold -0.95 ns (the round's setup repair sped up the fixed egress delays; both rounds keep the egress ports out of repair since commit 11d6c5e), shift removal -1.60 ns from `jtag_trst_n` (the TCK tree now has the core's latency; the second round's clear repair follows), shift hold before the shift stage, and 34 loads over their limits before the second round's repair. Each stands in signoff/pending.
 * The egress delay chain could not meet hold and keep setup on the database of 6bd11e3 (three cells met hold and left -0.216 ns of setup at the slow corner); the flow leaves the chain out where that holds, and sign-off then reports the hold miss.
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
 * runs/signoff.csv holds the figures of 6bd11e3 (excepted endpoints renewed); the record check needs a renewal from the next whole sign-off.
