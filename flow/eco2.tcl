@@ -7,13 +7,7 @@ load_stage 5_shift
 set block [ord::get_db_block]
 routing_layers
 
-# EGRESS PORTS
-# With both corners in one session the forwarded egress clock takes one corner's latency at both, and
-# setup repair read -1.14 ns at the egress ports where sessions of one corner each find 1.55 ns. It
-# then sped up the fixed egress delay chains and undid their hold: -0.95 ns at the slow corner after
-# the first round of commit a315340. The chains are sized, setup included, one corner at a time
-# (flow/io_delay.tcl), so the egress ports stay out of this stage's repair.
-set_false_path -to [get_ports {eg_data[*] eg_valid eg_line[*] eg_frame}]
+eco_egress_out_of_repair
 
 # PARASITICS
 # The first ECO repaired on the wires from before it rerouted 1,363 nets. Its own extraction read

@@ -11,6 +11,15 @@ proc filler_masters {} {
   return $fillers
 }
 
+# Keeps the egress ports out of an ECO round's repair. With both corners in one session the
+# forwarded egress clock takes one corner's latency at both, and setup repair read -1.14 ns at those
+# ports where sessions of one corner each find 1.55 ns. It then sped up the fixed egress delay chains
+# and undid their hold: -0.95 ns at the slow corner after the first round of commit a315340. The
+# chains are sized, setup included, one corner at a time (flow/io_delay.tcl).
+proc eco_egress_out_of_repair {} {
+  set_false_path -to [get_ports {eg_data[*] eg_valid eg_line[*] eg_frame}]
+}
+
 # Records every cell's master and place, so that a cell added or resized from here on counts as a
 # change, and opens incremental global routing.
 proc eco_start {} {
