@@ -47,10 +47,14 @@ whole sign-off, all routed   6bd11e3 sign-off     -0.209  -0.23    -0.073 -     
 clock tree, scripted,        5c25dd0 clock tree   -0.049  -0.55    -0.007 -        -     53.21%        clock-tree-scripted.rst
   t1 to t10, insertion                                                                   placed
   3.029 ns, skew 0.559 ns
+global route, double-width   5c25dd0 global route -       -        -      1        -     stopped: one  route-scripted-tree.rst
+  distribution nets                                                                      overflow
 route, scripted trees        a315340 detail route -0.730  -4.09    -0.053 0        0     ins. 2.959 ns route-scripted-tree.rst
                                                                                          skew 0.582 ns
 first ECO round, shift       a315340 shift        -1.802  -15.85   0.050  -        0     185 delay     route-scripted-tree.rst
   stage (sign-off items)                                                                 cells
+second ECO round,            11d6c5e final        -       -        -      -        -     stopped:      route-scripted-tree.rst
+  triple-width trunk                                                                     DRT-0206
 route, double-width trunk    e821d64 detail route -0.526  -3.68    -0.075 0        0     ins. 2.943 ns route-scripted-tree.rst
                                                                                          skew 0.574 ns
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================

@@ -176,3 +176,5 @@ latency) and hold -0.075 ns fast, and ``make clock-tree
 DB=build/indri_feq/5_route.odb`` gives insertion 2.943 ns and skew 0.574 ns
 at the slow corner, CLOCK TREE PASS. The first ECO round had just started
 when this record was written.
+runs/layout.png shows this route's database (``make picture
+PICTURE_DB=build/indri_feq/5_route.odb``).

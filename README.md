@@ -2,9 +2,9 @@
 
 Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It takes each line's crosstalk-cancelled tones from a source-synchronous DDR link, equalizes every tone with its own complex coefficient trained by decision-directed LMS and rescaled on gain changes, decides the QAM point, keeps an SNR estimate per tone and per line, decodes the 16-state four-dimensional trellis code, and returns the decoded bits on a DDR egress port clocked by the forwarded link clock. Registers, table writes and SNR readout go over SPI; memory BIST runs March C- on all twelve SRAM macros behind a JTAG TAP. The chip is built flat in IHP SG13G2 with a ring of 64 pads, twelve single-port SRAM macros and about 51,000 standard cells, with its core at 103 MHz.
 
-![Indri-FEQ after routing and fill: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
+![Indri-FEQ after routing: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the routed and filled database of commit 6bd11e3 (`make picture`).
+The picture is the routed database of commit e821d64 before its ECO rounds, with the scripted clock trees (`make picture PICTURE_DB=build/indri_feq/5_route.odb`).
 
 ## Targets and results
 
@@ -12,12 +12,12 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off of 6bd11e3: func and bist setup WNS -0.209 ns, hold WNS -0.073 ns fast, removal -0.012 ns fast, egress output hold -0.59 ns, shift recovery -0.152 ns, shift eg_data output setup -4.99 ns. Rebuild, on the route's extraction before the ECO rounds: setup -0.730 ns (the egress ports, whose forwarded clock mixes corners in the flow's two-corner session), hold -0.053 ns fast | 6bd11e3, sign-off; a315340, flow stages |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | whole sign-off of 6bd11e3: func and bist setup WNS -0.209 ns, hold WNS -0.073 ns fast, removal -0.012 ns fast, egress output hold -0.59 ns, shift recovery -0.152 ns, shift eg_data output setup -4.99 ns. Rebuild, the flow's own figures on the route's extraction before the ECO rounds: setup -0.526 ns (the egress ports, whose forwarded clock mixes corners in the flow's two-corner session), hold -0.075 ns fast; sign-off on the first ECO round's database of a315340 in Status | 6bd11e3, sign-off; e821d64, route stage |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; 6bd11e3 and 5c16d09, signoff bench |
 | flops behind clock gates | at least 90% | 97.4% on the final netlist | 6bd11e3, `make gating-share` |
 | clock insertion from the clk pad | at most 3.5 ns | 2.943 ns at the slow corner, no derate, on the routed database before the ECO rounds (2.959 ns with the triple-width trunk of a315340; 4.219 ns on 6bd11e3) | e821d64, `make clock-tree DB=build/indri_feq/5_route.odb` |
 | clock skew | at most 0.7 ns | 0.574 ns at the slow corner, same database (0.582 ns on a315340; 0.870 ns on 6bd11e3) | e821d64, `make clock-tree` on 5_route |
-| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | port skew at most 0.508 ns and clock slew 48.6 ps in every mode and corner, same database (0.961 ns and 264.9 ps on 6bd11e3) | a315340, `signoff run -D stage=5_route --only clocks` |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | port skew at most 0.508 ns and clock slew 48.6 ps in every mode and corner, same database (0.961 ns and 264.9 ps on 6bd11e3) | a315340 (the same trees with a triple-width trunk), `signoff run -D stage=5_route --only clocks`; not yet rerun on e821d64 |
 | idle standard-cell power | at most 15% of full load | 7.7% (2.765 of 35.993 mW, typical corner, with parasitics) | 6bd11e3, `make power-figures` |
 | two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 31.1%, SRAMs 25.0% (SRAM figures are estimates) | 6bd11e3, `make power-figures` |
 | static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.25% on VDD (3.0 mV) and 0.20% on VSS at full load | 6bd11e3, sign-off |
