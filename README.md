@@ -47,10 +47,12 @@ What stands:
 * The placed design is at 53.21% utilization, and the die of 11.12 mm2 is within the outline goal.
 * On the final netlist of 6bd11e3 the scan shift, the BIST on all twelve macros, each macro's stuck-bit run and the power ratios pass, and every hand-off view loads (`make views-check`).
 
+Closed since the whole sign-off of 6bd11e3, on the rebuild's own runs and without a whole sign-off yet: utilization (53.21% placed), clock insertion and skew (2.943 and 0.574 ns routed), link and shift port skew and clock slew (sign-off clocks check on the route of a315340), shift output setup and shift recovery (nothing left under them on the first ECO round's database); their pending rows are removed.
+
 Open, each with its figure and cause in signoff/pending:
 
 * The rebuild on the scripted clock trees went through routing, the first ECO round and the shift stage (runs/route-scripted-tree.rst); its second ECO round stopped in detailed routing on the two trunk nets under a triple-width rule, so the trunk is back at the double-width rule of every earlier build (e821d64) and the flow is being rebuilt from the tree stage: its tree stage gave the same 3.029 ns and 0.560 ns, and its route finished with 0 violations and 0 antenna faults; on that route's extraction `make clock-tree` reads insertion 2.943 ns and skew 0.574 ns (CLOCK TREE PASS). The second ECO round, the final database, the own checks on it and a whole sign-off come next. On the first round's database, `signoff run -D stage=5_extract --only slack,clocks,electrical` passed clocks in every mode and corner and left: func setup -1.802 ns at the enables of leaf gate copies (20 endpoints), egress output hold -0.95 ns (the round's setup repair sped up the fixed egress delays; both rounds keep the egress ports out of repair since commit 11d6c5e), shift removal -1.60 ns from `jtag_trst_n` (the TCK tree now has the core's latency; the second round's clear repair follows), shift hold before the shift stage, and 34 loads over their limits before the second round's repair. Each stands in signoff/pending.
-* The egress delay chain could not meet hold and keep setup on the database of 6bd11e3 (three cells met hold and left -0.216 ns of setup at the slow corner); the flow leaves the chain out where that holds, and sign-off then reports the hold miss.
+* The egress delay chain meets hold and keeps setup on the rebuild (three cells per port: +0.795, +0.477 and +0.274 ns of hold, 1.552 ns of setup at the slow corner, first ECO round of a315340); on 6bd11e3 it could not, and the flow leaves a chain out where that holds, so sign-off would then report the hold miss.
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row); `make routing-layers` stands in and finds every routed wire on Metal5 and below.
 * runs/signoff.csv holds the figures of 6bd11e3 (excepted endpoints renewed); the record check needs a renewal from the next whole sign-off.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
