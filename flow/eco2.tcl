@@ -152,6 +152,12 @@ final_views 6_final
 remove_fillers
 eco_start
 repair_async_clears 0.1 $build/6_final
+
+# The session holds the final extraction of all three corners here, so the design rules and hold
+# are repaired on it before the same reroute, which saves one reroute and extraction (about half an
+# hour) ahead of the final repair below.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05
 eco_place_route 6_final
 final_views 6_final
 
