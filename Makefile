@@ -104,8 +104,10 @@ views: gds
 # The whole sign-off, then the project's own checks on the final netlist. Run with -k to see both.
 signoff: signoff-run final-checks
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_FLAGS ?=
 signoff-run: gds
-	signoff run signoff/indri_feq.toml --out build/signoff/indri_feq -j $(NUM_CORES)
+	signoff run signoff/indri_feq.toml --out build/signoff/indri_feq -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 final-checks: final
 	$(MAKE) -k -j 3 NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v DB=$(BUILD_DIR)/6_final.odb \

@@ -9,6 +9,23 @@ routing_layers
 
 eco_egress_out_of_repair
 
+# TRUNK RULE
+# The router rips up and reroutes neighbours of the round's new cells, the clock trunk included.
+# Under the trunk's double-width rule it then left a pin of a trunk net unvisited and stopped with
+# DRT-0206: clock_trunk_1_net in this round on commit 2248726, clock_trunk_0_net and
+# clock_trunk_2_net on commit 11d6c5e. The first round routed around them, and the debug session
+# of this round found no trunk cell moved or resized, so the router itself reroutes the net. The
+# rule is taken off every net that has it (the trunk and the pad nets of the link, SPI and TCK
+# clocks) here: their wires stay as routed, and a net that the router reroutes gets the default
+# width. The final extraction and `make clock-tree` measure the result.
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    $net setNonDefaultRule NULL
+    puts "Trunk rule taken off [$net getName]"
+  }
+}
+
 # PARASITICS
 # The first ECO repaired on the wires from before it rerouted 1,363 nets. Its own extraction read
 # -1.0 ns of setup and 0.97 ns of skew, so a second round repairs on that extraction. The cells

@@ -178,3 +178,42 @@ at the slow corner, CLOCK TREE PASS. The first ECO round had just started
 when this record was written.
 runs/layout.png shows this route's database (``make picture
 PICTURE_DB=build/indri_feq/5_route.odb``).
+
+First ECO round and shift stage of the rebuild
+----------------------------------------------
+
+The flow of commit e821d64 (eco_round.tcl of ea79b83) from the route, at
+8 threads: 5_eco in 1,732 s. The ingress chains again took 7 cells a port
+(hold 1.158, 0.626 and 0.408 ns at the slow, typical and fast corners,
+setup 1.512 ns slow) and the egress chains 3 (hold 0.890, 0.508 and
+0.284 ns, setup 1.530 ns slow); the round changed 273 cells and rerouted
+395 nets with 0 violations. 5_extract in 92 s: insertion 3.021 ns, skew
+0.542 ns at the slow corner. 5_shift in 74 s: 159 cells added, all delay
+cells (185 on a315340, 1,032 on 6bd11e3); the shift-mode minimum slack went
+from -1.609 ns to +0.104 ns slow and from -0.829 to +0.050 ns fast.
+
+``signoff run -D stage=5_extract --only slack,clocks,electrical`` on the
+first round's database (before the shift stage):
+
+=================== ============================================ =================================
+item                figure                                       on a315340's first round
+=================== ============================================ =================================
+clocks              27 of 27 items pass                          27 of 27
+egress output hold  nothing under the pending row                -0.952 ns slow
+func setup          -1.736 ns slow, u_pack.fill[5] to the        -1.802 ns, same path
+                    enable of leaf_clock_gate_190, 15 endpoints
+shift removal       -1.609 / -1.108 / -0.829 ns, jtag_trst_n     -1.598 / -1.093 / -0.812 ns
+                    into u_tap.state[9], 72 to 82 endpoints
+shift hold          -1.572 ns slow from scan_in[1] (before the   -1.739 ns
+                    shift stage)
+capacitance         34 pins at the slow corner, fanout14846/X    34 pins, 358.2 fF
+                    403.6 fF, delay macro A_DOUT[38] 119.6 fF
+slew                20 pins at the slow corner, the enables of   -
+                    leaf_clock_gate_84's copies, 2.533 ns
+                    against 2.507 ns
+=================== ============================================ =================================
+
+The egress ports kept out of the round's repair (commit 11d6c5e) left the
+egress chains' hold intact. The routing check, run again with signoff 1.6d
+on the route's database (``--only routing -D stage=5_route``), counts the
+same 46 pad-ring nets above Metal5 through the pads' own TopMetal2 pins.
