@@ -430,7 +430,10 @@ cells. A sink of the core clock passes:
    pad, then one about every 600 um along a vertical run on Metal4 and a horizontal run on
    Metal5, under a non-default rule of twice the minimum width and
    spacing, to the weighted centre of the units' loads, where the last
-   buffer drives only the roots beside it;
+   buffer drives only the roots beside it (the second ECO round takes the
+   rule off before its reroute, since the router rerouted a trunk net under
+   it and stopped on an unvisited pin; the wires stay as routed, and a net
+   that the router reroutes there gets the default width);
 3. its unit's root gate (``sg13g2_slgcp_1``) and a buf_16 head beside it;
    what hangs on the pad without a root gate has a buf_16 in the gate's
    place;

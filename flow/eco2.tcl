@@ -10,19 +10,29 @@ routing_layers
 eco_egress_out_of_repair
 
 # TRUNK RULE
-# The router rips up and reroutes neighbours of the round's new cells, the clock trunk included.
-# Under the trunk's double-width rule it then left a pin of a trunk net unvisited and stopped with
-# DRT-0206: clock_trunk_1_net in this round on commit 2248726, clock_trunk_0_net and
-# clock_trunk_2_net on commit 11d6c5e. The first round routed around them, and the debug session
-# of this round found no trunk cell moved or resized, so the router itself reroutes the net. The
-# rule is taken off every net that has it (the trunk and the pad nets of the link, SPI and TCK
-# clocks) here: their wires stay as routed, and a net that the router reroutes gets the default
-# width. The final extraction and `make clock-tree` measure the result.
+# The router rips up and reroutes neighbours of a round's new cells, the clock trunk included, and
+# in this round it twice left a trunk net in pieces and stopped with DRT-0206: clock_trunk_1_net
+# with and without the trunk's double-width rule (commit d1b8f58), and clock_trunk_0_net and
+# clock_trunk_2_net under a triple-width rule on commit 11d6c5e. A debug session of this round
+# found no cell on those nets moved or resized, so the router itself broke them. So every net
+# under the trunk rule (the trunk, and the pad nets of the link, SPI and TCK clocks) loses the
+# rule and its wires at the start of each routing round here, and is routed whole again at the
+# default width. The final extraction and `make clock-tree` measure the result.
+set ::trunk_rule_nets {}
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
     $net setNonDefaultRule NULL
-    puts "Trunk rule taken off [$net getName]"
+    lappend ::trunk_rule_nets [$net getName]
+  }
+}
+puts "Trunk rule taken off [llength $::trunk_rule_nets] nets: $::trunk_rule_nets"
+rename eco_start eco_start_cells
+proc eco_start {} {
+  eco_start_cells
+  foreach name $::trunk_rule_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
 
