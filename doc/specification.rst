@@ -431,9 +431,9 @@ cells. A sink of the core clock passes:
    Metal5, under a non-default rule of twice the minimum width and
    spacing, to the weighted centre of the units' loads, where the last
    buffer drives only the roots beside it (the second ECO round takes the
-   rule off before its reroute, since the router rerouted a trunk net under
-   it and stopped on an unvisited pin; the wires stay as routed, and a net
-   that the router reroutes there gets the default width);
+   rule and the wires off the trunk and the link, SPI and TCK pad nets
+   before each of its reroutes and routes them whole at the default width,
+   since the router left a trunk net in pieces there and stopped);
 3. its unit's root gate (``sg13g2_slgcp_1``) and a buf_16 head beside it;
    what hangs on the pad without a root gate has a buf_16 in the gate's
    place;
