@@ -67,7 +67,7 @@ include tests/handoff.mk
 ci: model-test function ci-flow early four-state test-mode-outputs func-equivalence
 
 # LAYOUT
-.PHONY: all cts route eco extract shift final gds views signoff signoff-run final-checks picture
+.PHONY: all cts route eco extract shift clear final gds views signoff signoff-run final-checks picture
 
 cts: place
 	$(STAGE) 4_cts flow/cts.tcl $(SHARED) $(BUILD_DIR)/3_place.odb
@@ -86,10 +86,14 @@ extract: eco
 shift: extract
 	$(STAGE) 5_shift flow/shift.tcl constraints/shift.sdc $(SHARED) $(BUILD_DIR)/5_extract.odb
 
-# The second ECO round, on the first one's own extraction, with the shift-mode cells, then fill
-# and the final database.
-final: shift
-	$(STAGE) 6_final flow/eco2.tcl flow/eco_round.tcl flow/io_delay.tcl $(SHARED) $(BUILD_DIR)/5_shift.odb
+# The second ECO round, on the first one's own extraction, with the shift-mode cells, and the
+# repair of asynchronous clears.
+clear: shift
+	$(STAGE) 6_clear flow/eco2.tcl flow/eco_round.tcl flow/io_delay.tcl flow/macro_pins.tcl $(SHARED) $(BUILD_DIR)/5_shift.odb
+
+# Hold and design-rule repair on the second round's own extraction, then the final database.
+final: clear
+	$(STAGE) 6_final flow/final.tcl flow/eco_round.tcl flow/macro_pins.tcl $(SHARED) $(BUILD_DIR)/6_clear.odb
 
 gds: final
 	$(STAGE) 6_gds flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb

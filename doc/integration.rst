@@ -21,44 +21,45 @@ are listed at the end.
 Pinout
 ------
 
-Positions are the centres of the bond pads in the abstract from
-``make views``, in um from the die's lower left corner: along x on the
+Positions are the centres of the pad cells along their side, from the
+placed database of the rebuild (its shift stage, commit d1b8f58; pads do
+not move after the floorplan), in um from the die's lower left corner: along x on the
 south and north sides, along y on the west and east sides. Each side lists
 its pads from the corner it starts at.
 
 ======= ===== ========================= ====================== ======================
 side    order pad                       cell                   position (um)
 ======= ===== ========================= ====================== ======================
-south   1     clk                       sg13g2_IOPadIn         584
-south   2     rst_n                     sg13g2_IOPadIn         888
-south   3-6   VDD, VSS, VDD, VSS        sg13g2_IOPadVdd, Vss   1,192 to 2,104
-south   7-8   IOVDD, IOVSS              sg13g2_IOPadIOVdd, Vss 2,408 and 2,712
-west    1     ig_clk                    sg13g2_IOPadIn         417
-west    2-13  ig_data[0] to ig_data[11] sg13g2_IOPadIn         554 to 2,061
-west    14-15 ig_valid, ig_frame        sg13g2_IOPadIn         2,198 and 2,335
-west    16-19 VDD, VSS, IOVDD, IOVSS    supply                 2,472 to 2,883
-east    1     eg_clk                    sg13g2_IOPadOut16mA    424
-east    2-9   eg_data[0] to eg_data[7]  sg13g2_IOPadOut16mA    568 to 1,576
-east    10    eg_valid                  sg13g2_IOPadOut16mA    1,720
-east    11-13 eg_line[0] to eg_line[2]  sg13g2_IOPadOut16mA    1,864 to 2,152
-east    14    eg_frame                  sg13g2_IOPadOut16mA    2,296
-east    15-18 VDD, VSS, IOVDD, IOVSS    supply                 2,440 to 2,872
-north   1-3   spi_sclk, spi_cs_n,       sg13g2_IOPadIn         417 to 691
+south   1     clk                       sg13g2_IOPadIn         588
+south   2     rst_n                     sg13g2_IOPadIn         896
+south   3-6   VDD, VSS, VDD, VSS        sg13g2_IOPadVdd, Vss   1,204 to 2,128
+south   7-8   IOVDD, IOVSS              sg13g2_IOPadIOVdd, Vss 2,436 and 2,744
+west    1     ig_clk                    sg13g2_IOPadIn         418
+west    2-13  ig_data[0] to ig_data[11] sg13g2_IOPadIn         556 to 2,074
+west    14-15 ig_valid, ig_frame        sg13g2_IOPadIn         2,212 and 2,350
+west    16-19 VDD, VSS, IOVDD, IOVSS    supply                 2,488 to 2,902
+east    1     eg_clk                    sg13g2_IOPadOut16mA    425
+east    2-9   eg_data[0] to eg_data[7]  sg13g2_IOPadOut16mA    570 to 1,585
+east    10    eg_valid                  sg13g2_IOPadOut16mA    1,730
+east    11-13 eg_line[0] to eg_line[2]  sg13g2_IOPadOut16mA    1,875 to 2,165
+east    14    eg_frame                  sg13g2_IOPadOut16mA    2,310
+east    15-18 VDD, VSS, IOVDD, IOVSS    supply                 2,455 to 2,890
+north   1-3   spi_sclk, spi_cs_n,       sg13g2_IOPadIn         418 to 694
               spi_mosi
-north   4     spi_miso                  sg13g2_IOPadOut16mA    828
-north   5-7   jtag_tck, jtag_tms,       sg13g2_IOPadIn         965 to 1,239
+north   4     spi_miso                  sg13g2_IOPadOut16mA    832
+north   5-7   jtag_tck, jtag_tms,       sg13g2_IOPadIn         970 to 1,246
               jtag_tdi
-north   8     jtag_tdo                  sg13g2_IOPadOut16mA    1,376
-north   9-13  jtag_trst_n, test_mode,   sg13g2_IOPadIn         1,513 to 2,061
+north   8     jtag_tdo                  sg13g2_IOPadOut16mA    1,384
+north   9-13  jtag_trst_n, test_mode,   sg13g2_IOPadIn         1,522 to 2,074
               scan_en, scan_in[0],
               scan_in[1]
-north   14-15 scan_out[0], scan_out[1]  sg13g2_IOPadOut16mA    2,198 and 2,335
-north   16-19 VDD, VSS, IOVDD, IOVSS    supply                 2,472 to 2,883
+north   14-15 scan_out[0], scan_out[1]  sg13g2_IOPadOut16mA    2,212 and 2,350
+north   16-19 VDD, VSS, IOVDD, IOVSS    supply                 2,488 to 2,902
 ======= ===== ========================= ====================== ======================
 
 The south side runs west to east, the west and east sides south to north,
-and the north side west to east. The pad pitch is 304 um on the south side,
-137 um on the west and north sides and 144 um on the east side. Ports are
+and the north side west to east. The pad pitch is 308 um on the south side,
+138 um on the west and north sides and 145 um on the east side. Ports are
 described in the interface specification (Ports).
 
 Every input is an ``sg13g2_IOPadIn`` (0.22 pF at the pad, 3.5 ns maximum

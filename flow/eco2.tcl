@@ -2,6 +2,7 @@ set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
 source flow/io_delay.tcl
+source flow/macro_pins.tcl
 set ::clock_tree_built 1
 load_stage 5_shift
 set block [ord::get_db_block]
@@ -125,41 +126,7 @@ proc buffer_gate_enables {margin stage} {
 buffer_gate_enables 0.2 0.8
 
 # MACRO PINS
-# The SRAM pins' own limits (0.595 ns of input slew and 64 fF on the data outputs at the slow
-# corner) were broken at three inputs and about ten data outputs in the whole sign-off of commit
-# 958b65b (A_MEN 0.70 ns, A_DOUT[47] 84.5 fF). repair_design mends neither. Each such output gets
-# a buf_2 at its pin, and each such input a buf_4 beside it that drives it alone. The outputs are
-# judged against 56 fF here, since rerouting moves the load by up to a tenth.
-proc buffer_macro_pins {} {
-  set block [ord::get_db_block]
-  set um [[ord::get_db_tech] getDbUnitsPerMicron]
-  set_max_capacitance 0.056 [get_pins */A_DOUT*]
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [utl::teeStringEnd]
-  set count 0
-  set done {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || [dict exists $done $inst_name/$pin_name]} continue
-    dict set done $inst_name/$pin_name 1
-    set iterm [$inst findITerm $pin_name]
-    set box [$iterm getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $um}]]
-    set pin [get_pins $inst_name/$pin_name]
-    incr count
-    if {[$iterm isOutputSignal]} {
-      insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_2] 0] -net [get_nets -of_objects $pin] -location $location \
-        -buffer_name macro_pin_buffer_ -net_name macro_pin_net_
-    } else {
-      insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -load_pins $pin -location $location \
-        -buffer_name macro_pin_buffer_ -net_name macro_pin_net_
-    }
-    puts "Macro pin $inst_name/$pin_name: buffered"
-  }
-  return $count
-}
+# The SRAM pins' own limits, mended by flow/macro_pins.tcl.
 buffer_macro_pins
 
 # MARGINS
@@ -170,37 +137,20 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 
-eco_repair 6_final
-final_views 6_final
+eco_repair 6_clear
+final_views 6_clear
 
 # ASYNCHRONOUS CLEARS
 # Removal and recovery are timed in every mode and corner on the final extraction and mended by
 # their own step (flow/io_delay.tcl), since timing repair leaves both alone.
 remove_fillers
 eco_start
-repair_async_clears 0.1 $build/6_final
+repair_async_clears 0.1 $build/6_clear
 
 # The session holds the final extraction of all three corners here, so the design rules and hold
 # are repaired on it before the same reroute, which saves one reroute and extraction (about half an
-# hour) ahead of the final repair below.
+# hour) ahead of the final stage's repair (flow/final.tcl).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.05
-eco_place_route 6_final
-final_views 6_final
-
-# FINAL REPAIR
-# The reroute above moves hold, slew and load past what the repair before it left: hold -0.073 ns at
-# the fast corner and slews of 2.521 ns in the whole sign-off of commit 6bd11e3. So the final
-# database is timed again on its own extraction at all three corners, and design rules and then
-# hold are repaired and their cells routed, until nothing is left, for at most three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-  if {![final_misses]} break
-  puts "Final repair, round $round"
-  remove_fillers
-  eco_start
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -hold -hold_margin 0.05
-  eco_place_route 6_final
-  final_views 6_final
-}
-if {[final_misses]} { puts "Final repair: misses remain after three rounds" }
+eco_place_route 6_clear
+final_views 6_clear

@@ -1,0 +1,97 @@
+# The final stage: the second ECO round's database, timed again on its own extraction at all three
+# corners, with design rules and then hold repaired and their cells routed until nothing is left,
+# for at most three rounds.
+set ::three_corners 1
+source flow/load.tcl
+source flow/eco_round.tcl
+source flow/macro_pins.tcl
+set ::clock_tree_built 1
+load_stage 6_clear
+routing_layers
+
+eco_egress_out_of_repair
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_clear_$corner.spef
+}
+read_spef -corner typ $build/6_clear.spef
+report_corners
+
+# MISSES
+# Corners whose hold slack is below zero, and pins over their slew or capacitance limit. The
+# output pads' own pad pins face the board (5 pF, beyond the pad's Liberty limits of 2.1 pF and
+# 1.2 ns) and no repair can change them; sign-off holds their load to the delay tables' range and
+# does not judge their slew, so they are left out here. On the second ECO round's database of
+# commit 16fcad9 they were 36 of the 37 pins that the count of every pin found, and the repair loop
+# then ran on them without a change.
+proc final_misses {} {
+  set misses 0
+  foreach corner $::flow_corners {
+    set slack [sta::worst_slack_scene [sta::find_scene $corner] min]
+    if {$slack < 0} {
+      puts [format "Final misses: hold %s ns at the %s corner" [sta::format_time $slack 3] $corner]
+      incr misses
+    }
+  }
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set pins 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} continue
+    if {[regexp {^u_pad_[^/]+/pad$} $pin]} continue
+    puts "Final misses: $pin"
+    incr pins
+  }
+  if {$pins} { puts "Final misses: $pins slew or capacitance violations" }
+  return [expr {$misses + $pins}]
+}
+
+# Cells added or resized since eco_start.
+proc changed_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_before $name] || [lindex [dict get $::eco_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# FINAL REPAIR
+# The reroute of the second round moves hold, slew and load past what the repair before it left:
+# hold -0.073 ns at the fast corner and slews of 2.521 ns in the whole sign-off of commit 6bd11e3.
+# A round that changes nothing ends the loop, since a further one would find the same.
+set repaired 0
+for {set round 1} {$round <= 3} {incr round} {
+  if {![final_misses]} break
+  puts "Final repair, round $round"
+  remove_fillers
+  eco_start
+  buffer_macro_pins
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin 0.05
+  set changed [changed_cells]
+  puts "Final repair, round $round: $changed cells added or resized"
+  if {!$changed} {
+    global_route -end_incremental
+    filler_placement [filler_masters]
+    break
+  }
+  eco_place_route 6_final
+  final_views 6_final
+  set repaired 1
+}
+if {[final_misses]} { puts "Final repair: misses remain" }
+
+# Without a repair, the views are those of the second round's database, written under this stage's
+# name.
+if {!$repaired} {
+  write_db $build/6_final.odb
+  write_def $build/6_final.def
+  write_verilog -remove_cells [filler_masters] $build/6_final.v
+  foreach suffix {"" _slow _fast} {
+    file copy -force $build/6_clear$suffix.spef $build/6_final$suffix.spef
+  }
+}
