@@ -217,3 +217,51 @@ The egress ports kept out of the round's repair (commit 11d6c5e) left the
 egress chains' hold intact. The routing check, run again with signoff 1.6d
 on the route's database (``--only routing -D stage=5_route``), counts the
 same 46 pad-ring nets above Metal5 through the pads' own TopMetal2 pins.
+
+Second ECO round of the rebuild (6_clear)
+-----------------------------------------
+
+Two starts of the second round stopped in its first detailed route with
+DRT-0206 on clock_trunk_1_net, which the router had left in pieces: once
+under the trunk's double-width rule (commit 2248726) and once with the rule
+taken off but the wires kept (d1b8f58). A debug session of the round
+(``build/exp/dbg6``, four threads) found no cell on the trunk nets moved or
+resized before routing, so the router itself had ripped the net up. From
+commit 16fcad9 the round takes the rule and the wires off the eight nets
+under it (clk_core, the four trunk nets and the link, SPI and TCK pad nets)
+at the start of each routing round, and they are routed whole at the
+default width.
+
+The run of 16fcad9's flow at 8 threads: 627 cells added or resized (5
+gate-enable buffers, 32 macro-pin buffers, 24 resized and 56 buffers from
+design-rule repair, setup repair from -1.735 ns at the enable of
+leaf_clock_gate_190 to 0.000 ns, 355 hold buffers); 1,233 nets rerouted
+with 0 violations, 33 diodes over two antenna rounds, 2,196 s. On its
+extraction: insertion 3.130 ns and skew 0.543 ns at the slow corner
+(3.021 ns and 0.542 ns before, the trunk now at the default width); the
+flow's own timing reads setup 0.000 ns slow and hold +0.185, +0.125 and
++0.047 ns at the slow, typical and fast corners.
+
+The clear repair timed func, bist and shift at three corners, one session
+each. First timing: 23 removal endpoints under 0.1 ns, all in shift at the
+fast corner (worst -0.145 ns at u_reset_link.stage1), and no recovery
+endpoint; one delay cell on each of seven clear branches. Second timing:
+none left. Worst slacks after it, in every mode: removal 0.548, 0.263 and
+0.108 ns at the slow, typical and fast corners; recovery 2.933 ns (func,
+bist) and 0.890 ns (shift) at the slow corner. With the design-rule and hold
+repair on the same extraction, 10 cells changed and 20 nets were rerouted
+with 0 violations (773 s); insertion 3.111 ns, skew 0.543 ns, hold +0.185,
++0.125 and +0.054 ns.
+
+That run then stopped in its final repair loop: the loop counted 37 pins
+over their limits, of which 36 are the 18 output pads' own pins facing the
+board's 5 pF (which sign-off holds to the delay tables' range and does not
+judge for slew), the repair changed nothing, and the routing round that the
+trunk nets' wires had been taken off for never ran ("8 nets without
+wires"). The loop is now a stage of its own (6_final, flow/final.tcl) that
+leaves the pads' board-facing pins out and ends on a round without a
+change. The second round's own database and extraction, written by its last
+views before the loop, are that round's result under the name 6_clear
+(commit 6ce5155, whose flow/eco2.tcl runs the same steps to the same
+views); its stamp was written for that content instead of running the
+round a third time.
