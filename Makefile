@@ -67,7 +67,7 @@ include tests/handoff.mk
 ci: model-test function ci-flow early four-state test-mode-outputs func-equivalence
 
 # LAYOUT
-.PHONY: all cts route eco extract shift clear final gds views signoff signoff-run final-checks picture
+.PHONY: all cts route eco extract shift clear shift-final final gds views signoff signoff-run final-checks picture
 
 cts: place
 	$(STAGE) 4_cts flow/cts.tcl $(SHARED) $(BUILD_DIR)/3_place.odb
@@ -91,9 +91,14 @@ shift: extract
 clear: shift
 	$(STAGE) 6_clear flow/eco2.tcl flow/eco_round.tcl flow/io_delay.tcl flow/macro_pins.tcl $(SHARED) $(BUILD_DIR)/5_shift.odb
 
-# Hold and design-rule repair on the second round's own extraction, then the final database.
-final: clear
-	$(STAGE) 6_final flow/final.tcl flow/eco_round.tcl flow/macro_pins.tcl $(SHARED) $(BUILD_DIR)/6_clear.odb
+# Hold in the shift mode on the second round's own extraction.
+shift-final: clear
+	$(STAGE) 6_shift flow/shift_final.tcl flow/eco_round.tcl constraints/shift.sdc $(SHARED) $(BUILD_DIR)/6_clear.odb
+
+# Hold and design-rule repair in the functional mode on the extraction before it, then the final
+# database.
+final: shift-final
+	$(STAGE) 6_final flow/final.tcl flow/eco_round.tcl flow/macro_pins.tcl $(SHARED) $(BUILD_DIR)/6_shift.odb
 
 gds: final
 	$(STAGE) 6_gds flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb

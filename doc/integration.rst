@@ -123,31 +123,32 @@ scan clock, and ``eg_clk`` stays low.
 outputs are timed against it at the pins. The table gives, at each corner
 without on-chip variation, the delay of ``eg_clk`` at its pin after the
 ``ig_clk`` edge at its pin, and the earliest and latest change of an egress
-output after that ``eg_clk`` edge (``make egress-timing``). The rising edge
-launches all 13 outputs, the falling edge the eight data pins. The column
-for the final database stays empty until that database exists.
+output after that ``eg_clk`` edge, on the final database of commit 2dc81b5
+(``make egress-timing``). The rising edge launches all 13 outputs, the
+falling edge the eight data pins. Each output passes a fixed chain of three
+delay cells and a buf_8 ahead of its pad, sized one corner at a time so that
+no output changes before the ``eg_clk`` edge that launched it.
 
-====== ===== =============== ======================= =======================
-corner edge  eg_clk delay    outputs change after    outputs change after
-             (6bd11e3)       eg_clk (6bd11e3)        eg_clk (final database)
-====== ===== =============== ======================= =======================
-slow   rise  5.645 ns        0.097 to 1.967 ns
-slow   fall  6.138 ns        0.718 to 3.094 ns
-typ    rise  3.610 ns        -0.223 to 1.068 ns
-typ    fall  3.752 ns        0.384 to 1.948 ns
-fast   rise  2.594 ns        -0.313 to 0.542 ns
-fast   fall  2.575 ns        0.200 to 1.191 ns
-====== ===== =============== ======================= =======================
+====== ===== =============== ============================================
+corner edge  eg_clk delay    outputs change after eg_clk
+====== ===== =============== ============================================
+slow   rise  6.888 ns        1.946 ns (eg_line[0]) to 3.260 ns (eg_data[0])
+slow   fall  7.663 ns        1.285 ns (eg_data[5]) to 2.541 ns (eg_data[0])
+typ    rise  4.276 ns        1.007 ns (eg_line[0]) to 1.963 ns (eg_data[0])
+typ    fall  4.626 ns        0.769 ns (eg_data[5]) to 1.700 ns (eg_data[0])
+fast   rise  2.983 ns        0.546 ns (eg_line[0]) to 1.240 ns (eg_data[0])
+fast   fall  3.099 ns        0.495 ns (eg_data[5]) to 1.178 ns (eg_data[0])
+====== ===== =============== ============================================
 
-The earliest change is ``eg_valid`` and the latest ``eg_data[7]`` after the
-rising edge, and ``eg_data[6]`` and ``eg_data[7]`` after the falling edge.
-The receiver must capture each half on the edge after its launch and hold
-it for 0 ns past the launching edge. A negative figure is a hold miss at the
-pins, caused by the ``eg_clk`` pad's slow rising edge into 5 pF (1.77 ns at
-the fast corner against 1.13 ns for a falling data output). Sign-off, with
-5% on-chip variation and 50 ps of uncertainty, reads it as -0.474 ns slow,
--0.593 ns typical and -0.588 ns fast. The 6.138 ns against 5.645 ns at the
-slow corner also shortens the low phase of ``eg_clk`` at its pin to 9.51 ns.
+The receiver captures each half on the edge after its launch: at the slow
+corner the latest output settles 7.5 ns before the falling edge that
+follows a rising one (half a period of 10 ns, widened to 10.775 ns by the
+falling edge's later pad delay) and holds at least 1.285 ns past the edge
+that launched it (0.495 ns at the fast corner). The 7.663 ns against 6.888 ns at the slow corner shortens
+the low phase of ``eg_clk`` at its pin to 9.225 ns. On the database of
+commit 6bd11e3, without the delay chains, outputs changed up to 0.313 ns
+before their launching edge at the fast corner (sign-off read egress output
+hold -0.588 ns there).
 
 Reset
 -----
@@ -209,9 +210,9 @@ scan shift    1         1         every flop shifts and every clock gate is open
 scan capture  1         0         flops capture, resets come straight from rst_n
 ============= ========= ========= ===============================================
 
-Every flop is a scan flop on one of two chains, traced on the netlist of
-commit 6bd11e3 by ``tests/scan_shift/trace_chains.tcl``, the first step of
-``make scan-shift``:
+Every flop is a scan flop on one of two chains, traced on the final netlist
+of commit 2dc81b5 by ``tests/scan_shift/trace_chains.tcl``, the first step
+of ``make scan-shift``, which then shifts both chains through and passes:
 
 ======= ========== =========== =============================== ===========
 chain   input      output      elements                        inversion
@@ -232,9 +233,9 @@ clock, once per tester cycle, and ``eg_data`` shows the rising-edge
 register alone. ``jtag_tdo`` comes from the TAP's rising-edge shift bit in
 test mode, while in functional use it launches on the falling edge of
 ``jtag_tck``. The tester samples the same bit on the next rising edge in
-both. The database of commit 6bd11e3 predates both changes, so in its
-netlist the falling-edge egress half and ``jtag_tdo`` still change after
-falling edges in test mode.
+both. ``make test-mode-outputs`` checks this on the RTL, and with
+``NETLIST=build/indri_feq/6_final.v`` on the final netlist (result in
+Misses and estimates).
 
 JTAG and BIST
 ~~~~~~~~~~~~~
@@ -282,7 +283,8 @@ scan until the last macro leaves BIST (20,544 in some runs, as TCK and
 cycles from the BIST_START instruction to the end of the log scan, with a
 status poll every 50 TCK. These counts come from the netlist bench's
 counters in ``make bist-netlist`` and ``make bist-netlist-faults`` on the
-netlist of commit 6bd11e3.
+final netlist of commit 2dc81b5, in the whole sign-off run of that commit
+(runs/signoff-fourth.rst).
 
 Both targets pass on that netlist. ``make bist-netlist`` runs a clean run
 on all twelve macros and a run with three stuck bits in ``u_tab_b1``.
@@ -377,11 +379,14 @@ indri_feq_func.sdc,    constraints of each mode as OpenSTA    OpenSTA, each in i
 _shift.sdc, _bist.sdc  writes them for the netlist            with the mode's clocks
 ====================== ====================================== ===============================
 
-For these notes the views were written from a copy of the final database of
-commit 6bd11e3 (2 minutes 37 seconds for the three corners at three
-threads), and ``make views-check`` passed on them in under a minute. The copy
-lacked the two corner SPEF files, which we made again from its typical SPEF
-with the flow's capacitance scaling.
+For these notes the views were written from the final database of commit
+2dc81b5 (under two minutes for the three corners at two threads), and
+``make views-check`` passed on them: the abstract and the three models on
+the test top, the netlist with the three SPEF files (every driven net
+annotated but the 46 pad nets) and the three SDC files (func and bist with
+5 clocks, shift with 1; 28 inputs and 18 outputs each), and the GDS with
+one top cell of 3,333.96 um square holding the 12 SRAMs and the 64 pads of
+the netlist.
 
 The views have these limits:
 

@@ -1,20 +1,20 @@
-# The final stage: the second ECO round's database, timed again on its own extraction at all three
-# corners, with design rules and then hold repaired and their cells routed until nothing is left,
+# The final stage: the second ECO round's database with the shift-mode hold cells (6_shift), timed
+# again on its own extraction at all three corners in the functional mode, with design rules and then hold repaired and their cells routed until nothing is left,
 # for at most three rounds.
 set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
 source flow/macro_pins.tcl
 set ::clock_tree_built 1
-load_stage 6_clear
+load_stage 6_shift
 routing_layers
 
 eco_egress_out_of_repair
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_clear_$corner.spef
+  read_spef -corner $corner $build/6_shift_$corner.spef
 }
-read_spef -corner typ $build/6_clear.spef
+read_spef -corner typ $build/6_shift.spef
 report_corners
 
 # MISSES
@@ -85,13 +85,13 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 if {[final_misses]} { puts "Final repair: misses remain" }
 
-# Without a repair, the views are those of the second round's database, written under this stage's
+# Without a repair, the views are those of the shift-mode hold stage, written under this stage's
 # name.
 if {!$repaired} {
   write_db $build/6_final.odb
   write_def $build/6_final.def
   write_verilog -remove_cells [filler_masters] $build/6_final.v
   foreach suffix {"" _slow _fast} {
-    file copy -force $build/6_clear$suffix.spef $build/6_final$suffix.spef
+    file copy -force $build/6_shift$suffix.spef $build/6_final$suffix.spef
   }
 }
