@@ -5,6 +5,7 @@ set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
 source flow/macro_pins.tcl
+source flow/io_delay.tcl
 set ::clock_tree_built 1
 load_stage 6_shift
 routing_layers
@@ -59,11 +60,61 @@ proc changed_cells {} {
   return $count
 }
 
+# SHIFT-MODE HOLD
+# The shift-mode hold stage repairs on its input's extraction while its new cells are unrouted, and
+# its own reroute then left scan_in[1] into the scan data pin of u_pack.pending[12] at -0.054 and
+# -0.161 ns at the typical and fast corners (commit 37b5c48). Here the shift mode is timed on that
+# stage's extraction, one corner per session as sign-off does, and each data pin that misses hold
+# gets delay cells of its own beside it, as many as its worst corner needs for MARGIN: a delay
+# beside its one load is not moved by a reroute. Pins with positive slack are left alone, since
+# some of them are functional data pins.
+# The query runs in each timing session, which sources only flow/io_delay.tcl, so it travels as a
+# script of its own.
+set ::shift_hold_query [list apply {{} {
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[string first / $name] < 0 || [regexp {/(RESET_B|SET_B)$} $name]} continue
+    puts [list IO_DELAY hold $name [get_property $path slack]]
+  }
+}}]
+
+proc repair_shift_hold {margin} {
+  set block [ord::get_db_block]
+  set counts {}
+  dict for {key records} [time_corners {shift} $::shift_hold_query $::build/6_shift] {
+    set corner [lindex $key 1]
+    foreach record $records {
+      lassign $record kind endpoint slack
+      set count [expr {int(ceil(($margin - $slack) / [dict get $::io_delay_ns $corner]))}]
+      puts [format "Shift hold %s: %.3f ns (%s), %d delay cells" $endpoint $slack $corner $count]
+      if {![dict exists $counts $endpoint] || [dict get $counts $endpoint] < $count} { dict set counts $endpoint $count }
+    }
+  }
+  dict for {endpoint count} $counts {
+    set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
+    add_delay_cells [$iterm getNet] [list $iterm] [lrepeat $count $::io_delay_master] shift_hold_delay \
+      [[$iterm getInst] getLocation]
+    puts "Shift hold: $count delay cells ahead of $endpoint"
+  }
+  return [dict size $counts]
+}
+
+set repaired 0
+remove_fillers
+eco_start
+if {[repair_shift_hold 0.1]} {
+  eco_place_route 6_final
+  final_views 6_final
+  set repaired 1
+} else {
+  global_route -end_incremental
+  filler_placement [filler_masters]
+}
+
 # FINAL REPAIR
 # The reroute of the second round moves hold, slew and load past what the repair before it left:
 # hold -0.073 ns at the fast corner and slews of 2.521 ns in the whole sign-off of commit 6bd11e3.
 # A round that changes nothing ends the loop, since a further one would find the same.
-set repaired 0
 for {set round 1} {$round <= 3} {incr round} {
   if {![final_misses]} break
   puts "Final repair, round $round"
