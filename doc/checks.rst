@@ -30,6 +30,15 @@ hand-off views            every view of make views exists and loads     views-ch
 eg_clk against the egress outputs at each corner for doc/integration.rst;
 they judge nothing beyond the power ratios.
 
+One own check misses on the final netlist and stays in as a listed miss:
+``make test-mode-outputs NETLIST=build/indri_feq/6_final.v`` fails because
+the bench's SPI read of the ID register returns 0 in test mode, though no
+egress pin and not ``jtag_tdo`` changes after a falling edge. In test mode
+every clock gate of the netlist is open, the gates that synthesis infers
+from register enables included, so those registers lose their enables
+there while the RTL keeps them (doc/integration.rst, Misses and
+estimates). The check passes on the RTL and on the synthesized netlist.
+
 Clock tree and utilization
 --------------------------
 

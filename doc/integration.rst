@@ -8,15 +8,11 @@ clock of 103 MHz. These notes give what chip and board integration need
 from it: pins, supplies, clocks, port timing, test, power and the hand-off
 views.
 
-The design is **not signed off**. Every figure below comes from the final
-database of commit 6bd11e3, the last one routed and run through the whole
-sign-off (runs/signoff-third.rst), and names the run that gave it; that
-database has a die of 3,303.72 um and a core of 2,600.64 um, so pad
-positions along each side move by up to 30 um with the larger outline. The
-work after that commit changes the RTL (test-mode outputs), the floorplan
-and the clock trees, so the figures will move. Where integration needs a figure from the final database, the table
-has a column for it that the same make target fills. The misses that stand
-are listed at the end.
+Every figure below comes from the final database of commit 5de4732 (the
+flow of commit e5f6c24) and names the run that gave it; runs/signoff-fourth.rst
+records that commit's whole sign-off from a clean checkout, and the README's
+release section gives its verdict. The misses and estimates that
+integration must know of are listed at the end.
 
 Pinout
 ------
@@ -123,8 +119,9 @@ scan clock, and ``eg_clk`` stays low.
 outputs are timed against it at the pins. The table gives, at each corner
 without on-chip variation, the delay of ``eg_clk`` at its pin after the
 ``ig_clk`` edge at its pin, and the earliest and latest change of an egress
-output after that ``eg_clk`` edge, on the final database of commit 2dc81b5
-(``make egress-timing``). The rising edge launches all 13 outputs, the
+output after that ``eg_clk`` edge, on the final database of commit 5de4732
+(``make egress-timing``; the database of commit 2dc81b5 gave the same
+figures). The rising edge launches all 13 outputs, the
 falling edge the eight data pins. Each output passes a fixed chain of three
 delay cells and a buf_8 ahead of its pad, sized one corner at a time so that
 no output changes before the ``eg_clk`` edge that launched it.
@@ -283,7 +280,7 @@ scan until the last macro leaves BIST (20,544 in some runs, as TCK and
 cycles from the BIST_START instruction to the end of the log scan, with a
 status poll every 50 TCK. These counts come from the netlist bench's
 counters in ``make bist-netlist`` and ``make bist-netlist-faults`` on the
-final netlist of commit 2dc81b5, in the whole sign-off run of that commit
+final netlist, in the whole sign-off run of commit 5de4732
 (runs/signoff-fourth.rst).
 
 Both targets pass on that netlist. ``make bist-netlist`` runs a clean run
@@ -380,7 +377,7 @@ _shift.sdc, _bist.sdc  writes them for the netlist            with the mode's cl
 ====================== ====================================== ===============================
 
 For these notes the views were written from the final database of commit
-2dc81b5 (under two minutes for the three corners at two threads), and
+5de4732 (under two minutes for the three corners at two threads), and
 ``make views-check`` passed on them: the abstract and the three models on
 the test top, the netlist with the three SPEF files (every driven net
 annotated but the 46 pad nets) and the three SDC files (func and bist with
@@ -403,29 +400,29 @@ The views have these limits:
 Misses and estimates
 --------------------
 
-Sign-off of commit 6bd11e3 leaves these misses, each with its figure and
-cause in signoff/pending:
+Every timing, clock and electrical item of sign-off passes on the final
+database (runs/signoff-fourth.rst). The worst margins there are setup
++0.105 ns (func, slow corner, ``u_acs.held_metric``), hold +0.006 ns (shift,
+fast corner, ``u_regs.host_ready``), removal +0.067 ns (shift, fast),
+egress output hold +0.169 ns (fast) and shift-mode setup +0.073 ns (the
+falling-edge ingress registers, slow). What stays open or short:
 
-* Setup in func and bist: -0.209 ns at the slow corner at three endpoints
-  of ``u_table_ctrl.word_data``, behind delay cells of the shift stage.
-* Hold: -0.073 ns at the fast corner at seven endpoints, the scan data pin
-  of ``u_pack.fill[0]`` among them.
-* Removal: -0.012 ns at the fast corner from ``spi_cs_n`` into the SPI edge
-  counter.
-* Egress output hold: -0.474 ns slow, -0.593 ns typical and -0.588 ns fast,
-  from the ``eg_clk`` pad's slow rising edge (see Clocks).
-* Shift mode: ``eg_data`` output setup -4.993 ns at the slow corner and
-  recovery -0.152 ns into the falling-edge egress registers. The RTL now
-  holds the falling-edge half in test mode, which the next database will
-  show.
-* Clocks: link clock port skew 0.961 ns against 0.6 ns, shift-mode port
-  skew 1.91 ns against 1.5 ns, and a clock slew of 264.9 ps against 150 ps
-  at 19 pins.
-* Electrical: three slews of 2.521 ns against 2.507 ns and two loads of
-  314.8 fF and 313.7 fF against 300 fF at the slow corner.
-* Clock insertion 4.219 ns against 3.5 ns and skew 0.870 ns against 0.7 ns
-  (``make clock-tree``), and utilization 57.28% against 53%
-  (``make utilization``).
+* The routing check counts the pads' and bond pads' own TopMetal2 pins as
+  signals above Metal5. This is an item of the sign-off command ('tool:' in
+  signoff/pending); ``make routing-layers`` finds every routed net on Metal5
+  and below.
+* In test mode with ``scan_en`` low, every clock gate is open: the RTL's
+  clock gate wrappers take ``scan_en | test_mode`` as their test enable, and
+  the flow joins the test enable of the gates that synthesis infers from
+  register enables to the same net. Those registers then load every cycle
+  in test mode, while the RTL keeps their enables. On the final netlist
+  ``make test-mode-outputs`` therefore reads 0 from the ID register over
+  SPI and fails, though its edge counts hold (no egress pin or ``jtag_tdo``
+  changes after a falling edge); the synthesized netlist and the RTL read
+  the ID and pass. Functional use (``test_mode`` low) is not affected, and
+  sign-off's equivalence check compares the netlists with ``test_mode`` and
+  ``scan_en`` low. A test pattern set must allow for registers without
+  their enables in capture.
 
 What rests on estimates or was not run:
 
@@ -435,7 +432,5 @@ What rests on estimates or was not run:
   drop scaled by power.
 * The corner SPEF files are the typical extraction with scaled capacitance,
   not extractions of their own.
-* The sign-off command was not run on the copy of the database. Its figures
-  here are those of the whole sign-off of the identical database.
 * The egress figures leave out on-chip variation, and the board's trace
   delays are not in them.

@@ -502,7 +502,11 @@ beside the pads, sized after routing on the extraction one corner at a time
 (the first ECO round; an egress chain that cannot meet hold and keep setup at
 the slow corner is left out). Removal and recovery of the asynchronous
 clears are repaired by a step of their own in the second ECO round, in
-every mode and corner, since timing repair leaves both alone. IHP's Liberty limits fanout to 8, the clock
+every mode and corner, since timing repair leaves both alone. Shift-mode
+hold is repaired a second time on the second round's routed extraction at
+all three corners, and the final stage gives each data pin that the reroute
+still leaves short delay cells of its own beside it, since a repair on
+unrouted cells misjudged the scan input's chain by 0.4 ns. IHP's Liberty limits fanout to 8, the clock
 included. At least 90% of the flops sit behind clock gates
 (``sg13g2_slgcp_1`` through the ``clock_gate`` wrapper). Idle power rests on
 the root gates of the datapath units and on gating every macro clock when
@@ -553,7 +557,11 @@ Test
 Every flop is a scan flop, in two chains of about equal length stitched by
 location. A chain that changes clock domain or edge passes a lockup latch,
 and no chain ends on a synchronizer's first stage. In test mode the
-synchronized resets are bypassed to rst_n. Signal routing uses Metal1 to
+synchronized resets are bypassed to rst_n, and every clock gate is open:
+the test enable of the clock gate wrappers is ``scan_en | test_mode``, and
+the flow joins the gates that synthesis infers from register enables to the
+same net, so in capture those registers load every cycle without their
+enables (the RTL keeps them; functional use is not affected). Signal routing uses Metal1 to
 Metal5.
 
 Changes from the plan

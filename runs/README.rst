@@ -57,4 +57,17 @@ second ECO round,            11d6c5e final        -       -        -      -     
   triple-width trunk                                                                     DRT-0206
 route, double-width trunk    e821d64 detail route -0.526  -3.68    -0.075 0        0     ins. 2.943 ns route-scripted-tree.rst
                                                                                          skew 0.574 ns
+first ECO round and shift    e821d64 shift        -1.736  -7.42    -0.739 -        0     159 delay     route-scripted-tree.rst
+  stage (sign-off items)                                                                 cells
+second ECO round, trunk      2248726 final        -       -        -      -        -     stopped:      route-scripted-tree.rst
+  rule kept                                                                              DRT-0206
+second ECO round, trunk      d1b8f58 final        -       -        -      -        -     stopped:      route-scripted-tree.rst
+  rule off, wires kept                                                                   DRT-0206
+second ECO round and clear   16fcad9 6_clear      0.000   0.00     0.054  0        0     ins. 3.111 ns route-scripted-tree.rst
+  repair, trunk rerouted                                                                 skew 0.543 ns
+whole sign-off, stopped at   2dc81b5 sign-off     0.108   0.00     -0.373 -        -     shift hold,   signoff-fourth.rst
+  the slack check                                                                        one endpoint
+sign-off items on the final  e5f6c24 sign-off     0.105   0.00     0.006  -        -     slack, clocks signoff-fourth.rst
+  database (shift hold                                                                   and electri-
+  stages)                                                                                cal pass
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
