@@ -37,7 +37,9 @@ egress pin and not ``jtag_tdo`` changes after a falling edge. In test mode
 every clock gate of the netlist is open, the gates that synthesis infers
 from register enables included, so those registers lose their enables
 there while the RTL keeps them (doc/integration.rst, Misses and
-estimates). The check passes on the RTL and on the synthesized netlist.
+estimates). The check passes on the RTL and on the synthesized netlist,
+and fails the same way on the placed netlist, the first in which the flow
+has joined those gates' test enable.
 
 Clock tree and utilization
 --------------------------

@@ -419,7 +419,8 @@ falling-edge ingress registers, slow). What stays open or short:
   ``make test-mode-outputs`` therefore reads 0 from the ID register over
   SPI and fails, though its edge counts hold (no egress pin or ``jtag_tdo``
   changes after a falling edge); the synthesized netlist and the RTL read
-  the ID and pass. Functional use (``test_mode`` low) is not affected, and
+  the ID and pass, and the placed netlist, the first with the joined test
+  enables, fails the same way. Functional use (``test_mode`` low) is not affected, and
   sign-off's equivalence check compares the netlists with ``test_mode`` and
   ``scan_en`` low. A test pattern set must allow for registers without
   their enables in capture.

@@ -69,3 +69,83 @@ fast corner, and the routed cell read -0.373 ns. The flow's own session on
 6_clear's extraction reads the same -0.331, -0.376 and -0.373 ns as
 sign-off. Commit 37b5c48 adds the 6_shift stage, which repairs shift-mode
 hold on the routed extraction at all three corners before the final stage.
+
+Whole sign-off of commit 5de4732
+--------------------------------
+
+``make -k -j2 signoff NUM_CORES=13 SIGNOFF_FLAGS=--record`` from a clean
+clone of commit 5de4732 placed beside the locked files, with ``build/``
+linked to the cache that held every stage; the clone found every stage up
+to 6_gds up to date by content (6_shift and 6_final built from the flow of
+commit e5f6c24 just before). ``signoff run`` ran whole in the func, shift
+and bist modes at the slow, typical and fast corners, with the project's
+own checks on the final netlist beside it.
+
+============ ====== ==============================================================
+check        result figure or first failing item
+============ ====== ==============================================================
+lock         pass   judged against the locked files beside the clone
+design       pass
+size         pass   51,434 synthesized cells
+bench        pass   14 of 14 items
+structure    pass
+placement    pass   die 3,333.96 um square
+antenna      pass
+coverage     pass
+crossings    pass   14 of 14 items
+equiv        pass   compared with scan_en and test_mode low
+parasitics   pass
+electrical   pass   28 of 28 items
+slack        pass   63 of 63 items (worst margins in README and below)
+corners      pass
+grid         pass
+exceptions   pass
+constrained  pass
+clocks       pass   27 of 27 items: port skew link_clk 0.210 ns, shift
+                    0.502 ns; clock slew 49.4 ps
+sdc          pass
+gatesim      pass   16 of 16 items
+routing      open   top_layer: 46 pad-ring nets above Metal5, the pads' and
+                    bond pads' own TopMetal2 pins ('tool:' row); 5 of 6 items
+                    pass
+macros       pass
+mutants      pass   the survivors of runs/mutants-first.rst
+power        pass   37.72 mW in the check's own full-load run, 8.75 mW of it
+                    in the pads
+ir           pass   worst static drop 3.10 mV on VDD (0.258%) and 2.44 mV on
+                    VSS (0.203%) at that load, against 1.6%
+rtl          pass   one of 27,770 compare points rests on 20,000 random cycles
+lvs          pass   26 of 26 items
+drc          -      had not reported when this record was written
+============ ====== ==============================================================
+
+Worst slacks by mode and corner on the same database, from
+``signoff run --only slack,electrical,clocks`` of commit e5f6c24, whose
+final database this run judged unchanged (bist equals func):
+
+====== ====== ======= ======= ======== ======= ======== ==============
+mode   corner setup   hold    recovery removal output   output hold
+                                                setup
+====== ====== ======= ======= ======== ======= ======== ==============
+func   slow   0.105   0.398   2.936    0.548   1.564    0.537
+func   typ    2.235   0.213   5.572    0.263   3.140    0.303
+func   fast   3.293   0.106   7.052    0.108   4.055    0.169
+shift  slow   0.073   0.398   0.885    0.548   19.368   5.953
+shift  typ    1.964   0.147   2.574    0.236   23.352   3.455
+shift  fast   2.959   0.006   3.481    0.067   25.330   2.276
+====== ====== ======= ======= ======== ======= ======== ==============
+
+The project's own checks in the same run, on the final netlist and
+database: scan shift (two chains of 4,078 flops, 5 lockup latches on chain
+0), gating share 97.4%, BIST on the netlist (20,545 core cycles, 2,308 TCK
+cycles), each macro's stuck bit logged by that macro alone (12 of 12),
+utilization 53.21% placed (56.23% routed, for information), routing layers
+(62,775 routed nets on Metal5 and below), and the clock tree: insertion
+2.961 ns and skew 0.526 ns at the slow corner without derate (3.109 ns and
+0.796 ns with both SDC derates; 1.304 ns and 0.234 ns at the fast corner),
+CLOCK TREE PASS. The power-ratios check did not run there: its gate-level
+model folder in the shared cache had been built by a checkout at another
+path, and Verilator's dependency files stopped the build ("No rule to make
+target .../tests/power_ratios/simulate.cpp"). tests/power.mk now builds the
+model afresh, and ``make power-figures`` ran the power runs on the final
+netlist in the main checkout.

@@ -33,7 +33,11 @@ power-reports: $(foreach run,$(POWER_RUNS),$(POWER_WORK)/$(run).saif)
 	  --workload $(POWER_WORK)/workload.rpt --output $(POWER_DIR)/ratios.txt
 
 # GATE-LEVEL RUNS
+# The model is built afresh: Verilator's dependency files name the sources by paths relative to the
+# checkout that built it, and a model left in a shared build folder by another checkout stopped the
+# build ("No rule to make target .../tests/power_ratios/simulate.cpp").
 $(POWER_WORK)/model/simulate: $(POWER_NETLIST) $(CELL_MODELS) $(POWER_SOURCES)
+	rm -rf $(POWER_WORK)/model
 	mkdir -p $(POWER_WORK)
 	$(POWER_VERILATOR) --top-module power_window --Mdir $(POWER_WORK)/model -o simulate $(POWER_SOURCES) \
 	  $(POWER_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) > $(POWER_WORK)/verilator.log 2>&1 \

@@ -14,23 +14,23 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 |---|---|---|---|
 | core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS +0.105 ns (func, slow, u_acs.held_metric), hold WNS +0.006 ns (shift, fast, u_regs.host_ready; func +0.106 ns), removal +0.067 ns, recovery +0.885 ns, egress output hold +0.169 ns, shift output setup +19.4 ns | e5f6c24 final database, sign-off items |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; signoff bench on every commit since |
-| flops behind clock gates | at least 90% | 97.4% on the final netlist | 5de4732, `make gating-share` |
-| clock insertion from the clk pad | at most 3.5 ns | 2.963 ns at the slow corner without derate (3.111 ns with both SDC derates); 4.219 ns on 6bd11e3 | 2dc81b5, `make clock-tree` on the final database |
-| clock skew | at most 0.7 ns | 0.528 ns at the slow corner without derate; 0.870 ns on 6bd11e3 | 2dc81b5, `make clock-tree` |
+| flops behind clock gates | at least 90% | 97.4% on the final netlist | 5de4732, `make gating-share` in `make signoff` |
+| clock insertion from the clk pad | at most 3.5 ns | 2.961 ns at the slow corner without derate (3.109 ns with both SDC derates); 4.219 ns on 6bd11e3 | 5de4732, `make clock-tree` in `make signoff` |
+| clock skew | at most 0.7 ns | 0.526 ns at the slow corner without derate; 0.870 ns on 6bd11e3 | 5de4732, `make clock-tree` |
 | port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.210 ns, shift 0.502 ns, SPI 0.126 ns, TCK 0.197 ns; clock slew 49.4 ps (0.961 ns and 264.9 ps on 6bd11e3) | e5f6c24 final database, sign-off clocks check |
 | idle standard-cell power | at most 15% of full load | see the power table | `make power-figures` |
 | two lines active | cells at most 40%, SRAMs at most 35% of full load | see the power table | `make power-figures` |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | see the release section | sign-off ir check |
-| core utilization | 53% of the placed design | 53.21% placed (55.91% routed, for information) | 2dc81b5, `make utilization` |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.258% on VDD (3.10 mV) and 0.203% on VSS (2.44 mV) at the check's full load of 37.72 mW | 5de4732, sign-off ir check |
+| core utilization | 53% of the placed design | 53.21% placed (56.23% routed, for information) | 5de4732, `make utilization` |
 | outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | 95f940d, floorplan |
 | size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | sign-off size check |
-| sign-off | SIGNOFF PASS at every level | see the release section | 5de4732, `make signoff` |
+| sign-off | SIGNOFF PASS at every level | every reported check passes but routing (one 'tool:' item); see Status | 5de4732, `make signoff` |
 
 Power at the typical corner on the final database (`make power-figures`; SRAM figures and totals rest on the SRAM Liberty tables and are estimates): the table in doc/specification.rst (Power) holds the figures of the last database on which the power runs finished, with their commit.
 
 ## Status
 
-The design is **not signed off**: the whole sign-off of commit 5de4732 from a clean checkout has its record in runs/signoff-fourth.rst, and the routing check's top-layer item stays open as a 'tool:' row (Open, below), so the best verdict the chip can have today is SIGNOFF OPEN.
+The design is **not signed off**. The whole sign-off of commit 5de4732 from a clean checkout (runs/signoff-fourth.rst) has passed every check that had reported when this README was written, LVS included, except the routing check's top-layer item, which stays open as a 'tool:' row (Open, below); the DRC check had not reported. With that row open, the best verdict the chip can have is SIGNOFF OPEN, and the release run with `--release` cannot pass.
 
 The RTL was frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason from the sign-off report in its commit, and `make func-equivalence` proves the functional mode unchanged.
 
@@ -46,7 +46,7 @@ Closed since the whole sign-off of 6bd11e3: setup, hold, removal, recovery and e
 Open:
 
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row in signoff/pending, tried again with signoff 1.6d on this rebuild with the same 46 nets); `make routing-layers` stands in and finds every routed wire of the final database on Metal5 and below.
-* `make test-mode-outputs NETLIST=build/indri_feq/6_final.v`: on the final netlist the egress pins and `jtag_tdo` change only after rising edges in test mode (0 changes after falling edges), but the bench's SPI read of the ID register returns 0 there, so the check fails and its traffic part does not run. The synthesized netlist and the RTL read the ID and pass; the cause is not found (doc/integration.rst, Misses and estimates).
+* `make test-mode-outputs NETLIST=build/indri_feq/6_final.v`: on the final netlist the egress pins and `jtag_tdo` change only after rising edges in test mode (0 changes after falling edges), but the bench's SPI read of the ID register returns 0 there, so the check fails and its traffic part does not run. In test mode every clock gate is open, the gates that synthesis infers from register enables included, since the flow joins their test enable to `scan_en | test_mode`; those registers then load every cycle, while the RTL keeps their enables. The RTL and the synthesized netlist pass, and the placed netlist, the first with the joined enables, fails the same way (doc/integration.rst, Misses and estimates). Functional use is not affected.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
 
 ## Using the repository
