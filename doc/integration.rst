@@ -297,22 +297,22 @@ Power and IR drop
 
 Power is taken at the typical corner from the final netlist with its
 extracted parasitics and the activity of the testbench's own runs
-(``make power-figures``, which runs ``make power-ratios`` and the peak run,
-on the final database of commit 6bd11e3: 28 minutes of Verilator build,
-then 30 minutes with three jobs). Standard cells are OpenSTA's sequential,
-combinational and clock groups. The SRAM figures rest on the macros'
-Liberty power tables, with the clock pin energy counted per edge (own
-checks, Power ratios). Power is in mW, and the SRAM and total columns are
-estimates.
+(``make power-figures``, which runs the power-ratios runs and the peak run,
+on the final database of commit 5de4732: the gate-level model's build, then
+the four runs one after another, about 80 minutes in all). Standard cells
+are OpenSTA's sequential, combinational and clock groups. The SRAM figures
+rest on the macros' Liberty power tables, with the clock pin energy counted
+per edge (own checks, Power ratios). Power is in mW, and the SRAM and total
+columns are estimates.
 
 ========== ======= ======== ======== ======== ========= ======================== ========================
 run        window  cells    SRAMs    pads     total     share of full load       target
 ========== ======= ======== ======== ======== ========= ======================== ========================
-idle       100 us  2.765    0.008    3.598    6.371     cells 7.7%               cells at most 15%, met
-two_lines  750 us  11.197   5.413    5.931    22.540    cells 31.1%, SRAMs 25.0% cells at most 40% and
+idle       100 us  4.370    0.008    3.598    7.976     cells 11.6%              cells at most 15%, met
+two_lines  750 us  12.824   5.413    6.104    24.341    cells 34.1%, SRAMs 25.0% cells at most 40% and
                                                                                  SRAMs at most 35%, met
-workload   750 us  35.993   21.616   12.885   70.494    full load
-peak       332 us  51.259   34.114   17.880   103.252   cells 142%, SRAMs 158%   none
+workload   750 us  37.607   21.616   13.560   72.784    full load
+peak       332 us  52.607   34.114   19.104   105.826   cells 140%, SRAMs 158%   none
 ========== ======= ======== ======== ======== ========= ======================== ========================
 
 The peak run sends back-to-back bursts at the link rate and decodes
@@ -320,32 +320,30 @@ The peak run sends back-to-back bursts at the link rate and decodes
 ``eg_clk`` forwarding the link clock into 5 pF.
 
 Static IR drop comes from the sign-off command's ir check alone, which
-drops the power of its own full-load run (35.38 mW, of which 8.40 mW in the
-pads, whose current it leaves out) onto the grid from the supply pads. The
-command reads its database only from the flow's build folder, so we did not
-run it on the copy. The figures are those of the whole sign-off of commit 6bd11e3
-(``make signoff``, runs/signoff-third.rst), whose final database is
-byte-identical to the one measured here. The limit is 2% at 1.25 times
-full-load power, and 1.6% in the sign-off run at full load.
+drops the power of its own full-load run (37.72 mW, of which 8.75 mW in the
+pads, whose current it leaves out) onto the grid from the supply pads, in
+the whole sign-off of commit 5de4732 (runs/signoff-fourth.rst). The limit is
+2% at 1.25 times full-load power, and 1.6% in the sign-off run at full
+load.
 
 ========================================= ============ ============ =========
 load                                      VDD          VSS          limit
 ========================================= ============ ============ =========
-sign-off ir check, full load              0.252%       0.198%       1.6%
-                                          (3.02 mV)    (2.38 mV)
-1.25 x the check's load                   0.315%       0.248%       2%
-1.25 x full load of the table (estimate)  0.672%       0.530%       2%
-                                          (8.07 mV)    (6.35 mV)
-peak run of the table (estimate)          0.797%       0.628%
+sign-off ir check, full load              0.258%       0.203%       1.6%
+                                          (3.10 mV)    (2.44 mV)
+1.25 x the check's load                   0.323%       0.254%       2%
+1.25 x full load of the table (estimate)  0.660%       0.519%       2%
+                                          (7.92 mV)    (6.23 mV)
+peak run of the table (estimate)          0.772%       0.608%
 ========================================= ============ ============ =========
 
 The check's power run counts far less SRAM clock energy than our own
 (1.89 mW for the macros against 21.6 mW). The last two rows therefore scale
-the check's drop by the ratio of our core power (cells and SRAMs, 57.61 mW
-at full load and 85.37 mW at peak) to the check's (26.98 mW). Static drop
+the check's drop by the ratio of our core power (cells and SRAMs, 59.22 mW
+at full load and 86.72 mW at peak) to the check's (28.97 mW). Static drop
 is linear in the currents, but the scaled figures assume that the current
 keeps the check's distribution over the die, so they are estimates. Every
-figure stays below a third of the 2% limit.
+figure stays below 40% of the 2% limit.
 
 Hand-off views
 --------------

@@ -528,7 +528,7 @@ Power
 -----
 
 Power at the typical corner (1.20 V, 25 C) on the final database of commit
-6bd11e3 with its extracted parasitics, from the bench's own activity in each
+5de4732 with its extracted parasitics, from the bench's own activity in each
 run's power window (``make power-figures``). SRAM figures rest on the SRAM
 Liberty power tables and are estimates, and so are the totals; pads draw
 from the I/O supply.
@@ -536,20 +536,26 @@ from the I/O supply.
 ============ ========= ========= ========= ========== ===========================
 run          cells, mW SRAMs, mW pads, mW  total, mW  share of full load
 ============ ========= ========= ========= ========== ===========================
-idle         2.765     0.008     3.598     6.371      cells 7.7% (target 15%)
-two lines    11.197    5.413     5.931     22.540     cells 31.1% (target 40%),
+idle         4.370     0.008     3.598     7.976      cells 11.6% (target 15%)
+two lines    12.824    5.413     6.104     24.341     cells 34.1% (target 40%),
 (0 and 5)                                             SRAMs 25.0% (target 35%)
-full load    35.993    21.616    12.885    70.494     -
-peak         51.259    34.114    17.880    103.252    cells 142%, SRAMs 158%
+full load    37.607    21.616    13.560    72.784     -
+peak         52.607    34.114    19.104    105.826    cells 140%, SRAMs 158%
 ============ ========= ========= ========= ========== ===========================
 
+Idle cell power rose from 7.7% of full load on commit 6bd11e3 (2.765 mW)
+to 11.6%; in idle the clock group draws 1.867 mW, combinational cells
+2.053 mW and sequential cells 0.450 mW of the 4.370 mW. The rise has not
+been broken down further.
+
 Static IR drop at full load, from the sign-off ir check of the same commit,
-is 0.252% on VDD (3.02 mV) and 0.198% on VSS against the 1.6% that the 2%
-at 1.25 times full load allows; scaled to 1.25 times, 0.315% and 0.248%.
-That check's own power run counts less SRAM clock energy than the bench's
-full load (1.89 mW of macros against 21.6 mW); scaled by the ratio of core
-power, 57.61 mW against 26.98 mW, 1.25 times the bench's full load gives an
-estimated 0.672% on VDD and 0.530% on VSS.
+is 0.258% on VDD (3.10 mV) and 0.203% on VSS (2.44 mV) against the 1.6%
+that the 2% at 1.25 times full load allows; scaled to 1.25 times, 0.323%
+and 0.254%. That check's own power run (37.72 mW, 8.75 mW of it in the
+pads) counts less SRAM clock energy than the bench's full load (1.89 mW of
+macros against 21.6 mW); scaled by the ratio of core power, 59.22 mW
+against 28.97 mW, 1.25 times the bench's full load gives an estimated
+0.660% on VDD and 0.519% on VSS.
 
 Test
 ----

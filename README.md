@@ -18,15 +18,24 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 | clock insertion from the clk pad | at most 3.5 ns | 2.961 ns at the slow corner without derate (3.109 ns with both SDC derates); 4.219 ns on 6bd11e3 | 5de4732, `make clock-tree` in `make signoff` |
 | clock skew | at most 0.7 ns | 0.526 ns at the slow corner without derate; 0.870 ns on 6bd11e3 | 5de4732, `make clock-tree` |
 | port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.210 ns, shift 0.502 ns, SPI 0.126 ns, TCK 0.197 ns; clock slew 49.4 ps (0.961 ns and 264.9 ps on 6bd11e3) | e5f6c24 final database, sign-off clocks check |
-| idle standard-cell power | at most 15% of full load | see the power table | `make power-figures` |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | see the power table | `make power-figures` |
+| idle standard-cell power | at most 15% of full load | 11.6% (4.370 of 37.607 mW, typical corner, with parasitics) | 5de4732, `make power-figures` |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 34.1%, SRAMs 25.0% (SRAM figures are estimates) | 5de4732, `make power-figures` |
 | static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.258% on VDD (3.10 mV) and 0.203% on VSS (2.44 mV) at the check's full load of 37.72 mW | 5de4732, sign-off ir check |
 | core utilization | 53% of the placed design | 53.21% placed (56.23% routed, for information) | 5de4732, `make utilization` |
 | outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | 95f940d, floorplan |
 | size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | sign-off size check |
 | sign-off | SIGNOFF PASS at every level | every reported check passes but routing (one 'tool:' item); see Status | 5de4732, `make signoff` |
 
-Power at the typical corner on the final database (`make power-figures`; SRAM figures and totals rest on the SRAM Liberty tables and are estimates): the table in doc/specification.rst (Power) holds the figures of the last database on which the power runs finished, with their commit.
+Power at the typical corner on the final database of 5de4732 (`make power-figures`; SRAM figures and totals rest on the SRAM Liberty tables and are estimates):
+
+| run | cells | SRAMs | pads | total | share of full load |
+|---|---|---|---|---|---|
+| idle | 4.370 mW | 0.008 mW | 3.598 mW | 7.976 mW | cells 11.6% |
+| two lines (0 and 5) | 12.824 mW | 5.413 mW | 6.104 mW | 24.341 mW | cells 34.1%, SRAMs 25.0% |
+| full load | 37.607 mW | 21.616 mW | 13.560 mW | 72.784 mW | - |
+| peak | 52.607 mW | 34.114 mW | 19.104 mW | 105.826 mW | cells 140%, SRAMs 158% |
+
+Idle cell power is 11.6% of full load against 7.7% on 6bd11e3 (2.765 mW then); in idle the clock group draws 1.867 mW, combinational cells 2.053 mW and sequential cells 0.450 mW of the 4.370 mW. The rise has not been broken down further.
 
 ## Status
 
