@@ -70,4 +70,7 @@ whole sign-off, stopped at   2dc81b5 sign-off     0.108   0.00     -0.373 -     
 sign-off items on the final  e5f6c24 sign-off     0.105   0.00     0.006  -        -     slack, clocks signoff-fourth.rst
   database (shift hold                                                                   and electri-
   stages)                                                                                cal pass
+whole sign-off, release 1.0  5de4732 sign-off     0.105   0.00     0.006  -        0     SIGNOFF OPEN: signoff-fourth.rst
+                                                                                         routing tool
+                                                                                         row only
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================

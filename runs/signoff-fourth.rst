@@ -86,7 +86,7 @@ check        result figure or first failing item
 ============ ====== ==============================================================
 lock         pass   judged against the locked files beside the clone
 design       pass
-size         pass   51,434 synthesized cells
+size         pass   51,301 synthesized cells
 bench        pass   14 of 14 items
 structure    pass
 placement    pass   die 3,333.96 um square
@@ -116,8 +116,19 @@ ir           pass   worst static drop 3.10 mV on VDD (0.258%) and 2.44 mV on
                     VSS (0.203%) at that load, against 1.6%
 rtl          pass   one of 27,770 compare points rests on 20,000 random cycles
 lvs          pass   26 of 26 items
-drc          -      had not reported when this record was written
+drc          pass   3 of 3 items, 9,509 s; 791 markers inside black boxes, where
+                    a bond pad meets its I/O cell, are not counted
+goals        pass   2 of 2 items
+record       n/a    17 figures written to runs/signoff.csv (--record)
 ============ ====== ==============================================================
+
+The run's last line::
+
+    SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The only open item is the routing check's top_layer item, whose pending row
+is a 'tool:' row. ``make -k`` ended with an error from the own checks'
+power-ratios step (below).
 
 Worst slacks by mode and corner on the same database, from
 ``signoff run --only slack,electrical,clocks`` of commit e5f6c24, whose
@@ -147,5 +158,15 @@ CLOCK TREE PASS. The power-ratios check did not run there: its gate-level
 model folder in the shared cache had been built by a checkout at another
 path, and Verilator's dependency files stopped the build ("No rule to make
 target .../tests/power_ratios/simulate.cpp"). tests/power.mk now builds the
-model afresh, and ``make power-figures`` ran the power runs on the final
-netlist in the main checkout.
+model afresh, and ``make power-figures`` then ran the four power runs on
+the final netlist in the main checkout: POWER RATIOS PASS, idle cells 11.6%
+of full load (limit 15%), two lines cells 34.1% (40%) and SRAMs 25.0%
+(35%); the table is in doc/specification.rst (Power).
+
+``make test-mode-outputs NETLIST=build/indri_feq/6_final.v`` on the same
+netlist: TEST MODE OUTPUTS FAIL, 1 error: the bench's SPI read of the ID
+register returned 00000000; eg_data 393, eg_valid 42, eg_line 116,
+eg_frame 44 and jtag_tdo 80 changes after rising edges and none after
+falling edges. On the synthesized netlist the same bench passes (1,098,
+200, 400, 8 and 86 changes, as on the RTL), and on the placed netlist
+(written from 3_place.odb) it fails as on the final one.

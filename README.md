@@ -12,7 +12,7 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS +0.105 ns (func, slow, u_acs.held_metric), hold WNS +0.006 ns (shift, fast, u_regs.host_ready; func +0.106 ns), removal +0.067 ns, recovery +0.885 ns, egress output hold +0.169 ns, shift output setup +19.4 ns | e5f6c24 final database, sign-off items |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS +0.105 ns (func, slow, u_acs.held_metric; the lockup latch of chain 0 reads 0.000 ns, borrowing time), hold WNS +0.006 ns (shift, fast, u_regs.host_ready; func +0.106 ns), removal +0.067 ns, recovery +0.885 ns, egress output hold +0.169 ns, shift output setup +19.4 ns | e5f6c24 final database, sign-off items |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; signoff bench on every commit since |
 | flops behind clock gates | at least 90% | 97.4% on the final netlist | 5de4732, `make gating-share` in `make signoff` |
 | clock insertion from the clk pad | at most 3.5 ns | 2.961 ns at the slow corner without derate (3.109 ns with both SDC derates); 4.219 ns on 6bd11e3 | 5de4732, `make clock-tree` in `make signoff` |
@@ -23,8 +23,8 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 | static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.258% on VDD (3.10 mV) and 0.203% on VSS (2.44 mV) at the check's full load of 37.72 mW | 5de4732, sign-off ir check |
 | core utilization | 53% of the placed design | 53.21% placed (56.23% routed, for information) | 5de4732, `make utilization` |
 | outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | 95f940d, floorplan |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,434 synthesized cells, about 41,000 without ABC buffers | sign-off size check |
-| sign-off | SIGNOFF PASS at every level | every reported check passes but routing (one 'tool:' item); see Status | 5de4732, `make signoff` |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,301 synthesized cells, about 41,000 without ABC buffers | 5de4732, sign-off size check |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 28 checks pass, routing open on its 'tool:' item | 5de4732, `make signoff` |
 
 Power at the typical corner on the final database of 5de4732 (`make power-figures`; SRAM figures and totals rest on the SRAM Liberty tables and are estimates):
 
@@ -39,7 +39,7 @@ Idle cell power is 11.6% of full load against 7.7% on 6bd11e3 (2.765 mW then); i
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of commit 5de4732 from a clean checkout (runs/signoff-fourth.rst) has passed every check that had reported when this README was written, LVS included, except the routing check's top-layer item, which stays open as a 'tool:' row (Open, below); the DRC check had not reported. With that row open, the best verdict the chip can have is SIGNOFF OPEN, and the release run with `--release` cannot pass.
+The design is **not signed off**. The whole sign-off of commit 5de4732 from a clean checkout (runs/signoff-fourth.rst) ended with `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing`: DRC, LVS, slack, clocks, electrical, IR and every other check passed, and the one open item is the routing check's top-layer item, a 'tool:' row (Open, below). With that row open the release run with `--release` cannot pass.
 
 The RTL was frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason from the sign-off report in its commit, and `make func-equivalence` proves the functional mode unchanged.
 
@@ -57,6 +57,15 @@ Open:
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row in signoff/pending, tried again with signoff 1.6d on this rebuild with the same 46 nets); `make routing-layers` stands in and finds every routed wire of the final database on Metal5 and below.
 * `make test-mode-outputs NETLIST=build/indri_feq/6_final.v`: on the final netlist the egress pins and `jtag_tdo` change only after rising edges in test mode (0 changes after falling edges), but the bench's SPI read of the ID register returns 0 there, so the check fails and its traffic part does not run. In test mode every clock gate is open, the gates that synthesis infers from register enables included, since the flow joins their test enable to `scan_en | test_mode`; those registers then load every cycle, while the RTL keeps their enables. The RTL and the synthesized netlist pass, and the placed netlist, the first with the joined enables, fails the same way (doc/integration.rst, Misses and estimates). Functional use is not affected.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
+
+## Release
+
+Release 1.0 is commit 5de4732, the commit of the whole sign-off in runs/signoff-fourth.rst. **The chip is not signed off**: that run's verdict cannot be SIGNOFF PASS while signoff/pending holds a row, and `signoff run signoff/indri_feq.toml --release` was not run, since the release bars allow no open item. The misses, each with its figure:
+
+* routing, top_layer: 46 pad-ring nets counted above Metal5 through the pads' and bond pads' own TopMetal2 pins ('tool:' row); `make routing-layers` finds all 62,775 routed nets on Metal5 and below.
+* `make test-mode-outputs` on the final netlist: the SPI read of the ID register returns 0 in test mode, since every clock gate is open there (Status, Open).
+
+Every other check of that run passed (28), DRC (0 violations outside the black boxes, 9,509 s), LVS and IR included; the project's own checks passed on the final netlist but for the test-mode output check above and the power-ratios run, which the shared build folder stopped and which passed on its rerun (runs/signoff-fourth.rst).
 
 ## Using the repository
 
