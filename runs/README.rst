@@ -65,8 +65,13 @@ second ECO round, trunk      d1b8f58 final        -       -        -      -     
   rule off, wires kept                                                                   DRT-0206
 second ECO round and clear   16fcad9 6_clear      0.000   0.00     0.054  0        0     ins. 3.111 ns route-scripted-tree.rst
   repair, trunk rerouted                                                                 skew 0.543 ns
+final repair loop, stopped:  16fcad9 final        -       -        -      -        -     stopped: 8    route-scripted-tree.rst
+  board-facing pad pins                                                                  nets without
+                                                                                         wires
 whole sign-off, stopped at   2dc81b5 sign-off     0.108   0.00     -0.373 -        -     shift hold,   signoff-fourth.rst
   the slack check                                                                        one endpoint
+shift-mode hold stage        37b5c48 6_shift      0.000   0.00     -0.161 -        0     shift hold,   signoff-fourth.rst
+                                                                                         one endpoint
 sign-off items on the final  e5f6c24 sign-off     0.105   0.00     0.006  -        -     slack, clocks signoff-fourth.rst
   database (shift hold                                                                   and electri-
   stages)                                                                                cal pass

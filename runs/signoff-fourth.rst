@@ -70,6 +70,31 @@ fast corner, and the routed cell read -0.373 ns. The flow's own session on
 sign-off. Commit 37b5c48 adds the 6_shift stage, which repairs shift-mode
 hold on the routed extraction at all three corners before the final stage.
 
+Shift-mode hold stages
+----------------------
+
+The 6_shift stage of commit 37b5c48 (8 threads, 1,896 s) read the same
+shift hold as sign-off on 6_clear's extraction (-0.331, -0.376 and
+-0.373 ns at the slow, typical and fast corners), and its hold repair
+(margin 0.15 ns) inserted 32 hold buffers and read +0.311, +0.175 and
++0.094 ns before routing. Its eco round counted 1,374 cells added or
+resized and rerouted 2,714 nets with 0 violations (1,562 s); the round's
+own extraction then read +0.197, -0.054 and -0.161 ns, again at scan_in[1]
+into u_pack.pending[12]/SCD, since the repair had judged the new cells'
+nets without wires. Why the round counted 1,374 changed cells for 32
+buffers was not looked into.
+
+Commit e5f6c24 adds a step to the final stage that times the shift mode on
+6_shift's extraction, one corner per session, and puts delay cells beside
+each data pin that misses: one dlygate4sd3 ahead of u_pack.pending[12]/SCD
+(-0.054 ns typical and -0.161 ns fast). The final stage (1,537 s) rerouted
+it, then its functional loop buffered the one macro output over its limit
+(u_coef2 A_DOUT[10]) and found nothing left; the flow's functional hold
+reads +0.398, +0.213 and +0.084 ns. Sign-off on that database
+(``--only slack,electrical,clocks``) passed every item: shift hold +0.006 ns
+at the fast corner (u_regs.host_ready), the scan input's pin no longer the
+worst.
+
 Whole sign-off of commit 5de4732
 --------------------------------
 
