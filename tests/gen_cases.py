@@ -806,6 +806,20 @@ def host(seed):
     case.read(LINE_STATUS, mask=0x02000000)
     case.drops()
 
+    # TCK stopped after a request
+    # IEEE 1149.1 lets TCK stop in Run-Test/Idle, which holds the request high for the whole
+    # run. It must still start one run only, whose done and pass then hold.
+    case.op(OP_JTAG_IR, IR_BIST_START)
+    case.jtag_dr(1, 1, 0, 0)
+    assert case.chip.bist_start()
+    case.read(LINE_STATUS, mask=0x02000000)
+    case.poll(LINE_STATUS, 0, 0x02000000, timeout_us=1500)
+    case.chip.bist_finish()
+    case.wait_ns(10000)
+    case.read(LINE_STATUS, mask=0x02000000)
+    case.op(OP_JTAG_IR, IR_BIST_STATUS)
+    case.jtag_dr(16, 0, 0x000A, 0xFFFF)
+
     # registers
     case.write(ID, 0)
     case.read(ID)
