@@ -78,4 +78,6 @@ sign-off items on the final  e5f6c24 sign-off     0.105   0.00     0.006  -     
 whole sign-off, release 1.0  5de4732 sign-off     0.105   0.00     0.006  -        0     SIGNOFF OPEN: signoff-fourth.rst
                                                                                          routing tool
                                                                                          row only
+mutants after release 1.0    c3bef22 mutants      -       -        -      -        -     26 of 30 and  mutants-second.rst
+                                                                                         17 of 20
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
