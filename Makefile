@@ -120,7 +120,8 @@ signoff-run: gds
 
 final-checks: final
 	$(MAKE) -k -j 3 NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v DB=$(BUILD_DIR)/6_final.odb \
-	  scan-shift bist-netlist bist-netlist-faults gating-share clock-tree utilization routing-layers power-ratios
+	  scan-shift bist-netlist bist-netlist-faults gating-share clock-tree utilization routing-layers power-ratios \
+	  test-mode-outputs
 
 # Writes runs/layout.png from a stage's database: macros blue, pads grey, cells green, clock cells red.
 PICTURE_DB ?= $(BUILD_DIR)/6_final.odb

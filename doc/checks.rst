@@ -30,16 +30,20 @@ hand-off views            every view of make views exists and loads     views-ch
 eg_clk against the egress outputs at each corner for doc/integration.rst;
 they judge nothing beyond the power ratios.
 
-One own check misses on the final netlist and stays in as a listed miss:
-``make test-mode-outputs NETLIST=build/indri_feq/6_final.v`` fails because
-the bench's SPI read of the ID register returns 0 in test mode, though no
-egress pin and not ``jtag_tdo`` changes after a falling edge. In test mode
-every clock gate of the netlist is open, the gates that synthesis infers
-from register enables included, so those registers lose their enables
-there while the RTL keeps them (doc/integration.rst, Misses and
-estimates). The check passes on the RTL and on the synthesized netlist,
-and fails the same way on the placed netlist, the first in which the flow
-has joined those gates' test enable.
+``make test-mode-outputs NETLIST=build/indri_feq/6_final.v`` runs the
+test-mode bench on the final netlist as part of ``make final-checks``. On
+the final netlist of release 1.0 (commit 5de4732) it failed, because the
+bench's SPI read of the ID register returned 0 in test mode: the flow had
+joined the test enable of the clock gates that synthesis infers from
+register enables to ``scan_en | test_mode``, so those registers loaded on
+every cycle in test mode. The final stage now moves those gates to
+``scan_en`` (doc/specification.rst, Test). The netlist of the final
+stage's first repair round with that change passes (runs/test-enable.rst)::
+
+    egress words 360, 4 scan patterns of 96 shift cycles
+    eg_data: 1839 changes after rising edges (at least 64), 0 after falling edges, 0 away from edges
+    jtag_tdo: 88 changes after rising edges (at least 32), 0 after falling edges, 0 away from edges
+    TEST MODE OUTPUTS PASS
 
 Clock tree and utilization
 --------------------------

@@ -204,7 +204,8 @@ state         test_mode scan_en   effect
 ============= ========= ========= ===============================================
 functional    0         0         normal operation
 scan shift    1         1         every flop shifts and every clock gate is open
-scan capture  1         0         flops capture, resets come straight from rst_n
+scan capture  1         0         flops capture, resets come straight from rst_n,
+                                  root and macro clock gates are open
 ============= ========= ========= ===============================================
 
 Every flop is a scan flop on one of two chains, traced on the final netlist
@@ -231,8 +232,13 @@ register alone. ``jtag_tdo`` comes from the TAP's rising-edge shift bit in
 test mode, while in functional use it launches on the falling edge of
 ``jtag_tck``. The tester samples the same bit on the next rising edge in
 both. ``make test-mode-outputs`` checks this on the RTL, and with
-``NETLIST=build/indri_feq/6_final.v`` on the final netlist (result in
-Misses and estimates).
+``NETLIST=build/indri_feq/6_final.v`` on the final netlist.
+
+The root and macro clock gates stand open in test mode, since their
+wrappers take ``scan_en | test_mode`` as test enable. The gates that
+synthesis infers from register enables open only with ``scan_en``, so in
+capture their registers keep their enables, as in the RTL. A test pattern
+set must model the root and macro gates as open in test mode.
 
 JTAG and BIST
 ~~~~~~~~~~~~~
@@ -409,19 +415,6 @@ falling-edge ingress registers, slow). What stays open or short:
   signals above Metal5. This is an item of the sign-off command ('tool:' in
   signoff/pending); ``make routing-layers`` finds every routed net on Metal5
   and below.
-* In test mode with ``scan_en`` low, every clock gate is open: the RTL's
-  clock gate wrappers take ``scan_en | test_mode`` as their test enable, and
-  the flow joins the test enable of the gates that synthesis infers from
-  register enables to the same net. Those registers then load every cycle
-  in test mode, while the RTL keeps their enables. On the final netlist
-  ``make test-mode-outputs`` therefore reads 0 from the ID register over
-  SPI and fails, though its edge counts hold (no egress pin or ``jtag_tdo``
-  changes after a falling edge); the synthesized netlist and the RTL read
-  the ID and pass, and the placed netlist, the first with the joined test
-  enables, fails the same way. Functional use (``test_mode`` low) is not affected, and
-  sign-off's equivalence check compares the netlists with ``test_mode`` and
-  ``scan_en`` low. A test pattern set must allow for registers without
-  their enables in capture.
 
 What rests on estimates or was not run:
 

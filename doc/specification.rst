@@ -563,12 +563,15 @@ Test
 Every flop is a scan flop, in two chains of about equal length stitched by
 location. A chain that changes clock domain or edge passes a lockup latch,
 and no chain ends on a synchronizer's first stage. In test mode the
-synchronized resets are bypassed to rst_n, and every clock gate is open:
-the test enable of the clock gate wrappers is ``scan_en | test_mode``, and
-the flow joins the gates that synthesis infers from register enables to the
-same net, so in capture those registers load every cycle without their
-enables (the RTL keeps them; functional use is not affected). Signal routing uses Metal1 to
-Metal5.
+synchronized resets are bypassed to rst_n. The clock gate wrappers take
+``scan_en | test_mode`` as their test enable, so the root and macro gates
+stand open in test mode. The gates that synthesis infers from register
+enables take ``scan_en`` alone: they open in shift only, and their
+registers keep their enables in capture, as in the RTL. The floorplan stage
+first joins them to the wrappers' net, and the final stage moves the buffer
+tree of that net to ``scan_en`` while the wrappers stay on the net's root
+(see Misses and estimates in doc/integration.rst). Signal routing uses
+Metal1 to Metal5.
 
 Changes from the plan
 ---------------------

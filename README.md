@@ -55,7 +55,7 @@ Closed since the whole sign-off of 6bd11e3: setup, hold, removal, recovery and e
 Open:
 
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row in signoff/pending, tried again with signoff 1.6d on this rebuild with the same 46 nets); `make routing-layers` stands in and finds every routed wire of the final database on Metal5 and below.
-* `make test-mode-outputs NETLIST=build/indri_feq/6_final.v`: on the final netlist the egress pins and `jtag_tdo` change only after rising edges in test mode (0 changes after falling edges), but the bench's SPI read of the ID register returns 0 there, so the check fails and its traffic part does not run. In test mode every clock gate is open, the gates that synthesis infers from register enables included, since the flow joins their test enable to `scan_en | test_mode`; those registers then load every cycle, while the RTL keeps their enables. The RTL and the synthesized netlist pass, and the placed netlist, the first with the joined enables, fails the same way (doc/integration.rst, Misses and estimates). Functional use is not affected.
+* `make test-mode-outputs` failed on the final netlist of release 1.0 (the SPI read of the ID register returned 0 in test mode, since the flow had joined the test enable of the clock gates that synthesis infers from register enables to `scan_en | test_mode`). The final stage now moves those gates to `scan_en`, and the netlist passes (runs/test-enable.rst); no whole sign-off of the new database has been run at this commit.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
 
 ## Release
