@@ -27,7 +27,8 @@ hand-off views            every view of make views exists and loads     views-ch
 ========================= ============================================= ==========================
 
 ``make power-figures`` and ``make egress-timing`` print the power table and
-eg_clk against the egress outputs at each corner for doc/integration.rst;
+eg_clk against the egress outputs at each corner for doc/integration.rst,
+and ``make power-breakdown`` splits the idle run's cell power by group;
 they judge nothing beyond the power ratios.
 
 ``make test-mode-outputs NETLIST=build/indri_feq/6_final.v`` runs the

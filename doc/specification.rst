@@ -528,7 +528,7 @@ Power
 -----
 
 Power at the typical corner (1.20 V, 25 C) on the final database of commit
-5de4732 with its extracted parasitics, from the bench's own activity in each
+08c8b0b with its extracted parasitics, from the bench's own activity in each
 run's power window (``make power-figures``). SRAM figures rest on the SRAM
 Liberty power tables and are estimates, and so are the totals; pads draw
 from the I/O supply.
@@ -537,16 +537,37 @@ from the I/O supply.
 run          cells, mW SRAMs, mW pads, mW  total, mW  share of full load
 ============ ========= ========= ========= ========== ===========================
 idle         4.370     0.008     3.598     7.976      cells 11.6% (target 15%)
-two lines    12.824    5.413     6.104     24.341     cells 34.1% (target 40%),
+two lines    12.825    5.413     6.104     24.342     cells 34.1% (target 40%),
 (0 and 5)                                             SRAMs 25.0% (target 35%)
-full load    37.607    21.616    13.560    72.784     -
-peak         52.607    34.114    19.104    105.826    cells 140%, SRAMs 158%
+full load    37.609    21.616    13.560    72.785     -
+peak         52.610    34.114    19.104    105.828    cells 140%, SRAMs 158%
 ============ ========= ========= ========= ========== ===========================
 
 Idle cell power rose from 7.7% of full load on commit 6bd11e3 (2.765 mW)
-to 11.6%; in idle the clock group draws 1.867 mW, combinational cells
-2.053 mW and sequential cells 0.450 mW of the 4.370 mW. The rise has not
-been broken down further.
+to 11.6%. ``make power-breakdown`` splits the idle run's 4.370 mW by the
+names that the clock scripts give their cells:
+
+============================== ====== ======= =====
+group                          cells  mW      share
+============================== ====== ======= =====
+link clock tree                157    1.462   33.4%
+core distribution above the    62     1.242   28.4%
+gates (``clock_ungated_*``)
+clock repeaters                139    0.539   12.3%
+leaf gates and their trees     3,696  0.439   10.0%
+clock trunk                    4      0.109   2.5%
+clock delay cells              169    0.071   1.6%
+logic of every unit, repair    -      0.508   11.6%
+cells and root gates
+============================== ====== ======= =====
+
+Three quarters of idle cell power is the clock distribution that runs
+whatever the enables: the link clock tree, which runs while the link is
+up, and the core distribution and repeaters above the root gates. Both are
+built from buf_16 cells for insertion delay and skew. The stock tree of
+commit 6bd11e3 was not broken down this way, so the rise is not
+apportioned between the groups. The units' own logic draws 0.45 mW, 0.30 mW
+of it in the ingress and egress logic on the link side.
 
 Static IR drop at full load, from the sign-off ir check of the same commit,
 is 0.258% on VDD (3.10 mV) and 0.203% on VSS (2.44 mV) against the 1.6%

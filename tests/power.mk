@@ -55,3 +55,11 @@ power-ratios-bad:
 	python3 tests/power_ratios/ratios.py --idle tests/cases/power_idle_high_idle.rpt \
 	  --two-lines tests/cases/power_idle_high_two_lines.rpt --workload tests/cases/power_idle_high_workload.rpt \
 	  --output $(POWER_DIR)/ratios_bad.txt; test $$? -eq 1
+
+# IDLE POWER BY GROUP
+# Where the idle run's standard-cell power goes: clock network parts and the logic of each unit.
+power-breakdown: $(POWER_WORK)/idle.saif
+	NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) SAIF=$< EVENTS=$(POWER_WORK)/idle.log \
+	  sta -no_init -no_splash -exit tests/power_ratios/breakdown.tcl > $(POWER_WORK)/idle_breakdown.rpt 2>&1 \
+	  || { tail -5 $(POWER_WORK)/idle_breakdown.rpt; exit 1; }
+	grep "^BREAKDOWN" $(POWER_WORK)/idle_breakdown.rpt

@@ -18,24 +18,24 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 | clock insertion from the clk pad | at most 3.5 ns | 2.961 ns at the slow corner without derate (3.109 ns with both SDC derates); 4.219 ns on 6bd11e3 | 5de4732, `make clock-tree` in `make signoff` |
 | clock skew | at most 0.7 ns | 0.526 ns at the slow corner without derate; 0.870 ns on 6bd11e3 | 5de4732, `make clock-tree` |
 | port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.210 ns, shift 0.502 ns, SPI 0.126 ns, TCK 0.197 ns; clock slew 49.4 ps (0.961 ns and 264.9 ps on 6bd11e3) | e5f6c24 final database, sign-off clocks check |
-| idle standard-cell power | at most 15% of full load | 11.6% (4.370 of 37.607 mW, typical corner, with parasitics) | 5de4732, `make power-figures` |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 34.1%, SRAMs 25.0% (SRAM figures are estimates) | 5de4732, `make power-figures` |
+| idle standard-cell power | at most 15% of full load | 11.6% (4.370 of 37.609 mW, typical corner, with parasitics) | 08c8b0b, `make power-figures` |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 34.1%, SRAMs 25.0% (SRAM figures are estimates) | 08c8b0b, `make power-figures` |
 | static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.258% on VDD (3.10 mV) and 0.203% on VSS (2.44 mV) at the check's full load of 37.72 mW | 5de4732, sign-off ir check |
 | core utilization | 53% of the placed design | 53.21% placed (56.23% routed, for information) | 5de4732, `make utilization` |
 | outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | 95f940d, floorplan |
 | size | about 32,000 cells (limit 96,000 synthesized) | 51,301 synthesized cells, about 41,000 without ABC buffers | 5de4732, sign-off size check |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 28 checks pass, routing open on its 'tool:' item | 5de4732, `make signoff` |
 
-Power at the typical corner on the final database of 5de4732 (`make power-figures`; SRAM figures and totals rest on the SRAM Liberty tables and are estimates):
+Power at the typical corner on the final database of 08c8b0b (`make power-figures`; SRAM figures and totals rest on the SRAM Liberty tables and are estimates):
 
 | run | cells | SRAMs | pads | total | share of full load |
 |---|---|---|---|---|---|
 | idle | 4.370 mW | 0.008 mW | 3.598 mW | 7.976 mW | cells 11.6% |
-| two lines (0 and 5) | 12.824 mW | 5.413 mW | 6.104 mW | 24.341 mW | cells 34.1%, SRAMs 25.0% |
-| full load | 37.607 mW | 21.616 mW | 13.560 mW | 72.784 mW | - |
-| peak | 52.607 mW | 34.114 mW | 19.104 mW | 105.826 mW | cells 140%, SRAMs 158% |
+| two lines (0 and 5) | 12.825 mW | 5.413 mW | 6.104 mW | 24.342 mW | cells 34.1%, SRAMs 25.0% |
+| full load | 37.609 mW | 21.616 mW | 13.560 mW | 72.785 mW | - |
+| peak | 52.610 mW | 34.114 mW | 19.104 mW | 105.828 mW | cells 140%, SRAMs 158% |
 
-Idle cell power is 11.6% of full load against 7.7% on 6bd11e3 (2.765 mW then); in idle the clock group draws 1.867 mW, combinational cells 2.053 mW and sequential cells 0.450 mW of the 4.370 mW. The rise has not been broken down further.
+Idle cell power is 11.6% of full load against 7.7% on 6bd11e3 (2.765 mW then); `make power-breakdown` finds three quarters of the idle run's 4.370 mW in clock distribution that runs whatever the enables: the link clock tree (1.462 mW), the core distribution above the root gates (1.242 mW), the clock repeaters (0.539 mW) and the trunk (0.109 mW), all built from buf_16 cells (doc/specification.rst, Power).
 
 ## Status
 
@@ -83,16 +83,17 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make func-equivalence` | formal proof that the egress transmitter and the TAP are unchanged in functional use since the freeze |
 | `make utilization` | the placed database against 53% within one point, with the routed figure for information |
 | `make power-figures` | power of the idle, two-line, full-load and peak runs on the final netlist with its parasitics, and the ratios |
+| `make power-breakdown` | the idle run's standard-cell power by clock network part and by unit |
 | `make bist-netlist-faults` | one stuck bit per macro in turn on the final netlist; each macro must log exactly its own |
 | `make views-check` | every hand-off view exists and loads (OpenROAD, STA, KLayout) |
 | `make egress-timing` | `eg_clk` against the egress outputs at each corner on the final database |
 | `make` | everything from synthesis to the filled GDS and the hand-off views |
 | `make gds` | the flow from synthesis to the filled GDS with its seal ring, each stage redone only when the content of its inputs changes |
 | `make views` | timing models for each corner, the abstract, netlist, SDC and SPEF of the final database |
-| `make signoff` | the whole `signoff run` and the project's own checks on the final netlist (scan shift, BIST, gating share, clock tree, utilization, power ratios); use `make -k signoff` to see both |
+| `make signoff` | the whole `signoff run` and the project's own checks on the final netlist (scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs); use `make -k signoff` to see both |
 | `make function` | signoff's lock, design, bench, coverage and mutant checks, which CI runs |
 
-Build results go to `build/`, which may be a link to a cache folder. The layout stages are 1_synth, 2_floorplan, 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears, then fill and extraction), 6_final (up to three rounds of hold and design-rule repair on 6_clear's extraction) and 6_gds (seal ring, metal fill and the GDS).
+Build results go to `build/`, which may be a link to a cache folder. The layout stages are 1_synth, 2_floorplan, 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears, then fill and extraction), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_final (the leaf clock gates' test enable moved to scan enable, delay cells on shift-mode hold misses, then up to three rounds of hold and design-rule repair on its own extraction) and 6_gds (seal ring, metal fill and the GDS).
 
 ## Repository
 
