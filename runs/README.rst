@@ -80,4 +80,12 @@ whole sign-off, release 1.0  5de4732 sign-off     0.105   0.00     0.006  -     
                                                                                          row only
 mutants after release 1.0    c3bef22 mutants      -       -        -      -        -     26 of 30 and  mutants-second.rst
                                                                                          17 of 20
+final stage, leaf gate test  08c8b0b 6_final      0.000   0.00     0.096  -        0     test-mode     test-enable.rst
+  enable on scan enable                                                                  outputs pass
+shift hold stage, margin     08c8b0b 6_shift      0.000   0.00     -0.377 -        0     17 cells      signoff-fifth.rst
+  0.05 ns (trial)                                                                        (1,374 at
+                                                                                         0.15 ns)
+whole sign-off, release 1.1  08c8b0b sign-off     0.103   0.00     0.006  -        0     SIGNOFF OPEN: signoff-fifth.rst
+                                                                                         routing tool
+                                                                                         row only
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================

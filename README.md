@@ -4,27 +4,27 @@ Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It 
 
 ![Indri-FEQ after routing: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the final database of commit 5de4732 (`make picture`).
+The picture is the final database of commit 08c8b0b (`make picture`).
 
 ## Targets and results
 
-Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The final database is the one that the flow of commit e5f6c24 builds; commit 5de4732 changes only signoff/pending after it, and its whole sign-off from a clean checkout is recorded in runs/signoff-fourth.rst. Timing, clock and electrical figures below are from `signoff run --only slack,electrical,clocks` on that database; the release section gives the whole run.
+Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The final database is the one that the flow of commit 08c8b0b builds, and its whole sign-off from a clean checkout of that commit is recorded in runs/signoff-fifth.rst, which the timing, clock and electrical figures below come from.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS +0.105 ns (func, slow, u_acs.held_metric; the lockup latch of chain 0 reads 0.000 ns, borrowing time), hold WNS +0.006 ns (shift, fast, u_regs.host_ready; func +0.106 ns), removal +0.067 ns, recovery +0.885 ns, egress output hold +0.169 ns, shift output setup +19.4 ns | e5f6c24 final database, sign-off items |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS +0.103 ns (func, slow, u_acs.survivor_word[26]; the lockup latch of chain 0 reads 0.000 ns, borrowing time), hold WNS +0.006 ns (shift, fast, u_regs.host_ready; func +0.106 ns), removal +0.067 ns, recovery +0.884 ns, egress output hold +0.169 ns, shift output setup +19.4 ns | 08c8b0b, whole sign-off |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; signoff bench on every commit since |
-| flops behind clock gates | at least 90% | 97.4% on the final netlist | 5de4732, `make gating-share` in `make signoff` |
-| clock insertion from the clk pad | at most 3.5 ns | 2.961 ns at the slow corner without derate (3.109 ns with both SDC derates); 4.219 ns on 6bd11e3 | 5de4732, `make clock-tree` in `make signoff` |
-| clock skew | at most 0.7 ns | 0.526 ns at the slow corner without derate; 0.870 ns on 6bd11e3 | 5de4732, `make clock-tree` |
-| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.210 ns, shift 0.502 ns, SPI 0.126 ns, TCK 0.197 ns; clock slew 49.4 ps (0.961 ns and 264.9 ps on 6bd11e3) | e5f6c24 final database, sign-off clocks check |
+| flops behind clock gates | at least 90% | 97.4% on the final netlist | 08c8b0b, `make gating-share` in `make signoff` |
+| clock insertion from the clk pad | at most 3.5 ns | 2.963 ns at the slow corner without derate (3.111 ns with both SDC derates); 4.219 ns on 6bd11e3 | 08c8b0b, `make clock-tree` in `make signoff` |
+| clock skew | at most 0.7 ns | 0.527 ns at the slow corner without derate; 0.870 ns on 6bd11e3 | 08c8b0b, `make clock-tree` |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.211 ns, shift 0.502 ns, SPI 0.126 ns, TCK 0.197 ns; clock slew 49.5 ps (0.961 ns and 264.9 ps on 6bd11e3) | 08c8b0b, sign-off clocks check |
 | idle standard-cell power | at most 15% of full load | 11.6% (4.370 of 37.609 mW, typical corner, with parasitics) | 08c8b0b, `make power-figures` |
 | two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 34.1%, SRAMs 25.0% (SRAM figures are estimates) | 08c8b0b, `make power-figures` |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.258% on VDD (3.10 mV) and 0.203% on VSS (2.44 mV) at the check's full load of 37.72 mW | 5de4732, sign-off ir check |
-| core utilization | 53% of the placed design | 53.21% placed (56.23% routed, for information) | 5de4732, `make utilization` |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.258% on VDD (3.10 mV) and 0.203% on VSS (2.44 mV) at the check's full load of 37.72 mW | 08c8b0b, sign-off ir check |
+| core utilization | 53% of the placed design | 53.21% placed (56.24% routed, for information) | 08c8b0b, `make utilization` |
 | outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | 95f940d, floorplan |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,301 synthesized cells, about 41,000 without ABC buffers | 5de4732, sign-off size check |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 28 checks pass, routing open on its 'tool:' item | 5de4732, `make signoff` |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,301 synthesized cells, about 41,000 without ABC buffers | 08c8b0b, sign-off size check |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 28 checks pass, routing open on its 'tool:' item | 08c8b0b, `make signoff` |
 
 Power at the typical corner on the final database of 08c8b0b (`make power-figures`; SRAM figures and totals rest on the SRAM Liberty tables and are estimates):
 
@@ -39,33 +39,38 @@ Idle cell power is 11.6% of full load against 7.7% on 6bd11e3 (2.765 mW then); `
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of commit 5de4732 from a clean checkout (runs/signoff-fourth.rst) ended with `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing`: DRC, LVS, slack, clocks, electrical, IR and every other check passed, and the one open item is the routing check's top-layer item, a 'tool:' row (Open, below). With that row open the release run with `--release` cannot pass.
+The design is **not signed off**. The whole sign-off of commit 08c8b0b from a clean checkout (runs/signoff-fifth.rst) ended with `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing`: DRC, LVS, slack, clocks, electrical, IR and every other check passed, and the one open item is the routing check's top-layer item, a 'tool:' row (Open, below). With that row open the release run with `--release` cannot pass. Every own check passed on the final netlist in the same run, the test-mode output check included.
 
 The RTL was frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason from the sign-off report in its commit, and `make func-equivalence` proves the functional mode unchanged.
 
 What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
-* The RTL passes all bench runs, coverage and the mutant check under signoff, the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (14 min 4 s on a clean clone of 405f874 with an empty HOME).
-* The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout. The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; the shift mode is repaired again on the routed extraction; and the final stage repairs hold and design rules on its own extraction.
+* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught over all modules, 17 of 20 in control logic; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (14 min 4 s on a clean clone of 405f874 with an empty HOME).
+* The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout. The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; the shift mode is repaired again on the routed extraction; and the final stage moves the leaf clock gates' test enable to scan enable and repairs hold and design rules on its own extraction.
 * Every timing, clock and electrical item of sign-off passes on the final database; only the routing check's top-layer item stays open, as a 'tool:' row (below).
 
-Closed since the whole sign-off of 6bd11e3: setup, hold, removal, recovery and egress output hold in every mode and corner, shift output setup, clock insertion and skew, link and shift port skew, clock slew, electrical limits and utilization; their pending rows are removed.
+Closed since release 1.0: the test-mode output check on the final netlist (the leaf clock gates had stood open in test mode, so the SPI read of the ID register returned 0; runs/test-enable.rst), and one more control mutant caught by the bench.
 
 Open:
 
-* The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row in signoff/pending, tried again with signoff 1.6d on this rebuild with the same 46 nets); `make routing-layers` stands in and finds every routed wire of the final database on Metal5 and below.
-* `make test-mode-outputs` failed on the final netlist of release 1.0 (the SPI read of the ID register returned 0 in test mode, since the flow had joined the test enable of the clock gates that synthesis infers from register enables to `scan_en | test_mode`). The final stage now moves those gates to `scan_en`, and the netlist passes (runs/test-enable.rst); no whole sign-off of the new database has been run at this commit.
+* The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row in signoff/pending, tried again with signoff 1.6d on the final database of 5de4732 and in this run, with the same 46 nets); `make routing-layers` stands in and finds every routed wire of the final database on Metal5 and below.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
+
+Weaknesses found and left in this database:
+
+* The shift-mode hold stage repairs to a margin of 0.15 ns and adds 1,374 delay cells, about 370 of them on functional data pins, where only one endpoint missed; a trial with 0.05 ns added 17 cells and left that same endpoint for the final stage (runs/signoff-fifth.rst). Changing it rebuilds from 6_shift.
+* The leaf clock gates' test enable is moved in the final stage, not joined to `scan_en` in the floorplan stage, where it belongs at the next rebuild from the floorplan.
+* The final stage's own fanout count takes antenna diodes as loads, so it ended with "misses remain" on `link_clk_rise_head/X` (12 with diodes, 8 by sign-off's count, at most 8).
+* Seven mutants survive; none changes the chip's pins in the bench's runs, one is equivalent, and two would show only with a faulty macro (runs/mutants-second.rst).
 
 ## Release
 
-Release 1.0 is commit 5de4732, the commit of the whole sign-off in runs/signoff-fourth.rst. **The chip is not signed off**: that run's verdict cannot be SIGNOFF PASS while signoff/pending holds a row, and `signoff run signoff/indri_feq.toml --release` was not run, since the release bars allow no open item. The misses, each with its figure:
+Release 1.1 is commit 08c8b0b, the commit of the whole sign-off in runs/signoff-fifth.rst, on the final database that the flow of that commit builds. **The chip is not signed off**: that run's verdict cannot be SIGNOFF PASS while signoff/pending holds a row, and `signoff run signoff/indri_feq.toml --release` was not run, since the release bars allow no open item. The one miss, with its figure:
 
-* routing, top_layer: 46 pad-ring nets counted above Metal5 through the pads' and bond pads' own TopMetal2 pins ('tool:' row); `make routing-layers` finds all 62,775 routed nets on Metal5 and below.
-* `make test-mode-outputs` on the final netlist: the SPI read of the ID register returns 0 in test mode, since every clock gate is open there (Status, Open).
+* routing, top_layer: 46 pad-ring nets counted above Metal5 through the pads' and bond pads' own TopMetal2 pins ('tool:' row); `make routing-layers` finds all 62,794 routed nets on Metal5 and below.
 
-Every other check of that run passed (28), DRC (0 violations outside the black boxes, 9,509 s), LVS and IR included; the project's own checks passed on the final netlist but for the test-mode output check above and the power-ratios run, which the shared build folder stopped and which passed on its rerun (runs/signoff-fourth.rst).
+Every other check of that run passed (28), DRC (0 violations outside the black boxes, 9,699 s), LVS and IR included, and so did every own check on the final netlist. Release 1.0 (commit 5de4732, runs/signoff-fourth.rst) had the same verdict but failed the test-mode output check on its final netlist.
 
 ## Using the repository
 
