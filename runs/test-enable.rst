@@ -67,5 +67,12 @@ bench, traffic included::
     jtag_tdo: 88 changes after rising edges (at least 32), 0 after falling edges, 0 away from edges
     TEST MODE OUTPUTS PASS
 
+The counts are above the RTL's (1,098, 200, 400, 8 and 86), because on the
+netlist the bench's four scan patterns shift random data through the chains
+and into the egress registers. A scratch copy of the bench without the scan
+patterns gave the same counts on the RTL and on the final netlist of commit
+08c8b0b (174 egress words; 1,070, 192, 384, 4 and 54 changes), so the
+traffic part behaves as the RTL in test mode.
+
 ``make final-checks`` now runs the check on the final netlist. The whole
 sign-off of the new database is in runs/signoff-fifth.rst.
