@@ -133,6 +133,15 @@ margin and changed 17 cells::
 After its reroute and extraction the same one endpoint missed, by more
 (-0.38 ns at the fast corner against -0.161 ns with the stage's margin),
 and the final stage's delay cells beside that pin are the fix for it in
-both cases. The next change to the shift-mode hold stage should take the
-smaller margin. It was not made here, since it changes 6_shift and every
+both cases. The final stage, run on the trial's database in the same folder, put
+2 delay cells beside that pin (-0.377 ns fast before them), and after its
+first repair round the flow's functional hold read +0.052 ns at the fast
+corner::
+
+    Shift hold: 2 delay cells ahead of u_core.u_trellis.u_pack.pending[12]$_DFFE_PN0P_/SCD
+    Timing fast: setup WNS 0.000 TNS 0.00, hold WNS 0.052 TNS 0.00
+
+Its second round was still running when this record was written, and no
+sign-off check ran on the trial. The next change to the shift-mode hold
+stage should take the smaller margin. It was not made here, since it changes 6_shift and every
 stage after it, and this database is the one that the run above judged.
