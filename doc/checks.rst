@@ -38,8 +38,8 @@ bench's SPI read of the ID register returned 0 in test mode: the flow had
 joined the test enable of the clock gates that synthesis infers from
 register enables to ``scan_en | test_mode``, so those registers loaded on
 every cycle in test mode. The final stage now moves those gates to
-``scan_en`` (doc/specification.rst, Test). The netlist of the final
-stage's first repair round with that change passes (runs/test-enable.rst)::
+``scan_en`` (doc/specification.rst, Test), and the final netlist of commit
+08c8b0b passes in that commit's whole sign-off (runs/signoff-fifth.rst)::
 
     egress words 360, 4 scan patterns of 96 shift cycles
     eg_data: 1839 changes after rising edges (at least 64), 0 after falling edges, 0 away from edges

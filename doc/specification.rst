@@ -591,7 +591,7 @@ enables take ``scan_en`` alone: they open in shift only, and their
 registers keep their enables in capture, as in the RTL. The floorplan stage
 first joins them to the wrappers' net, and the final stage moves the buffer
 tree of that net to ``scan_en`` while the wrappers stay on the net's root
-(see Misses and estimates in doc/integration.rst). Signal routing uses
+(doc/integration.rst, Test). Signal routing uses
 Metal1 to Metal5.
 
 Changes from the plan

@@ -11,7 +11,7 @@ POWER_SOURCES = tests/power_ratios/trace.vlt tests/power_ratios/power_window.sv 
 POWER_VERILATOR = verilator --cc --exe --build --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL --trace-saif --trace-underscore -fno-gate
 
-.PHONY: power-ratios power-ratios-estimate power-ratios-bad power-reports
+.PHONY: power-ratios power-ratios-estimate power-ratios-bad power-reports power-breakdown
 
 # POWER RATIOS
 # The figures for the specification's targets come from the routed netlist and its parasitics.

@@ -3,8 +3,6 @@
 source tests/power_ratios/power.tcl
 
 set groups {
-  pads                  {^u_pad_}
-  macros                {^u_core\..*\.u_macro$}
   "clock trunk"         {^clock_trunk_}
   "ungated distribution" {^clock_ungated_}
   "clock repeaters"     {^clock_repeater_}
@@ -22,6 +20,7 @@ set sums {}
 set counts {}
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
+  if {[regexp {^u_pad_|\.u_macro$} $name]} continue
   set group ""
   foreach {label pattern} $groups {
     if {[regexp $pattern $name]} {
@@ -38,13 +37,9 @@ foreach inst [get_cells *] {
 }
 
 # REPORT
-set cells 0.0
-foreach {group power} $sums {
-  if {$group ni {pads macros}} { set cells [expr {$cells + $power}] }
-}
+set cells [tcl::mathop::+ {*}[dict values $sums]]
 puts [format "BREAKDOWN standard cells %.3f mW" [expr {$cells * 1e3}]]
 foreach {group power} [lsort -stride 2 -index 1 -real -decreasing $sums] {
-  if {$group in {pads macros}} continue
   puts [format "BREAKDOWN %-30s %6d cells %7.3f mW %5.1f%%" $group [dict get $counts $group] [expr {$power * 1e3}] \
     [expr {100.0 * $power / $cells}]]
 }
