@@ -46,7 +46,7 @@ The RTL was frozen at commit ead0478; the one change since, the test-mode output
 What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
-* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught over all modules, 17 of 20 in control logic; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (14 min 4 s on a clean clone of 405f874 with an empty HOME).
+* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught over all modules, 17 of 20 in control logic; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (14 min 57 s on a clean clone of d319d5f with an empty HOME).
 * The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout. The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; the shift mode is repaired again on the routed extraction; and the final stage moves the leaf clock gates' test enable to scan enable and repairs hold and design rules on its own extraction.
 * Every timing, clock and electrical item of sign-off passes on the final database; only the routing check's top-layer item stays open, as a 'tool:' row (below).
 
