@@ -35,18 +35,35 @@ proc final_misses {} {
       incr misses
     }
   }
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set text [utl::teeStringEnd]
   set pins 0
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} continue
-    if {[regexp {^u_pad_[^/]+/pad$} $pin]} continue
-    puts "Final misses: $pin"
-    incr pins
+  foreach check {-max_slew -max_capacitance -max_fanout} {
+    utl::teeStringBegin
+    report_check_types $check -violators
+    set text [utl::teeStringEnd]
+    foreach line [split $text \n] {
+      # The slack column stays empty where it reads -1 (fanout 9 against 8).
+      if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+(?:-\S+\s+)?\(VIOLATED\)} $line -> pin limit]} continue
+      if {[regexp {^u_pad_[^/]+/pad$} $pin]} continue
+      if {$check eq "-max_fanout" && [fanout_without_diodes $pin] <= $limit} continue
+      puts "Final misses: $pin ([string range $check 5 end])"
+      incr pins
+    }
   }
   if {$pins} { puts "Final misses: $pins slew, capacitance or fanout violations" }
   return [expr {$misses + $pins}]
+}
+
+# The timer counts antenna diodes as fanout, and sign-off leaves them aside (IHP's limit of 8), so
+# a driver is a miss only if its other loads are over the limit: link_clk_rise_head/X read 12 here
+# with 4 diodes on its net in the final database of commit 08c8b0b, and the loop ran its rounds on it.
+proc fanout_without_diodes {pin} {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    incr loads
+  }
+  return $loads
 }
 
 # Cells added or resized since eco_start.

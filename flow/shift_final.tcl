@@ -3,8 +3,11 @@
 # On the final database of commit 2dc81b5 sign-off still found one endpoint short at every corner:
 # scan_in[1] through the shift stage's one delay cell into the scan data pin of
 # u_pack.pending[12], -0.331, -0.376 and -0.373 ns at the slow, typical and fast corners. This stage
-# times the shift mode on the routed extraction at all three corners, repairs hold with a margin
-# that the reroute can take, and routes the new cells.
+# times the shift mode on the routed extraction at all three corners, repairs hold with a small
+# margin, and routes the new cells. A margin of 0.15 ns (release 1.1, commit 08c8b0b) took 1,374
+# delay cells for one missing endpoint, since 1,672 endpoints lay within it, 371 of them functional
+# data pins; a margin of 0.05 ns found 44 and changed 17 cells. Neither margin survives the reroute
+# at u_pack.pending[12], so the final stage puts its delay cells beside that pin.
 set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
@@ -25,8 +28,8 @@ eco_egress_out_of_repair
 remove_fillers
 eco_start
 for {set pass 0} {$pass < 4} {incr pass} {
-  repair_timing -hold -hold_margin 0.15
-  if {[sta::worst_slack_cmd min] >= 0.1} break
+  repair_timing -hold -hold_margin 0.05
+  if {[sta::worst_slack_cmd min] >= 0.03} break
 }
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 report_corners

@@ -5,7 +5,9 @@ stage=$1
 script=$2
 shift 2
 export BUILD_DIR=${BUILD_DIR:-build/indri_feq}
-export NUM_CORES=${NUM_CORES:-8}
+# Placement and routing results follow the thread count, so every stage runs on eight threads
+# whatever NUM_CORES the caller gives; the digest below need not name it.
+export NUM_CORES=8
 build=$BUILD_DIR
 mkdir -p "$build/logs"
 
