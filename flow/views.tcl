@@ -22,12 +22,28 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 
 read_db $build/6_final.odb
 set ::clock_tree_built 1
+
+# write_timing_model counts the input ports' driving cell into every arc, and the board's driver is
+# no part of the chip: the constraints' set_driving_cell calls are held back while the model is
+# written, and applied after it for the SDC files below.
+set ::driving_cells {}
+rename ::sta::set_driving_cell ::sta::set_driving_cell_of_kit
+proc ::sta::set_driving_cell {args} { lappend ::driving_cells $args }
+rename ::set_driving_cell {}
+interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
 read_sdc constraints/func.sdc
 read_sdc constraints/lockup.sdc
+rename ::set_driving_cell {}
+rename ::sta::set_driving_cell {}
+rename ::sta::set_driving_cell_of_kit ::sta::set_driving_cell
+interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
+if {![llength $::driving_cells]} { error "Views: the constraints set no driving cell" }
+puts "Views: [llength $::driving_cells] set_driving_cell calls held back from the timing model"
 read_spef $build/$spef
 
 # TIMING MODEL
 write_timing_model -library_name indri_feq_$corner -cell_name indri_feq $views/indri_feq_$corner.lib
+foreach call $::driving_cells { set_driving_cell {*}$call }
 
 # ABSTRACT, NETLIST, LAYOUT AND PARASITICS
 if {$corner eq "typ"} {
