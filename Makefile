@@ -118,10 +118,10 @@ SIGNOFF_FLAGS ?=
 signoff-run: gds
 	signoff run signoff/indri_feq.toml --out build/signoff/indri_feq -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-final-checks: final
+final-checks: gds
 	$(MAKE) -k -j 3 NETLIST=$(BUILD_DIR)/6_final.v SCAN_NETLIST=$(BUILD_DIR)/6_final.v DB=$(BUILD_DIR)/6_final.odb \
 	  scan-shift bist-netlist bist-netlist-faults gating-share clock-tree utilization routing-layers power-ratios \
-	  test-mode-outputs
+	  test-mode-outputs antenna-strict
 
 # Writes runs/layout.png from a stage's database: macros blue, pads grey, cells green, clock cells red.
 PICTURE_DB ?= $(BUILD_DIR)/6_final.odb

@@ -24,6 +24,8 @@ functional equivalence    egress and TAP unchanged in functional use    func-equ
 BIST stuck bits           each macro logs its own injected stuck bit    bist-netlist-faults,
                           and no other macro fails                      bist-netlist-faults-bad
 hand-off views            every view of make views exists and loads     views-check, views-check-bad
+strict antenna ratios     no gate over the antenna ratio before its     antenna-strict,
+                          diode is joined                               antenna-strict-bad
 ========================= ============================================= ==========================
 
 ``make power-figures`` and ``make egress-timing`` print the power table and
@@ -279,3 +281,25 @@ whose layer lies above Metal5, or when no net is routed. The pads' and bond
 pads' own pins on TopMetal2 belong to those cells and are not routing, so
 they are not looked at. ``make routing-layers-bad`` adds a TopMetal1 wire to
 one net and expects a failure.
+
+Strict antenna ratios
+---------------------
+
+The kit's antenna deck takes a net as protected when a diode (a source or
+drain, or an antenna diode) lies anywhere on it, and then holds its gates
+to the protected limit of 20000. A diode that only a higher metal joins to
+the gate protects nothing while the lower metals are etched, and sign-off
+does not judge that case. ``make antenna-strict`` writes a copy of the
+kit's deck into the build folder at run time, in which a diode counts for a
+layer only where it is joined at that layer and the protected limit is not
+used, runs it on the final GDS with KLayout, and fails on any gate over its
+limit (200 for the cumulative metal ratios), with the gate's place and its
+largest ratio. It also fails when the deck cannot be rewritten as expected,
+when KLayout fails or writes no report, or on a report item that it cannot
+read.
+
+``make antenna-strict-bad`` writes a small GDS (``tests/cases/antenna_late_diode.py``)
+with one 0.13 um2 gate under a 60 um2 Metal1 plate, a ratio of about 460,
+whose diode is joined through Metal2 only, and expects the failure; the
+same gate with its diode joined on Metal1 must pass. The kit's own deck
+passes both.

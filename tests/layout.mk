@@ -52,3 +52,26 @@ routing-layers-bad:
 	! DB=$(DB) ROUTING_CASE=tests/cases/routing_above_metal5.tcl openroad -no_init -exit -threads 1 \
 	  tests/routing_layers/routing_layers.tcl > $(LAYOUT_CHECKS_DIR)/routing_layers_bad.log
 	grep -q '^ROUTING LAYERS FAIL: 1 of' $(LAYOUT_CHECKS_DIR)/routing_layers_bad.log
+
+# STRICT ANTENNA RATIOS
+# The kit's antenna deck with a diode counted only where it is joined at the layer judged
+# (tests/antenna/strict.py); sign-off does not judge that case.
+GDS ?= build/indri_feq/6_final.gds
+ANTENNA_DIR = build/antenna_strict
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-strict antenna-strict-bad
+
+antenna-strict:
+	python3 tests/antenna/strict.py $(GDS) indri_feq $(ANTENNA_DIR)/final --threads $(ANTENNA_THREADS)
+
+# Fails on purpose: a gate whose 60 um2 Metal1 plate reaches its diode through Metal2 only. The same
+# gate with its diode on Metal1 passes; the kit's own deck passes both.
+antenna-strict-bad:
+	mkdir -p $(ANTENNA_DIR)
+	$(PYTHON_EXE) tests/cases/antenna_late_diode.py $(ANTENNA_DIR)/late.gds late
+	! python3 tests/antenna/strict.py $(ANTENNA_DIR)/late.gds antenna_case $(ANTENNA_DIR)/late --threads 1 \
+	  > $(ANTENNA_DIR)/late.log
+	grep -q '^ANTENNA STRICT FAIL: 1 gate' $(ANTENNA_DIR)/late.log
+	$(PYTHON_EXE) tests/cases/antenna_late_diode.py $(ANTENNA_DIR)/early.gds early
+	python3 tests/antenna/strict.py $(ANTENNA_DIR)/early.gds antenna_case $(ANTENNA_DIR)/early --threads 1

@@ -91,6 +91,7 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make power-breakdown` | the idle run's standard-cell power by clock network part and by unit |
 | `make bist-netlist-faults` | one stuck bit per macro in turn on the final netlist; each macro must log exactly its own |
 | `make views-check` | every hand-off view exists and loads (OpenROAD, STA, KLayout) |
+| `make antenna-strict` | the final GDS under the kit's antenna deck with each diode counted only from the layer that joins it |
 | `make egress-timing` | `eg_clk` against the egress outputs at each corner on the final database |
 | `make` | everything from synthesis to the filled GDS and the hand-off views |
 | `make gds` | the flow from synthesis to the filled GDS with its seal ring, each stage redone only when the content of its inputs changes |
