@@ -391,9 +391,10 @@ the netlist.
 
 The views have these limits:
 
-* The timing models are written in the functional mode only. Their input
-  arcs include the constraints' driving cell, a 16 mA output pad on every
-  input.
+* The timing models are written in the functional mode only, and without
+  the constraints' driving cell (a 16 mA output pad on every input), which
+  write_timing_model would count into every input arc: the board's driver
+  is added by the integrating design. The SDC files keep it.
 * The models give ``eg_clk`` its arcs against itself, which OpenSTA drops
   with warning STA-1212, and time the egress outputs from ``ig_clk``. The
   egress interface against ``eg_clk`` must be taken from the table in
