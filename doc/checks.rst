@@ -40,8 +40,9 @@ bench's SPI read of the ID register returned 0 in test mode: the flow had
 joined the test enable of the clock gates that synthesis infers from
 register enables to ``scan_en | test_mode``, so those registers loaded on
 every cycle in test mode. The final stage now moves those gates to
-``scan_en`` (doc/specification.rst, Test), and the final netlist of commit
-08c8b0b passes in that commit's whole sign-off (runs/signoff-fifth.rst)::
+``scan_en`` (doc/specification.rst, Test), and the final netlists of commits
+08c8b0b and b4cac3c pass in those commits' whole sign-offs
+(runs/signoff-fifth.rst and runs/signoff-sixth.rst, with the same counts)::
 
     egress words 360, 4 scan patterns of 96 shift cycles
     eg_data: 1839 changes after rising edges (at least 64), 0 after falling edges, 0 away from edges
@@ -303,3 +304,7 @@ with one 0.13 um2 gate under a 60 um2 Metal1 plate, a ratio of about 460,
 whose diode is joined through Metal2 only, and expects the failure; the
 same gate with its diode joined on Metal1 must pass. The kit's own deck
 passes both.
+
+On the final GDS of commit b4cac3c the check fails on three gates, two
+inside SRAM macros and one at a leaf clock gate, which the kit's deck and
+sign-off pass (runs/signoff-sixth.rst; a listed miss in tb/pending).

@@ -8,10 +8,11 @@ clock of 103 MHz. These notes give what chip and board integration need
 from it: pins, supplies, clocks, port timing, test, power and the hand-off
 views.
 
-Every figure below comes from the final database of commit 08c8b0b and
-names the run that gave it; runs/signoff-fifth.rst records that commit's
-whole sign-off from a clean checkout, and the README's
-release section gives its verdict. The misses and estimates that
+Every figure below comes from the final database of commit b4cac3c,
+unless it names another commit, and names the run that gave it;
+runs/signoff-sixth.rst records that commit's whole sign-off from a clean
+checkout, and runs/signoff-fifth.rst that of release 1.1 (commit 08c8b0b).
+The README's release section gives their verdicts. The misses and estimates that
 integration must know of are listed at the end.
 
 Pinout
@@ -119,9 +120,9 @@ scan clock, and ``eg_clk`` stays low.
 outputs are timed against it at the pins. The table gives, at each corner
 without on-chip variation, the delay of ``eg_clk`` at its pin after the
 ``ig_clk`` edge at its pin, and the earliest and latest change of an egress
-output after that ``eg_clk`` edge, on the final database of commit 08c8b0b
-(``make egress-timing``; those of commits 5de4732 and 2dc81b5 gave the
-same figures within 2 ps). The rising edge launches all 13 outputs, the
+output after that ``eg_clk`` edge, on the final database of commit b4cac3c
+(``make egress-timing``; those of commits 08c8b0b, 5de4732 and 2dc81b5 gave
+the same figures within 2 ps). The rising edge launches all 13 outputs, the
 falling edge the eight data pins. Each output passes a fixed chain of three
 delay cells and a buf_8 ahead of its pad, sized one corner at a time so that
 no output changes before the ``eg_clk`` edge that launched it.
@@ -129,20 +130,20 @@ no output changes before the ``eg_clk`` edge that launched it.
 ====== ===== =============== ============================================
 corner edge  eg_clk delay    outputs change after eg_clk
 ====== ===== =============== ============================================
-slow   rise  6.889 ns        1.947 ns (eg_line[0]) to 3.260 ns (eg_data[0])
-slow   fall  7.663 ns        1.287 ns (eg_data[5]) to 2.541 ns (eg_data[0])
-typ    rise  4.276 ns        1.008 ns (eg_line[0]) to 1.963 ns (eg_data[0])
-typ    fall  4.626 ns        0.770 ns (eg_data[5]) to 1.700 ns (eg_data[0])
-fast   rise  2.983 ns        0.547 ns (eg_line[0]) to 1.240 ns (eg_data[0])
+slow   rise  6.888 ns        1.946 ns (eg_line[0]) to 3.260 ns (eg_data[0])
+slow   fall  7.663 ns        1.285 ns (eg_data[5]) to 2.541 ns (eg_data[0])
+typ    rise  4.276 ns        1.007 ns (eg_line[0]) to 1.963 ns (eg_data[0])
+typ    fall  4.626 ns        0.769 ns (eg_data[5]) to 1.700 ns (eg_data[0])
+fast   rise  2.983 ns        0.546 ns (eg_line[0]) to 1.240 ns (eg_data[0])
 fast   fall  3.099 ns        0.496 ns (eg_data[5]) to 1.178 ns (eg_data[0])
 ====== ===== =============== ============================================
 
 The receiver captures each half on the edge after its launch: at the slow
 corner the latest output settles 7.5 ns before the falling edge that
 follows a rising one (half a period of 10 ns, widened to 10.775 ns by the
-falling edge's later pad delay) and holds at least 1.287 ns past the edge
-that launched it (0.496 ns at the fast corner). The 7.663 ns against 6.889 ns at the slow corner shortens
-the low phase of ``eg_clk`` at its pin to 9.226 ns. On the database of
+falling edge's later pad delay) and holds at least 1.285 ns past the edge
+that launched it (0.496 ns at the fast corner). The 7.663 ns against 6.888 ns at the slow corner shortens
+the low phase of ``eg_clk`` at its pin to 9.225 ns. On the database of
 commit 6bd11e3, without the delay chains, outputs changed up to 0.313 ns
 before their launching edge at the fast corner (sign-off read egress output
 hold -0.588 ns there).
@@ -286,8 +287,8 @@ scan until the last macro leaves BIST (20,544 in some runs, as TCK and
 cycles from the BIST_START instruction to the end of the log scan, with a
 status poll every 50 TCK. These counts come from the netlist bench's
 counters in ``make bist-netlist`` and ``make bist-netlist-faults`` on the
-final netlist, in the whole sign-off run of commit 08c8b0b
-(runs/signoff-fifth.rst).
+final netlist, in the whole sign-off runs of commits 08c8b0b and b4cac3c
+(runs/signoff-fifth.rst and runs/signoff-sixth.rst, the same counts).
 
 Both targets pass on that netlist. ``make bist-netlist`` runs a clean run
 on all twelve macros and a run with three stuck bits in ``u_tab_b1``.
@@ -304,7 +305,7 @@ Power and IR drop
 Power is taken at the typical corner from the final netlist with its
 extracted parasitics and the activity of the testbench's own runs
 (``make power-figures``, which runs the power-ratios runs and the peak run,
-on the final database of commit 08c8b0b: the gate-level model's build, then
+on the final database of commit b4cac3c: the gate-level model's build, then
 the four runs one after another, about 80 minutes in all). Standard cells
 are OpenSTA's sequential, combinational and clock groups. The SRAM figures
 rest on the macros' Liberty power tables, with the clock pin energy counted
@@ -314,11 +315,11 @@ columns are estimates.
 ========== ======= ======== ======== ======== ========= ======================== ========================
 run        window  cells    SRAMs    pads     total     share of full load       target
 ========== ======= ======== ======== ======== ========= ======================== ========================
-idle       100 us  4.370    0.008    3.598    7.976     cells 11.6%              cells at most 15%, met
-two_lines  750 us  12.825   5.413    6.104    24.342    cells 34.1%, SRAMs 25.0% cells at most 40% and
+idle       100 us  4.370    0.008    3.598    7.976     cells 11.7%              cells at most 15%, met
+two_lines  750 us  12.797   5.413    6.104    24.314    cells 34.1%, SRAMs 25.0% cells at most 40% and
                                                                                  SRAMs at most 35%, met
-workload   750 us  37.609   21.616   13.560   72.785    full load
-peak       332 us  52.610   34.114   19.104   105.828   cells 140%, SRAMs 158%   none
+workload   750 us  37.495   21.616   13.560   72.672    full load
+peak       332 us  52.443   34.114   19.104   105.661   cells 140%, SRAMs 158%   none
 ========== ======= ======== ======== ======== ========= ======================== ========================
 
 The peak run sends back-to-back bursts at the link rate and decodes
@@ -326,21 +327,24 @@ The peak run sends back-to-back bursts at the link rate and decodes
 ``eg_clk`` forwarding the link clock into 5 pF.
 
 Static IR drop comes from the sign-off command's ir check alone, which
-drops the power of its own full-load run (37.72 mW, of which 8.75 mW in the
-pads, whose current it leaves out) onto the grid from the supply pads, in
-the whole sign-off of commit 08c8b0b (runs/signoff-fifth.rst). The limit is
-2% at 1.25 times full-load power, and 1.6% in the sign-off run at full
-load.
+drops the power of its own full-load run onto the grid from the supply
+pads. On commit b4cac3c (runs/signoff-sixth.rst) that run drew 37.66 mW; on
+commit 08c8b0b (runs/signoff-fifth.rst) 37.72 mW, of which 8.75 mW in the
+pads, whose current it leaves out (the split was not copied out for
+b4cac3c, so the estimates below stay those of 08c8b0b). The limit is 2% at
+1.25 times full-load power, and 1.6% in the sign-off run at full load.
 
 ========================================= ============ ============ =========
 load                                      VDD          VSS          limit
 ========================================= ============ ============ =========
-sign-off ir check, full load              0.258%       0.203%       1.6%
+sign-off ir check, full load (b4cac3c)    0.26%        0.20%        1.6%
+                                          (3.09 mV)    (2.44 mV)
+1.25 x the check's load (b4cac3c)         0.32%        0.25%        2%
+sign-off ir check, full load (08c8b0b)    0.258%       0.203%       1.6%
                                           (3.10 mV)    (2.44 mV)
-1.25 x the check's load                   0.323%       0.254%       2%
-1.25 x full load of the table (estimate)  0.660%       0.519%       2%
+1.25 x full load, 08c8b0b (estimate)      0.660%       0.519%       2%
                                           (7.92 mV)    (6.23 mV)
-peak run of the table (estimate)          0.772%       0.608%
+peak run, 08c8b0b (estimate)              0.772%       0.608%
 ========================================= ============ ============ =========
 
 The check's power run counts far less SRAM clock energy than our own
@@ -381,8 +385,10 @@ _shift.sdc, _bist.sdc  writes them for the netlist            with the mode's cl
 ====================== ====================================== ===============================
 
 For these notes the views were written from the final database of commit
-08c8b0b (under two minutes for the three corners at two threads), and
-``make views-check`` passed on them: the abstract and the three models on
+b4cac3c, each timing model without the driving cell, and ``make
+views-check`` passed on them (VIEWS PASS, 12 views). On the views of
+commit 08c8b0b (under two minutes for the three corners at two threads)
+the same check read: the abstract and the three models on
 the test top, the netlist with the three SPEF files (every driven net
 annotated but the 46 pad nets) and the three SDC files (func and bist with
 5 clocks, shift with 1; 28 inputs and 18 outputs each), and the GDS with
@@ -406,16 +412,24 @@ Misses and estimates
 --------------------
 
 Every timing, clock and electrical item of sign-off passes on the final
-database (runs/signoff-fifth.rst). The worst margins there are setup
-+0.103 ns (func, slow corner, ``u_acs.survivor_word``), hold +0.006 ns
-(shift, fast corner, ``u_regs.host_ready``), removal +0.067 ns (shift,
-fast), egress output hold +0.169 ns (fast) and shift-mode setup +0.072 ns
-(the falling-edge ingress registers, slow). What stays open or short:
+database (runs/signoff-sixth.rst). The worst margins there are setup
++0.108 ns (func, slow corner, ``u_acs.held_metric``), hold +0.008 ns
+(shift, fast corner, ``u_regs.host_ready``; func +0.052 ns at
+``u_tap.state``), removal +0.049 ns (shift, fast), egress output hold
++0.168 ns (fast) and shift-mode setup +0.075 ns (slow). What stays open or
+short:
 
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as
   signals above Metal5. This is an item of the sign-off command ('tool:' in
   signoff/pending); ``make routing-layers`` finds every routed net on Metal5
   and below.
+* Three gates stand over the antenna ratio of 200 before the diode that
+  protects them is joined (``make antenna-strict``, a listed miss): 227.2
+  and 221.8 at inputs inside the SRAMs of ``u_snr0`` and ``u_surv``, and
+  200.1 at a leaf clock gate. The kit's antenna deck and sign-off pass
+  them, since each net reaches a diode through a higher metal.
+* The DRC line of the whole sign-off of commit b4cac3c was not read
+  (runs/signoff-sixth.rst); release 1.1 passed DRC with the same deck.
 
 What rests on estimates or was not run:
 

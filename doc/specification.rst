@@ -528,7 +528,7 @@ Power
 -----
 
 Power at the typical corner (1.20 V, 25 C) on the final database of commit
-08c8b0b with its extracted parasitics, from the bench's own activity in each
+b4cac3c with its extracted parasitics, from the bench's own activity in each
 run's power window (``make power-figures``). SRAM figures rest on the SRAM
 Liberty power tables and are estimates, and so are the totals; pads draw
 from the I/O supply.
@@ -536,16 +536,20 @@ from the I/O supply.
 ============ ========= ========= ========= ========== ===========================
 run          cells, mW SRAMs, mW pads, mW  total, mW  share of full load
 ============ ========= ========= ========= ========== ===========================
-idle         4.370     0.008     3.598     7.976      cells 11.6% (target 15%)
-two lines    12.825    5.413     6.104     24.342     cells 34.1% (target 40%),
+idle         4.370     0.008     3.598     7.976      cells 11.7% (target 15%)
+two lines    12.797    5.413     6.104     24.314     cells 34.1% (target 40%),
 (0 and 5)                                             SRAMs 25.0% (target 35%)
-full load    37.609    21.616    13.560    72.785     -
-peak         52.610    34.114    19.104    105.828    cells 140%, SRAMs 158%
+full load    37.495    21.616    13.560    72.672     -
+peak         52.443    34.114    19.104    105.661    cells 140%, SRAMs 158%
 ============ ========= ========= ========= ========== ===========================
 
 Idle cell power rose from 7.7% of full load on commit 6bd11e3 (2.765 mW)
-to 11.6%. ``make power-breakdown`` splits the idle run's 4.370 mW by the
-names that the clock scripts give their cells:
+to 11.7%. ``make power-breakdown`` splits the idle run's 4.370 mW by the
+names that the clock scripts give their cells. The table is that of the
+final database of commit 08c8b0b (11.6% of its full load of 37.609 mW); on
+that of commit b4cac3c the same run gave 1.461, 1.243, 0.539, 0.439 and
+0.109 mW for the first five groups, and its other rows were not copied
+out:
 
 ============================== ====== ======= =====
 group                          cells  mW      share

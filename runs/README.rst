@@ -88,4 +88,12 @@ shift hold stage, margin     08c8b0b 6_shift      0.000   0.00     -0.377 -     
 whole sign-off, release 1.1  08c8b0b sign-off     0.103   0.00     0.006  -        0     SIGNOFF OPEN: signoff-fifth.rst
                                                                                          routing tool
                                                                                          row only
+shift hold stage, margin     b4cac3c 6_shift      0.000   0.00     0.053  -        0     17 cells      signoff-sixth.rst
+  0.05 ns
+final stage, fanout without  b4cac3c 6_final      0.000   0.00     0.052  -        0     15 cells, one signoff-sixth.rst
+  antenna diodes                                                                         round
+strict antenna deck on the   08c8b0b GDS          -       -        -      -        -     3 gates over  signoff-sixth.rst
+  release 1.1 GDS                                                                        200
+whole sign-off, release 1.2  b4cac3c sign-off     0.108   0.00     0.008  -        -     verdict and   signoff-sixth.rst
+                                                                                         DRC not read
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
