@@ -428,6 +428,10 @@ short:
   and 221.8 at inputs inside the SRAMs of ``u_snr0`` and ``u_surv``, and
   200.1 at a leaf clock gate. The kit's antenna deck and sign-off pass
   them, since each net reaches a diode through a higher metal.
+* The database that the flow of commit b4cac3c builds from an empty cache
+  misses recovery by 1.280 ns at the slow corner and two load limits
+  (runs/rebuild-empty-cache.rst); the figures here are those of the
+  database judged in runs/signoff-sixth.rst.
 * The DRC line of the whole sign-off of commit b4cac3c was not read
   (runs/signoff-sixth.rst); release 1.1 passed DRC with the same deck.
 

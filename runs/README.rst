@@ -96,4 +96,6 @@ strict antenna deck on the   08c8b0b GDS          -       -        -      -     
   release 1.1 GDS                                                                        200
 whole sign-off, release 1.2  b4cac3c sign-off     0.108   0.00     0.008  -        -     verdict and   signoff-sixth.rst
                                                                                          DRC not read
+rebuild from an empty cache  b4cac3c 6_final      -1.280  -5.99    0.088  -        0     recovery and  rebuild-empty-cache.rst
+                                                                                         2 load misses
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================

@@ -42,7 +42,7 @@ What changed against release 1.1 (commit 08c8b0b):
   The cached stages up to 6_clear that this run found up to date had been
   built before that change, so the database judged here is not exactly the
   one that the flow of this commit builds from an empty cache
-  (runs/signoff-seventh.rst).
+  (runs/rebuild-empty-cache.rst).
 
 The final database has 61,629 cells without fill, 1,377 fewer than release
 1.1 (63,006), with 1,229 delay gates in place of 2,585 and 511 antenna
@@ -100,7 +100,7 @@ verdict lines, its report and its log were read, and the build cache went
 with it; the clocks check's port skews and clock slew had not been copied
 out either. This record therefore gives no verdict for release 1.2. The
 database was built again from a clean cache and judged again in
-runs/signoff-seventh.rst.
+runs/rebuild-empty-cache.rst.
 
 Worst slacks by mode and corner, from the slack check's sta.tsv files of
 this run (bist equals func; the lockup latch of chain 0 reads 0.000 ns in

@@ -4,11 +4,11 @@ Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It 
 
 ![Indri-FEQ after routing: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the final database of commit b4cac3c (`make picture`).
+The picture is the final database of commit b4cac3c judged in runs/signoff-sixth.rst (`make picture`).
 
 ## Targets and results
 
-Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The final database is the one that the flow of commit b4cac3c builds. Its whole sign-off from a clean checkout of that commit (runs/signoff-sixth.rst) gives the timing, clock and electrical figures below; that run's DRC line and verdict were not read (Status). Figures that name 08c8b0b come from release 1.1 (runs/signoff-fifth.rst).
+Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The final database is the one judged in runs/signoff-sixth.rst, built by the flow of commit b4cac3c partly from cached stages; a rebuild from an empty cache differs from it and misses (Status). Its whole sign-off from a clean checkout of that commit (runs/signoff-sixth.rst) gives the timing, clock and electrical figures below; that run's DRC line and verdict were not read (Status). Figures that name 08c8b0b come from release 1.1 (runs/signoff-fifth.rst).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Idle cell power is 11.7% of full load against 7.7% on 6bd11e3 (2.765 mW then); `
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off whose verdict was read is that of release 1.1 (commit 08c8b0b, runs/signoff-fifth.rst): `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing`. The whole sign-off of commit b4cac3c from a clean checkout (runs/signoff-sixth.rst) passed every check that had ended when its log was last read, 26 of them, LVS, IR, slack, clocks and electrical included, with routing open on its 'tool:' row; its DRC line and its verdict were not read before the machine that ran it was replaced, and the own check `make antenna-strict` failed in it (Open, below). The database of that commit was built again from an empty cache and is judged again in runs/signoff-seventh.rst.
+The design is **not signed off**. The last whole sign-off whose verdict was read is that of release 1.1 (commit 08c8b0b, runs/signoff-fifth.rst): `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing`. The whole sign-off of commit b4cac3c from a clean checkout (runs/signoff-sixth.rst) passed every check that had ended when its log was last read, 26 of them, LVS, IR, slack, clocks and electrical included, with routing open on its 'tool:' row; its DRC line and its verdict were not read before the machine that ran it was replaced, and the own check `make antenna-strict` failed in it (Open, below). The database of that commit was built again from an empty cache (runs/rebuild-empty-cache.rst) and misses in its final stage: recovery at the slow corner by 1.280 ns (the synchronised reset reaches `u_collar_coef3.background` through seven weak fanout buffers) and two loads of 0.31 and 0.30 pF against 0.30 pF, so `make` from a clean checkout of b4cac3c does not rebuild a database that passes; that build was not put to sign-off.
 
 The RTL was frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason from the sign-off report in its commit, and `make func-equivalence` proves the functional mode unchanged.
 
@@ -47,14 +47,15 @@ What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
 * The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught over all modules, 17 of 20 in control logic; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (13 min 22 s on a clean clone of b4cac3c with an empty HOME, passed).
-* The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout. The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; the shift mode is repaired again on the routed extraction; and the final stage moves the leaf clock gates' test enable to scan enable and repairs hold and design rules on its own extraction.
+* The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout (about 3 h 40 min on 8 threads), though the rebuild at b4cac3c misses recovery (Open). The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; the shift mode is repaired again on the routed extraction; and the final stage moves the leaf clock gates' test enable to scan enable and repairs hold and design rules on its own extraction.
 * Every timing, clock and electrical item of sign-off passes on the final database of b4cac3c; the routing check's top-layer item stays open, as a 'tool:' row (below).
 
-Closed since release 1.1: the shift-mode hold stage repairs to a margin of 0.05 ns and changes 17 cells where 0.15 ns added 1,374 delay cells (1,229 delay gates on the final database against 2,585, and 61,629 cells against 63,006); the final stage counts fanout without antenna diodes, as sign-off does, and ends with no miss; the timing models are written without the constraints' driving cell; every stage runs on eight threads whatever NUM_CORES says (runs/signoff-sixth.rst). The stages up to 6_clear of the database judged in that run were built before the thread count was pinned; the database rebuilt from an empty cache at that commit is close to it but not the same (its shift-mode hold stage found 43 endpoints and changed 15 cells, against 44 and 17; runs/signoff-seventh.rst).
+Closed since release 1.1: the shift-mode hold stage repairs to a margin of 0.05 ns and changes 17 cells where 0.15 ns added 1,374 delay cells (1,229 delay gates on the final database against 2,585, and 61,629 cells against 63,006); the final stage counts fanout without antenna diodes, as sign-off does, and ends with no miss; the timing models are written without the constraints' driving cell; every stage runs on eight threads whatever NUM_CORES says (runs/signoff-sixth.rst). The stages up to 6_clear of the database judged in that run were built before the thread count was pinned; the database rebuilt from an empty cache at that commit is close to it but not the same (its shift-mode hold stage found 43 endpoints and changed 15 cells, against 44 and 17; runs/rebuild-empty-cache.rst).
 
 Open:
 
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row in signoff/pending, tried again with signoff 1.6d on the final databases of 5de4732, 08c8b0b and b4cac3c, with the same 46 nets); `make routing-layers` stands in and finds every routed wire of the final database on Metal5 and below.
+* `make` from an empty cache at b4cac3c builds a database that misses recovery by 1.280 ns at the slow corner and two load limits by up to 0.01 pF (runs/rebuild-empty-cache.rst); the database judged in runs/signoff-sixth.rst came from cached stages built before the thread count was pinned. The asynchronous clear repair of 6_clear left a string of buf_1 fanout buffers on the reset; its fix reruns from 6_clear.
 * `make antenna-strict` fails on the final GDS of b4cac3c (and of 08c8b0b): three gates whose net reaches a diode or a driver only through a higher metal stand over the antenna ratio of 200, 227.2 and 221.8 at inputs inside the SRAMs of `u_snr0` and `u_surv` and 200.1 at a leaf clock gate. Sign-off's antenna check and OpenROAD's pass them. The fix, a diode beside each SRAM input and a stricter antenna margin ahead of global routing, rebuilds from the route stage; it is listed in tb/pending.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
 
@@ -71,7 +72,7 @@ Release 1.1 is commit 08c8b0b, the commit of the whole sign-off in runs/signoff-
 
 Every other check of that run passed (28), DRC (0 violations outside the black boxes, 9,699 s), LVS and IR included, and so did every own check on the final netlist. The own check `make antenna-strict`, written after it, fails on that GDS too (three gates, Open above).
 
-Commit b4cac3c is the candidate for release 1.2. Its whole sign-off (runs/signoff-sixth.rst) gave no verdict that was read, so it is not a release; runs/signoff-seventh.rst judges its database again. Release 1.0 (commit 5de4732, runs/signoff-fourth.rst) had the verdict of release 1.1 but failed the test-mode output check on its final netlist.
+Commit b4cac3c was the candidate for release 1.2 and is not a release: its whole sign-off (runs/signoff-sixth.rst) gave no verdict that was read, and its database rebuilt from an empty cache misses recovery and two load limits (runs/rebuild-empty-cache.rst). Release 1.0 (commit 5de4732, runs/signoff-fourth.rst) had the verdict of release 1.1 but failed the test-mode output check on its final netlist.
 
 ## Using the repository
 
