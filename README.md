@@ -47,10 +47,10 @@ What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
 * The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught over all modules, 17 of 20 in control logic; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (13 min 22 s on a clean clone of b4cac3c with an empty HOME, passed).
-* The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout (about 3 h 40 min on 8 threads), though the rebuild at b4cac3c misses recovery (Open). The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; the shift mode is repaired again on the routed extraction; and the final stage moves the leaf clock gates' test enable to scan enable and repairs hold and design rules on its own extraction.
-* Every timing, clock and electrical item of sign-off passes on the final database of b4cac3c; the routing check's top-layer item stays open, as a 'tool:' row (below).
+* The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout (4 h 7 min on 8 threads from an empty cache), though the rebuild at b4cac3c misses recovery (Open). The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; the shift mode is repaired again on the routed extraction; and the final stage moves the leaf clock gates' test enable to scan enable and repairs hold and design rules on its own extraction.
+* Every timing, clock and electrical item of sign-off passes on the final database of b4cac3c judged in runs/signoff-sixth.rst; the routing check's top-layer item stays open, as a 'tool:' row (below).
 
-Closed since release 1.1: the shift-mode hold stage repairs to a margin of 0.05 ns and changes 17 cells where 0.15 ns added 1,374 delay cells (1,229 delay gates on the final database against 2,585, and 61,629 cells against 63,006); the final stage counts fanout without antenna diodes, as sign-off does, and ends with no miss; the timing models are written without the constraints' driving cell; every stage runs on eight threads whatever NUM_CORES says (runs/signoff-sixth.rst). The stages up to 6_clear of the database judged in that run were built before the thread count was pinned; the database rebuilt from an empty cache at that commit is close to it but not the same (its shift-mode hold stage found 43 endpoints and changed 15 cells, against 44 and 17; runs/rebuild-empty-cache.rst).
+Closed since release 1.1: the shift-mode hold stage repairs to a margin of 0.05 ns and changes 17 cells where 0.15 ns added 1,374 delay cells (1,229 delay gates on the final database against 2,585, and 61,629 cells against 63,006); the final stage counts fanout without antenna diodes, as sign-off does, and ended with no miss on the database of runs/signoff-sixth.rst (two load misses in the rebuild, Open); the timing models are written without the constraints' driving cell; every stage runs on eight threads whatever NUM_CORES says (runs/signoff-sixth.rst). The stages up to 6_clear of the database judged in that run were built before the thread count was pinned; the database rebuilt from an empty cache at that commit is close to it but not the same (its shift-mode hold stage found 43 endpoints and changed 15 cells, against 44 and 17; runs/rebuild-empty-cache.rst).
 
 Open:
 
