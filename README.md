@@ -12,7 +12,7 @@ Figures name the commit and run that gave them; runs/ holds the records. Setup i
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS +0.108 ns (func, slow, u_acs.held_metric[143]; the lockup latch of chain 0 reads 0.000 ns, borrowing time), hold WNS +0.008 ns (shift, fast, u_regs.host_ready; func +0.052 ns), removal +0.049 ns, recovery +0.881 ns, egress output hold +0.168 ns, shift output setup +19.4 ns | b4cac3c, whole sign-off |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS +0.108 ns (func, slow, u_acs.held_metric[143]; the lockup latch of chain 0 reads 0.000 ns, borrowing time), hold WNS +0.008 ns (shift, fast, u_regs.host_ready; func +0.052 ns), removal +0.049 ns, recovery +0.881 ns, egress output hold +0.168 ns, shift output setup +19.4 ns; the same commit's database rebuilt from an empty cache misses recovery by 1.280 ns (slow, `u_collar_coef3.background`, not put to sign-off) | b4cac3c, whole sign-off (runs/signoff-sixth.rst); rebuild (runs/rebuild-empty-cache.rst) |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; signoff bench on every commit since |
 | flops behind clock gates | at least 90% | 97.4% on the final netlist | b4cac3c, `make gating-share` in `make signoff` |
 | clock insertion from the clk pad | at most 3.5 ns | 2.961 ns at the slow corner without derate (3.109 ns with both SDC derates); 4.219 ns on 6bd11e3 | b4cac3c, `make clock-tree` in `make signoff` |
