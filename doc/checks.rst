@@ -307,4 +307,4 @@ passes both.
 
 On the final GDS of commit b4cac3c the check fails on three gates, two
 inside SRAM macros and one at a leaf clock gate, which the kit's deck and
-sign-off pass (runs/signoff-sixth.rst; a listed miss in tb/pending).
+sign-off pass (runs/signoff-sixth.rst; a listed miss in signoff/pending).

@@ -156,7 +156,7 @@ in ``leaf_clock_gate_140_copy_4``. The same three gates, with the same
 ratios, fail on the GDS of release 1.1, checked by the same deck before the
 check was written into the project (34 minutes on 2 threads). Sign-off's
 antenna check passes all three, and so does OpenROAD's check_antennas after
-the final stage's reroute. The miss is listed in tb/pending; its fix, a
+the final stage's reroute. The miss is listed in the open items (signoff/pending); its fix, a
 diode beside each SRAM input and a stricter antenna margin ahead of global
 routing, rebuilds from the route stage.
 
