@@ -143,14 +143,17 @@ final_views 6_clear
 # ASYNCHRONOUS CLEARS
 # Removal and recovery are timed in every mode and corner on the final extraction and mended by
 # their own step (flow/io_delay.tcl), since timing repair leaves both alone.
-remove_fillers
-eco_start
-repair_async_clears 0.1 $build/6_clear
-
+#
 # The session holds the final extraction of all three corners here, so the design rules and hold
 # are repaired on it before the same reroute, which saves one reroute and extraction (about half an
-# hour) ahead of the final stage's repair (flow/final.tcl).
+# hour) ahead of the final stage's repair (flow/final.tcl). The resizer goes first: the clear step
+# edits the database directly, and a resizer command after such edits stopped on its stale
+# parasitics (EST-0104) in a trial on the clock tree stage's database. The final stage times the
+# clears again after its own reroute.
+remove_fillers
+eco_start
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.05
+repair_async_clears 0.1 $build/6_clear
 eco_place_route 6_clear
 final_views 6_clear

@@ -1,7 +1,8 @@
 # The final stage: the second ECO round's database with the shift-mode hold cells (6_shift), with
 # the leaf clock gates' test enable moved to scan enable, timed again on its own extraction at all
-# three corners in the functional mode, with design rules and then hold repaired and their cells
-# routed until nothing is left, for at most three rounds.
+# three corners in the functional mode, with the asynchronous clears timed in every mode and corner,
+# and with clears, design rules, setup where it misses and hold repaired and their cells routed
+# until nothing is left, for at most four rounds.
 set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
@@ -20,21 +21,29 @@ read_spef -corner typ $build/6_shift.spef
 report_corners
 
 # MISSES
-# Corners whose hold slack is below zero, and pins over their slew, capacitance or fanout limit. The
+# Corners whose setup or hold slack is below zero (setup includes recovery, which the final stage of
+# the rebuild of commit b4cac3c read at -1.280 ns from its first timing on and left alone), and pins
+# over their slew, capacitance or fanout limit. The
 # output pads' own pad pins face the board (5 pF, beyond the pad's Liberty limits of 2.1 pF and
 # 1.2 ns) and no repair can change them; sign-off holds their load to the delay tables' range and
 # does not judge their slew, so they are left out here. On the second ECO round's database of
 # commit 16fcad9 they were 36 of the 37 pins that the count of every pin found, and the repair loop
-# then ran on them without a change.
+# then ran on them without a change. Driver pins over their slew or capacitance limit are kept in
+# ::drv_pins for upsize_drivers.
 proc final_misses {} {
   set misses 0
+  set ::setup_miss 0
   foreach corner $::flow_corners {
-    set slack [sta::worst_slack_scene [sta::find_scene $corner] min]
-    if {$slack < 0} {
-      puts [format "Final misses: hold %s ns at the %s corner" [sta::format_time $slack 3] $corner]
-      incr misses
+    foreach {check delay} {setup max hold min} {
+      set slack [sta::worst_slack_scene [sta::find_scene $corner] $delay]
+      if {$slack < 0} {
+        puts [format "Final misses: %s %s ns at the %s corner" $check [sta::format_time $slack 3] $corner]
+        incr misses
+        if {$check eq "setup"} { set ::setup_miss 1 }
+      }
     }
   }
+  set ::drv_pins {}
   set pins 0
   foreach check {-max_slew -max_capacitance -max_fanout} {
     utl::teeStringBegin
@@ -46,6 +55,7 @@ proc final_misses {} {
       if {[regexp {^u_pad_[^/]+/pad$} $pin]} continue
       if {$check eq "-max_fanout" && [fanout_without_diodes $pin] <= $limit} continue
       puts "Final misses: $pin ([string range $check 5 end])"
+      if {$check ne "-max_fanout"} { lappend ::drv_pins $pin }
       incr pins
     }
   }
@@ -222,16 +232,56 @@ if {[repair_shift_hold 0.1] || $joined} {
 
 # FINAL REPAIR
 # The reroute of the second round moves hold, slew and load past what the repair before it left:
-# hold -0.073 ns at the fast corner and slews of 2.521 ns in the whole sign-off of commit 6bd11e3.
-# A round that changes nothing ends the loop, since a further one would find the same.
-for {set round 1} {$round <= 3} {incr round} {
-  if {![final_misses]} break
-  puts "Final repair, round $round"
+# hold -0.073 ns at the fast corner and slews of 2.521 ns in the whole sign-off of commit 6bd11e3,
+# and loads of 0.31 and 0.30 pF against 0.30 pF at two buf_1 outputs after the last of three rounds
+# in the rebuild of commit b4cac3c. Each round therefore times the asynchronous clears in every mode
+# and corner on the last extraction (flow/io_delay.tcl) and mends what is under 0.05 ns, repairs
+# design rules with a margin that grows by 10% a round, repairs setup where a corner misses it,
+# repairs hold, and gives every driver that repair left over its slew or load limit the next size;
+# then it reroutes and extracts again. A round that changes nothing ends the loop, since a further one would
+# find the same. The last extraction is judged once more at the end.
+set spef [expr {$repaired ? "$build/6_final" : "$build/6_shift"}]
+
+# Gives the driver of each pin in ::drv_pins the next size of its family. Returns the count.
+proc upsize_drivers {} {
+  set block [ord::get_db_block]
+  set done {}
+  foreach pin $::drv_pins {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![[$inst getMaster] isCore] || [dict exists $done [$inst getName]]} continue
+    dict set done [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    set larger [larger_master $master]
+    if {$larger eq ""} {
+      puts "Final repair: $pin, driver [$inst getName] ($master) has no larger size"
+      continue
+    }
+    $inst swapMaster $larger
+    puts "Final repair: $pin, driver [$inst getName] from $master to [$larger getName]"
+  }
+  return [dict size $done]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
   remove_fillers
   eco_start
-  buffer_macro_pins
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -hold -hold_margin 0.05
+  set misses [final_misses]
+  puts "Final repair, round $round: $misses misses"
+  # The resizer first, then the direct edits of the database (see flow/eco2.tcl).
+  if {$misses} {
+    set margin [expr {10 * $round}]
+    buffer_macro_pins
+    repair_design -slew_margin $margin -cap_margin $margin
+    final_misses
+    if {$::setup_miss} { repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal }
+    repair_timing -hold -hold_margin 0.05
+    upsize_drivers
+  }
+  set clears [repair_async_clears 0.05 $spef]
   set changed [changed_cells]
   puts "Final repair, round $round: $changed cells added or resized"
   if {!$changed} {
@@ -241,9 +291,15 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   eco_place_route 6_final
   final_views 6_final
+  set spef $build/6_final
   set repaired 1
 }
-if {[final_misses]} { puts "Final repair: misses remain" }
+# The last extraction, judged without a change: in-session misses, then the asynchronous clears in
+# every mode and corner.
+set misses [final_misses]
+repair_async_clears 0.0 $spef 0
+if {[clear_worst_slack] < 0} { incr misses }
+if {$misses} { puts "Final repair: misses remain" } else { puts "Final repair: no miss left" }
 
 # Without a repair, the views are those of the shift-mode hold stage, written under this stage's
 # name.

@@ -335,13 +335,12 @@ proc clear_slacks {margin} {
   }
 }
 
-# The slowest stage of a path, from a standard cell's input pin on it to the next cell's input
-# pin. Returns that cell's name, its output pin and the stage's delay in ns, or nothing. Pads,
-# registers and clock gates are passed over.
-proc slowest_stage {points} {
-  set block [ord::get_db_block]
-  set slowest ""
-  set delay 0.0
+# The stages of a path, each from a standard cell's input pin on it to the next cell's input pin,
+# that take longer than LIMIT ns, or the slowest stage where none does. Each is a list of the cell's
+# name, its output pin and the stage's delay in ns. Pads, registers and clock gates are passed over.
+proc slow_stages {points limit} {
+  set stages {}
+  set slowest {}
   for {set index 0} {$index < [llength $points] - 2} {incr index} {
     lassign [lindex $points $index] pin arrival
     lassign [lindex $points [expr {$index + 1}]] output
@@ -353,13 +352,12 @@ proc slowest_stage {points} {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isCore]} continue
     if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} continue
-    if {$next_arrival - $arrival > $delay} {
-      set delay [expr {$next_arrival - $arrival}]
-      set slowest [list [$inst getName] $output]
-    }
+    set stage [list [$inst getName] $output [expr {$next_arrival - $arrival}]]
+    if {[lindex $stage 2] > $limit} { lappend stages $stage }
+    if {$slowest eq "" || [lindex $stage 2] > [lindex $slowest 2]} { set slowest $stage }
   }
-  if {$slowest eq ""} { return {} }
-  return [list {*}$slowest $delay]
+  if {![llength $stages] && $slowest ne ""} { return [list $slowest] }
+  return $stages
 }
 
 # The flow's repair times removal and recovery only in the functional mode, and no step after the
@@ -369,14 +367,23 @@ proc slowest_stage {points} {
 #
 # Removal endpoints under MARGIN get delay cells on a branch of their clear net that feeds only
 # them, so the other endpoints keep their recovery. A branch takes (MARGIN - slack) / (a cell's
-# delay at the corner of that slack) cells, rounded up, for its worst endpoint. For a recovery
-# endpoint under MARGIN, the slowest stage of its worst path gets its cell one size up, or, for a
-# delay cell or a cell at its largest size, a buf_4 beside it that drives its net. Up to three
-# rounds of changes are made.
-proc repair_async_clears {margin {spef ""}} {
+# delay at the corner of that slack) cells, rounded up, for its worst endpoint.
+#
+# Recovery: the rebuild of commit b4cac3c from an empty cache missed by 1.280 ns at the slow corner
+# into u_collar_coef3.background, through a string of seven buf_1 and buf_2 fanout buffers of
+# 0.5 to 1.1 ns each on the synchronised reset (runs/rebuild-empty-cache.rst). Mending only the
+# slowest stage of a path per round gained one stage in a round, and three rounds were not enough.
+# So every stage of an endpoint's worst path that takes longer than clear_stage_ns (or the slowest
+# stage, where none does) is mended in the same round: a buffer goes to at least buf_4 and any
+# other cell one size up; a delay cell or a cell at its largest size gets a buf_4 beside it that
+# drives its net. Rounds go on until no endpoint is under MARGIN, for at most ROUNDS rounds of
+# changes. Returns the number of cells changed; the last timing's worst slacks are in
+# ::clear_worst, keyed by mode and corner.
+set clear_stage_ns 0.35
+
+proc repair_async_clears {margin {spef ""} {rounds 6}} {
   set block [ord::get_db_block]
-  set buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
-  set um [$block getDefUnits]
+  set changes 0
   for {set round 1} {1} {incr round} {
     set timed [time_corners {func bist shift} [list clear_slacks $margin] $spef]
     set worst {}
@@ -395,7 +402,7 @@ proc repair_async_clears {margin {spef ""}} {
     }
     puts [format "Asynchronous clears, timing %d: %d removal and %d recovery endpoints under %.2f ns" \
       $round [dict size $removal] [dict size $recovery] $margin]
-    if {$round > 3 || [dict size $removal] + [dict size $recovery] == 0} break
+    if {$round > $rounds || [dict size $removal] + [dict size $recovery] == 0} break
 
     # REMOVAL
     set branches {}
@@ -415,46 +422,73 @@ proc repair_async_clears {margin {spef ""}} {
       set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
       add_delay_cells [$block findNet $net_name] $iterms [lrepeat [dict get $counts $net_name] $::io_delay_master] clear_delay $location
       puts "Removal: [dict get $counts $net_name] delay cells between $net_name and [llength $iterms] of its clear pins"
+      incr changes [dict get $counts $net_name]
     }
 
     # RECOVERY
     set done {}
     dict for {endpoint entry} $recovery {
       lassign $entry slack key points
-      lassign [slowest_stage $points] inst_name output delay
-      puts [format "Recovery %s: %.3f ns (%s), slowest stage %s %.3f ns" $endpoint $slack [join $key " "] $inst_name $delay]
-      if {$inst_name eq "" || [dict exists $done $inst_name]} continue
-      dict set done $inst_name 1
-      set inst [$block findInst $inst_name]
-      set master [[$inst getMaster] getName]
-      set larger ""
-      if {[regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive] && ![string match *dlygate* $family]} {
-        foreach candidate [[ord::get_db] getLibs] {
-          foreach cell [$candidate getMasters] {
-            if {[regexp "^${family}_(\\d+)\$" [$cell getName] -> size] && $size > $drive && ($larger eq "" || $size < [lindex $larger 0])} {
-              set larger [list $size $cell]
-            }
-          }
+      set stages [slow_stages $points $::clear_stage_ns]
+      puts [format "Recovery %s: %.3f ns (%s), %d stages to mend" $endpoint $slack [join $key " "] [llength $stages]]
+      foreach stage $stages {
+        lassign $stage inst_name output delay
+        if {[dict exists $done $inst_name]} continue
+        dict set done $inst_name 1
+        incr changes
+        set inst [$block findInst $inst_name]
+        set master [[$inst getMaster] getName]
+        set larger [larger_master $master]
+        if {$larger ne ""} {
+          $inst swapMaster $larger
+          puts [format "Recovery: %s (%.3f ns) from %s to %s" $inst_name $delay $master [$larger getName]]
+        } else {
+          # Made in the database, as the delay cells are: the resizer's insert_buffer stopped on a
+          # parasitics state that the swaps above had left stale (EST-0104).
+          set net [[sta::sta_to_db_pin [get_pins $output]] getNet]
+          set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+          add_delay_cells $net $loads sg13g2_buf_4 clear_buffer [$inst getLocation]
+          puts [format "Recovery: a buf_4 drives the net of %s (%.3f ns)" $inst_name $delay]
         }
-      }
-      if {$larger ne ""} {
-        $inst swapMaster [lindex $larger 1]
-        puts "Recovery: $inst_name from $master to [[lindex $larger 1] getName]"
-      } else {
-        set net [get_nets -of_objects [get_pins $output]]
-        lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell $buffer -net $net -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
-          -buffer_name clear_buffer_ -net_name clear_buffer_net_
-        puts "Recovery: a buf_4 drives the net of $inst_name"
       }
     }
   }
 
+  set ::clear_worst {}
   foreach mode {func bist shift} {
     foreach corner [dict keys $::io_corners] {
       set slacks [dict get $worst [list $mode $corner]]
+      dict set ::clear_worst [list $mode $corner] $slacks
       puts [format "Asynchronous clears %s %s: removal %.3f ns, recovery %.3f ns" $mode $corner \
         [dict get $slacks removal] [dict get $slacks recovery]]
     }
   }
+  puts "Asynchronous clears: $changes cells changed"
+  return $changes
+}
+
+# The worst removal or recovery slack of the last timing of repair_async_clears.
+proc clear_worst_slack {} {
+  set slack Inf
+  dict for {key slacks} $::clear_worst {
+    set slack [expr {min($slack, [dict get $slacks removal], [dict get $slacks recovery])}]
+  }
+  return $slack
+}
+
+# The master one size up in MASTER's family, a buffer at least buf_4, or nothing for a delay cell
+# or a cell at its largest size.
+proc larger_master {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive] || [string match *dlygate* $family]} { return "" }
+  set larger ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach cell [$library getMasters] {
+      if {[regexp "^${family}_(\\d+)\$" [$cell getName] -> size] && $size > $drive
+          && !($family eq "sg13g2_buf" && $size < 4 && $drive < 4)
+          && ($larger eq "" || $size < [lindex $larger 0])} {
+        set larger [list $size $cell]
+      }
+    }
+  }
+  return [lindex $larger 1]
 }
