@@ -502,7 +502,13 @@ beside the pads, sized after routing on the extraction one corner at a time
 (the first ECO round; an egress chain that cannot meet hold and keep setup at
 the slow corner is left out). Removal and recovery of the asynchronous
 clears are repaired by a step of their own in the second ECO round, in
-every mode and corner, since timing repair leaves both alone. Shift-mode
+every mode and corner, since timing repair leaves both alone; each stage
+over 0.35 ns on a recovery path that misses is mended in the same round,
+since placement already buffers the synchronised reset through strings of
+single-drive fanout buffers (seven of them, 5.2 ns, into the BIST collar
+of ``u_coef3`` in the rebuild of b4cac3c). The final stage times both
+checks again after each of its reroutes and once more on its last
+extraction. Shift-mode
 hold is repaired a second time on the second round's routed extraction at
 all three corners, and the final stage gives each data pin that the reroute
 still leaves short delay cells of its own beside it, since a repair on
