@@ -154,7 +154,7 @@ remove_fillers
 eco_start
 repair_design -slew_margin 10 -cap_margin 10
 # Design-rule repair is blind to timing: on this extraction it gave long nets strings of buf_1
-# fanout buffers of up to 1.4 ns a stage, and the reroute of commit 0ba7e0c's trial then read setup
+# fanout buffers of up to 1.4 ns a stage, and the reroute of a build of commit 0dfdbb7 then read setup
 # -1.205 ns at the slow corner (u_tb.output_index[4] to u_tb.walk_state[3] through six of them,
 # fanout15534 among them). So setup is repaired after it, before hold.
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffer_removal
