@@ -8,10 +8,11 @@ clock of 103 MHz. These notes give what chip and board integration need
 from it: pins, supplies, clocks, port timing, test, power and the hand-off
 views.
 
-Every figure below comes from the final database of commit b4cac3c,
-unless it names another commit, and names the run that gave it;
-runs/signoff-sixth.rst records that commit's whole sign-off from a clean
-checkout, and runs/signoff-fifth.rst that of release 1.1 (commit 08c8b0b).
+Every figure below comes from the final database of commit 3d63a15
+(release 1.2), unless it names another commit, and names the run that gave
+it; runs/signoff-seventh.rst records that commit's whole sign-off from a
+clean checkout, and runs/signoff-fifth.rst that of release 1.1 (commit
+08c8b0b).
 The README's release section gives their verdicts. The misses and estimates that
 integration must know of are listed at the end.
 
@@ -120,9 +121,10 @@ scan clock, and ``eg_clk`` stays low.
 outputs are timed against it at the pins. The table gives, at each corner
 without on-chip variation, the delay of ``eg_clk`` at its pin after the
 ``ig_clk`` edge at its pin, and the earliest and latest change of an egress
-output after that ``eg_clk`` edge, on the final database of commit b4cac3c
-(``make egress-timing``; those of commits 08c8b0b, 5de4732 and 2dc81b5 gave
-the same figures within 2 ps). The rising edge launches all 13 outputs, the
+output after that ``eg_clk`` edge, on the final database of commit 3d63a15
+(``make egress-timing``; the latest output, ``eg_data[0]``, is 0.29 ns later
+at the slow corner than on commit b4cac3c, the other figures within 10 ps).
+The rising edge launches all 13 outputs, the
 falling edge the eight data pins. Each output passes a fixed chain of three
 delay cells and a buf_8 ahead of its pad, sized one corner at a time so that
 no output changes before the ``eg_clk`` edge that launched it.
@@ -130,20 +132,20 @@ no output changes before the ``eg_clk`` edge that launched it.
 ====== ===== =============== ============================================
 corner edge  eg_clk delay    outputs change after eg_clk
 ====== ===== =============== ============================================
-slow   rise  6.888 ns        1.946 ns (eg_line[0]) to 3.260 ns (eg_data[0])
-slow   fall  7.663 ns        1.285 ns (eg_data[5]) to 2.541 ns (eg_data[0])
-typ    rise  4.276 ns        1.007 ns (eg_line[0]) to 1.963 ns (eg_data[0])
-typ    fall  4.626 ns        0.769 ns (eg_data[5]) to 1.700 ns (eg_data[0])
-fast   rise  2.983 ns        0.546 ns (eg_line[0]) to 1.240 ns (eg_data[0])
-fast   fall  3.099 ns        0.496 ns (eg_data[5]) to 1.178 ns (eg_data[0])
+slow   rise  6.886 ns        1.943 ns (eg_line[0]) to 3.551 ns (eg_data[0])
+slow   fall  7.660 ns        1.294 ns (eg_data[5]) to 2.843 ns (eg_data[0])
+typ    rise  4.273 ns        1.007 ns (eg_line[0]) to 2.130 ns (eg_data[0])
+typ    fall  4.623 ns        0.774 ns (eg_data[5]) to 1.872 ns (eg_data[0])
+fast   rise  2.982 ns        0.546 ns (eg_line[0]) to 1.332 ns (eg_data[0])
+fast   fall  3.098 ns        0.498 ns (eg_data[5]) to 1.274 ns (eg_data[0])
 ====== ===== =============== ============================================
 
 The receiver captures each half on the edge after its launch: at the slow
-corner the latest output settles 7.5 ns before the falling edge that
-follows a rising one (half a period of 10 ns, widened to 10.775 ns by the
-falling edge's later pad delay) and holds at least 1.285 ns past the edge
-that launched it (0.496 ns at the fast corner). The 7.663 ns against 6.888 ns at the slow corner shortens
-the low phase of ``eg_clk`` at its pin to 9.225 ns. On the database of
+corner the latest output settles 7.2 ns before the falling edge that
+follows a rising one (half a period of 10 ns, widened to 10.774 ns by the
+falling edge's later pad delay) and holds at least 1.294 ns past the edge
+that launched it (0.498 ns at the fast corner). The 7.660 ns against 6.886 ns at the slow corner shortens
+the low phase of ``eg_clk`` at its pin to 9.226 ns. On the database of
 commit 6bd11e3, without the delay chains, outputs changed up to 0.313 ns
 before their launching edge at the fast corner (sign-off read egress output
 hold -0.588 ns there).
@@ -287,8 +289,9 @@ scan until the last macro leaves BIST (20,544 in some runs, as TCK and
 cycles from the BIST_START instruction to the end of the log scan, with a
 status poll every 50 TCK. These counts come from the netlist bench's
 counters in ``make bist-netlist`` and ``make bist-netlist-faults`` on the
-final netlist, in the whole sign-off runs of commits 08c8b0b and b4cac3c
-(runs/signoff-fifth.rst and runs/signoff-sixth.rst, the same counts).
+final netlist, in the whole sign-off runs of commits 08c8b0b, b4cac3c and
+3d63a15 (runs/signoff-fifth.rst, runs/signoff-sixth.rst and
+runs/signoff-seventh.rst, the same counts).
 
 Both targets pass on that netlist. ``make bist-netlist`` runs a clean run
 on all twelve macros and a run with three stuck bits in ``u_tab_b1``.
@@ -305,8 +308,8 @@ Power and IR drop
 Power is taken at the typical corner from the final netlist with its
 extracted parasitics and the activity of the testbench's own runs
 (``make power-figures``, which runs the power-ratios runs and the peak run,
-on the final database of commit b4cac3c: the gate-level model's build, then
-the four runs one after another, about 80 minutes in all). Standard cells
+on the final database of commit 3d63a15: the gate-level model's build, then
+the four runs one after another). Standard cells
 are OpenSTA's sequential, combinational and clock groups. The SRAM figures
 rest on the macros' Liberty power tables, with the clock pin energy counted
 per edge (own checks, Power ratios). Power is in mW, and the SRAM and total
@@ -315,11 +318,11 @@ columns are estimates.
 ========== ======= ======== ======== ======== ========= ======================== ========================
 run        window  cells    SRAMs    pads     total     share of full load       target
 ========== ======= ======== ======== ======== ========= ======================== ========================
-idle       100 us  4.370    0.008    3.598    7.976     cells 11.7%              cells at most 15%, met
-two_lines  750 us  12.797   5.413    6.104    24.314    cells 34.1%, SRAMs 25.0% cells at most 40% and
+idle       100 us  4.360    0.008    3.598    7.965     cells 11.6%              cells at most 15%, met
+two_lines  750 us  12.773   5.413    6.105    24.290    cells 34.1%, SRAMs 25.0% cells at most 40% and
                                                                                  SRAMs at most 35%, met
-workload   750 us  37.495   21.616   13.560   72.672    full load
-peak       332 us  52.443   34.114   19.104   105.661   cells 140%, SRAMs 158%   none
+workload   750 us  37.429   21.616   13.563   72.609    full load
+peak       332 us  52.353   34.114   19.109   105.576   cells 140%, SRAMs 158%   none
 ========== ======= ======== ======== ======== ========= ======================== ========================
 
 The peak run sends back-to-back bursts at the link rate and decodes
@@ -328,29 +331,26 @@ The peak run sends back-to-back bursts at the link rate and decodes
 
 Static IR drop comes from the sign-off command's ir check alone, which
 drops the power of its own full-load run onto the grid from the supply
-pads. On commit b4cac3c (runs/signoff-sixth.rst) that run drew 37.66 mW; on
-commit 08c8b0b (runs/signoff-fifth.rst) 37.72 mW, of which 8.75 mW in the
-pads, whose current it leaves out (the split was not copied out for
-b4cac3c, so the estimates below stay those of 08c8b0b). The limit is 2% at
-1.25 times full-load power, and 1.6% in the sign-off run at full load.
+pads. On commit 3d63a15 (runs/signoff-seventh.rst) that run drew
+37.61 mW, of which 8.75 mW in the pads, whose current it leaves out, and
+1.89 mW in the macros. The limit is 2% at 1.25 times full-load power, and
+1.6% in the sign-off run at full load.
 
 ========================================= ============ ============ =========
 load                                      VDD          VSS          limit
 ========================================= ============ ============ =========
-sign-off ir check, full load (b4cac3c)    0.26%        0.20%        1.6%
-                                          (3.09 mV)    (2.44 mV)
-1.25 x the check's load (b4cac3c)         0.32%        0.25%        2%
-sign-off ir check, full load (08c8b0b)    0.258%       0.203%       1.6%
-                                          (3.10 mV)    (2.44 mV)
-1.25 x full load, 08c8b0b (estimate)      0.660%       0.519%       2%
-                                          (7.92 mV)    (6.23 mV)
-peak run, 08c8b0b (estimate)              0.772%       0.608%
+sign-off ir check, full load              0.258%       0.203%       1.6%
+                                          (3.09 mV)    (2.43 mV)
+1.25 x the check's load                   0.322%       0.253%       2%
+1.25 x full load (estimate)               0.659%       0.519%       2%
+                                          (7.91 mV)    (6.22 mV)
+peak run (estimate)                       0.772%       0.607%
 ========================================= ============ ============ =========
 
 The check's power run counts far less SRAM clock energy than our own
 (1.89 mW for the macros against 21.6 mW). The last two rows therefore scale
-the check's drop by the ratio of our core power (cells and SRAMs, 59.22 mW
-at full load and 86.72 mW at peak) to the check's (28.97 mW). Static drop
+the check's drop by the ratio of our core power (cells and SRAMs, 59.05 mW
+at full load and 86.47 mW at peak) to the check's (28.86 mW). Static drop
 is linear in the currents, but the scaled figures assume that the current
 keeps the check's distribution over the die, so they are estimates. Every
 figure stays below 40% of the 2% limit.
@@ -385,7 +385,7 @@ _shift.sdc, _bist.sdc  writes them for the netlist            with the mode's cl
 ====================== ====================================== ===============================
 
 For these notes the views were written from the final database of commit
-b4cac3c, each timing model without the driving cell, and ``make
+3d63a15, each timing model without the driving cell, and ``make
 views-check`` passed on them (VIEWS PASS, 12 views). On the views of
 commit 08c8b0b (under two minutes for the three corners at two threads)
 the same check read: the abstract and the three models on
@@ -412,28 +412,23 @@ Misses and estimates
 --------------------
 
 Every timing, clock and electrical item of sign-off passes on the final
-database (runs/signoff-sixth.rst). The worst margins there are setup
-+0.108 ns (func, slow corner, ``u_acs.held_metric``), hold +0.008 ns
-(shift, fast corner, ``u_regs.host_ready``; func +0.052 ns at
-``u_tap.state``), removal +0.049 ns (shift, fast), egress output hold
-+0.168 ns (fast) and shift-mode setup +0.075 ns (slow). What stays open or
+database, and so do DRC and LVS (runs/signoff-seventh.rst). The worst
+margins there are setup +0.045 ns (func, slow corner, ``u_pack.fill[5]``
+to the enable of ``leaf_clock_gate_184``), hold +0.039 ns (shift, fast
+corner, ``u_regs.host_ready``; func +0.095 ns at a BIST address pin of
+``u_tab_b0``), removal +0.100 ns (shift, fast), egress output hold
++0.171 ns (fast) and shift-mode setup +0.108 ns (slow). What stays open or
 short:
 
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as
   signals above Metal5. This is an item of the sign-off command ('tool:' in
   signoff/pending); ``make routing-layers`` finds every routed net on Metal5
   and below.
-* Three gates stand over the antenna ratio of 200 before the diode that
-  protects them is joined (``make antenna-strict``, a listed miss): 227.2
-  and 221.8 at inputs inside the SRAMs of ``u_snr0`` and ``u_surv``, and
-  200.1 at a leaf clock gate. The kit's antenna deck and sign-off pass
-  them, since each net reaches a diode through a higher metal.
-* The database that the flow of commit b4cac3c builds from an empty cache
-  misses recovery by 1.280 ns at the slow corner and two load limits
-  (runs/rebuild-empty-cache.rst); the figures here are those of the
-  database judged in runs/signoff-sixth.rst.
-* The DRC line of the whole sign-off of commit b4cac3c was not read
-  (runs/signoff-sixth.rst); release 1.1 passed DRC with the same deck.
+* Seven gate polygons at three cells stand over the antenna ratio of 200
+  before the diode that protects them is joined (``make antenna-strict``, a
+  listed miss): 201.2 at a leaf clock gate, 200.5 at a buffer input and
+  200.2 at a scan flop. The kit's antenna deck and sign-off pass them,
+  since each net reaches a diode through a higher metal.
 
 What rests on estimates or was not run:
 

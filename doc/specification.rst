@@ -504,11 +504,13 @@ the slow corner is left out). Removal and recovery of the asynchronous
 clears are repaired by a step of their own in the second ECO round, in
 every mode and corner, since timing repair leaves both alone; each stage
 over 0.35 ns on a recovery path that misses is mended in the same round,
-since placement already buffers the synchronised reset through strings of
+since placement buffers the synchronised reset through strings of
 single-drive fanout buffers (seven of them, 5.2 ns, into the BIST collar
-of ``u_coef3`` in the rebuild of b4cac3c). The final stage times both
-checks again after each of its reroutes and once more on its last
-extraction. Shift-mode
+of ``u_coef3``, which still meets recovery by 2.99 ns at the slow corner
+in runs/rebuild-final-repair.rst). The final stage times both checks
+again after each of its reroutes and once more on its last extraction,
+and counts a setup miss at any corner as a miss of its own, which it
+repairs on the extraction. Shift-mode
 hold is repaired a second time on the second round's routed extraction at
 all three corners, and the final stage gives each data pin that the reroute
 still leaves short delay cells of its own beside it, since a repair on
@@ -534,7 +536,7 @@ Power
 -----
 
 Power at the typical corner (1.20 V, 25 C) on the final database of commit
-b4cac3c with its extracted parasitics, from the bench's own activity in each
+3d63a15 with its extracted parasitics, from the bench's own activity in each
 run's power window (``make power-figures``). SRAM figures rest on the SRAM
 Liberty power tables and are estimates, and so are the totals; pads draw
 from the I/O supply.
@@ -542,32 +544,29 @@ from the I/O supply.
 ============ ========= ========= ========= ========== ===========================
 run          cells, mW SRAMs, mW pads, mW  total, mW  share of full load
 ============ ========= ========= ========= ========== ===========================
-idle         4.370     0.008     3.598     7.976      cells 11.7% (target 15%)
-two lines    12.797    5.413     6.104     24.314     cells 34.1% (target 40%),
+idle         4.360     0.008     3.598     7.965      cells 11.6% (target 15%)
+two lines    12.773    5.413     6.105     24.290     cells 34.1% (target 40%),
 (0 and 5)                                             SRAMs 25.0% (target 35%)
-full load    37.495    21.616    13.560    72.672     -
-peak         52.443    34.114    19.104    105.661    cells 140%, SRAMs 158%
+full load    37.429    21.616    13.563    72.609     -
+peak         52.353    34.114    19.109    105.576    cells 140%, SRAMs 158%
 ============ ========= ========= ========= ========== ===========================
 
 Idle cell power rose from 7.7% of full load on commit 6bd11e3 (2.765 mW)
-to 11.7%. ``make power-breakdown`` splits the idle run's 4.370 mW by the
-names that the clock scripts give their cells. The table is that of the
-final database of commit 08c8b0b (11.6% of its full load of 37.609 mW); on
-that of commit b4cac3c the same run gave 1.461, 1.243, 0.539, 0.439 and
-0.109 mW for the first five groups, and its other rows were not copied
-out:
+to 11.6%. ``make power-breakdown`` splits the idle run's 4.360 mW by the
+names that the clock scripts give their cells; the table is that of the
+final database of commit 3d63a15:
 
 ============================== ====== ======= =====
 group                          cells  mW      share
 ============================== ====== ======= =====
-link clock tree                157    1.462   33.4%
-core distribution above the    62     1.242   28.4%
+link clock tree                157    1.463   33.6%
+core distribution above the    62     1.237   28.4%
 gates (``clock_ungated_*``)
-clock repeaters                139    0.539   12.3%
-leaf gates and their trees     3,696  0.439   10.0%
-clock trunk                    4      0.109   2.5%
-clock delay cells              169    0.071   1.6%
-logic of every unit, repair    -      0.508   11.6%
+clock repeaters                139    0.536   12.3%
+leaf gates and their trees     3,696  0.439   10.1%
+clock trunk                    4      0.106   2.4%
+clock delay cells              149    0.072   1.6%
+logic of every unit, repair    -      0.507   11.6%
 cells and root gates
 ============================== ====== ======= =====
 
@@ -576,17 +575,17 @@ whatever the enables: the link clock tree, which runs while the link is
 up, and the core distribution and repeaters above the root gates. Both are
 built from buf_16 cells for insertion delay and skew. The stock tree of
 commit 6bd11e3 was not broken down this way, so the rise is not
-apportioned between the groups. The units' own logic draws 0.45 mW, 0.30 mW
-of it in the ingress and egress logic on the link side.
+apportioned between the groups. The units' own logic draws about 0.45 mW,
+0.30 mW of it in the ingress and egress logic on the link side.
 
-Static IR drop at full load, from the sign-off ir check of the same commit,
-is 0.258% on VDD (3.10 mV) and 0.203% on VSS (2.44 mV) against the 1.6%
-that the 2% at 1.25 times full load allows; scaled to 1.25 times, 0.323%
-and 0.254%. That check's own power run (37.72 mW, 8.75 mW of it in the
-pads) counts less SRAM clock energy than the bench's full load (1.89 mW of
-macros against 21.6 mW); scaled by the ratio of core power, 59.22 mW
-against 28.97 mW, 1.25 times the bench's full load gives an estimated
-0.660% on VDD and 0.519% on VSS.
+Static IR drop at full load, from the sign-off ir check of the same commit
+(runs/signoff-seventh.rst), is 0.258% on VDD (3.09 mV) and 0.203% on VSS
+(2.43 mV) against the 1.6% that the 2% at 1.25 times full load allows;
+scaled to 1.25 times, 0.322% and 0.253%. That check's own power run
+(37.61 mW, 8.75 mW of it in the pads) counts less SRAM clock energy than
+the bench's full load (1.89 mW of macros against 21.6 mW); scaled by the
+ratio of core power, 59.05 mW against 28.86 mW, 1.25 times the bench's full
+load gives an estimated 0.659% on VDD and 0.519% on VSS.
 
 Test
 ----

@@ -94,8 +94,20 @@ final stage, fanout without  b4cac3c 6_final      0.000   0.00     0.052  -     
   antenna diodes                                                                         round
 strict antenna deck on the   08c8b0b GDS          -       -        -      -        -     3 gates over  signoff-sixth.rst
   release 1.1 GDS                                                                        200
-whole sign-off, release 1.2  b4cac3c sign-off     0.108   0.00     0.008  -        -     verdict and   signoff-sixth.rst
+whole sign-off, b4cac3c      b4cac3c sign-off     0.108   0.00     0.008  -        -     verdict and   signoff-sixth.rst
                                                                                          DRC not read
-rebuild from an empty cache  b4cac3c 6_final      -1.280  -5.99    0.088  -        0     recovery and  rebuild-empty-cache.rst
+rebuild from an empty cache  b4cac3c 6_final      -1.280  -5.99    0.088  -        0     setup (first  rebuild-empty-cache.rst
+                                                                                         read as
+                                                                                         recovery) and
                                                                                          2 load misses
+second ECO round, no setup   0dfdbb7 6_clear      -1.205  -5.61    0.076  -        0     -             rebuild-final-repair.rst
+  repair after DRV repair
+second ECO round, setup      3d63a15 6_clear      -1.246  -5.71    0.076  -        0     repair read   rebuild-final-repair.rst
+  repair after DRV repair                                                                -0.735
+final stage with setup and   3d63a15 6_final      0.000   0.00     0.095  -        0     no miss left  rebuild-final-repair.rst
+  clear repair
+strict antenna deck on the   3d63a15 GDS          -       -        -      -        -     7 polygons    signoff-seventh.rst
+  3d63a15 GDS                                                                            over 200
+whole sign-off, release 1.2  3d63a15 sign-off     0.045   0.00     0.039  -        0     53.21%,       signoff-seventh.rst
+                                                                                         SIGNOFF OPEN
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================

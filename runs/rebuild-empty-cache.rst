@@ -36,7 +36,16 @@ the same one endpoint missed again::
     6_shift route: 28 nets, 0 violations
     u_core.u_trellis.u_pack.pending[12]$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)    1.05    0.80   -0.26 (VIOLATED)
 
-The final stage then read a recovery miss at the slow corner from its
+Correction (runs/rebuild-final-repair.rst): the -1.280 ns below is a setup
+miss of the core clock, from ``u_tb.output_index[4]`` to
+``u_tb.walk_state[3]`` through strings of drive-1 fanout buffers, not the
+recovery path printed first. The report prints the worst path of each path
+group, and the excerpt kept the asynchronous group's path without its slack
+line; in the build of commit 3d63a15 that recovery path, through the same
+seven buffers, meets by 2.99 ns. The paragraph after the excerpt is the
+reading made at the time and is wrong on this point.
+
+The final stage then read a miss at the slow corner from its
 first timing on, which it does not repair, and ended with two load misses
 of its own count::
 
