@@ -152,3 +152,9 @@ database as the delay cells are made, and every stage runs the resizer
 before the clear step. The trial ran only on placement parasitics; in this
 build no recovery endpoint came under the margin, so the recovery branch
 of the step has not run on a routed database.
+
+A comment in flow/final.tcl of commit 3d63a15 (section MISSES) still says
+that the final stage of the b4cac3c rebuild read recovery at -1.280 ns; the
+miss was setup, as above. The comment was left as it is, since editing the
+stage's script would make ``make`` rebuild 6_final and 6_gds from the
+signed flow; it is to be mended with the next change of that stage.
