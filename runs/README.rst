@@ -110,4 +110,6 @@ strict antenna deck on the   3d63a15 GDS          -       -        -      -     
   3d63a15 GDS                                                                            over 200
 whole sign-off, release 1.2  3d63a15 sign-off     0.045   0.00     0.039  -        0     53.21%,       signoff-seventh.rst
                                                                                          SIGNOFF OPEN
+strict antenna trial, seven  3d63a15 GDS          0.04    -        0.095  -        0     strict check  antenna-trial.rst
+  diodes on the final DB                                                                 passes
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================

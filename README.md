@@ -54,7 +54,7 @@ Closed since b4cac3c: the rebuild of that commit from an empty cache ended its f
 Open:
 
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row in signoff/pending, tried again with signoff 1.6d on the final databases of 5de4732, 08c8b0b, b4cac3c and 3d63a15, with the same 46 nets); `make routing-layers` stands in and finds every routed wire of the final database on Metal5 and below (61,410 nets on 3d63a15).
-* `make antenna-strict` fails on the final GDS of 3d63a15: seven gate polygons at three cells stand just over the antenna ratio of 200 before their diode is joined (201.2 at the leaf clock gate `leaf_clock_gate_140_copy_4`, as on b4cac3c and 08c8b0b, 200.5 at a buf_4 input and 200.2 at a scan flop of `u_tab_b0`). The gates inside the SRAMs of `u_snr0` and `u_surv` that stood at 227.2 and 221.8 on b4cac3c are under the limit on this route. Sign-off's antenna check and OpenROAD's pass them. The fix, a stricter antenna margin ahead of global routing, rebuilds from the route stage; it is listed in signoff/pending.
+* `make antenna-strict` fails on the final GDS of 3d63a15: seven gate polygons at three cells stand just over the antenna ratio of 200 before their diode is joined (201.2 at the leaf clock gate `leaf_clock_gate_140_copy_4`, as on b4cac3c and 08c8b0b, 200.5 at a buf_4 input and 200.2 at a scan flop of `u_tab_b0`). The gates inside the SRAMs of `u_snr0` and `u_surv` that stood at 227.2 and 221.8 on b4cac3c are under the limit on this route. Sign-off's antenna check and OpenROAD's pass them. A trial on that final database put a diode beside each of the three cells (flow/antenna_trial.tcl, not a stage of the flow), and the strict check then passed (runs/antenna-trial.rst); that database was not signed off. A flow stage that finds the cells from the strict check and adds the diodes, and a sign-off of its result, are still to come; the miss is listed in signoff/pending.
 * The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
 
 Weaknesses found and left in this database:
