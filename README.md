@@ -71,7 +71,7 @@ Release 1.2 is commit 3d63a15, the commit of the whole sign-off in runs/signoff-
 * routing, top_layer: 46 pad-ring nets counted above Metal5 through the pads' and bond pads' own TopMetal2 pins ('tool:' row); `make routing-layers` finds all 61,410 routed nets on Metal5 and below.
 * the own check `make antenna-strict`: seven gate polygons at three cells over the ratio of 200, the worst at 201.2.
 
-Every other check of that run passed (28), and every other own check on the final netlist. The commits after 3d63a15 change records, documents and signoff/pending only (the final stage's row, under which nothing failed on this database, was taken out); the README's figures are those of that run.
+Every other check of that run passed (28), and every other own check on the final netlist. The commits after 3d63a15 change records, documents and signoff/pending (the final stage's row, under which nothing failed on this database, was taken out), and add flow/antenna_trial.tcl, a trial that no stage runs; the README's figures are those of that run.
 
 Release 1.1 (commit 08c8b0b, runs/signoff-fifth.rst) had the same verdict; `make antenna-strict`, written after it, fails on its GDS too. Commit b4cac3c (runs/signoff-sixth.rst) is not a release: its verdict was not read, and its database rebuilt from an empty cache misses setup and two load limits. Release 1.0 (commit 5de4732, runs/signoff-fourth.rst) had the verdict of release 1.1 but failed the test-mode output check on its final netlist.
 
