@@ -67,7 +67,7 @@ include tests/handoff.mk
 ci: model-test function ci-flow early four-state test-mode-outputs func-equivalence
 
 # LAYOUT
-.PHONY: all cts route eco extract shift clear shift-final final gds views signoff signoff-run final-checks picture
+.PHONY: all cts route eco extract shift clear shift-final repair repair-gds final gds views signoff signoff-run final-checks picture
 
 cts: place
 	$(STAGE) 4_cts flow/cts.tcl $(SHARED) $(BUILD_DIR)/3_place.odb
@@ -95,10 +95,20 @@ clear: shift
 shift-final: clear
 	$(STAGE) 6_shift flow/shift_final.tcl flow/eco_round.tcl constraints/shift.sdc $(SHARED) $(BUILD_DIR)/6_clear.odb
 
-# Hold and design-rule repair in the functional mode on the extraction before it, then the final
-# database.
-final: shift-final
-	$(STAGE) 6_final flow/final.tcl flow/eco_round.tcl flow/macro_pins.tcl $(SHARED) $(BUILD_DIR)/6_shift.odb
+# Clear, design-rule, setup and hold repair on the extraction before it, then the repair stage's
+# database and its GDS.
+repair: shift-final
+	$(STAGE) 6_repair flow/repair.tcl flow/eco_round.tcl flow/macro_pins.tcl flow/io_delay.tcl \
+	  constraints/shift.sdc constraints/bist.sdc $(SHARED) $(BUILD_DIR)/6_shift.odb
+
+repair-gds: repair
+	$(STAGE) 6_repair_gds flow/gds.py $(BUILD_DIR)/6_repair.def $(BUILD_DIR)/6_repair.odb
+
+# The strict antenna check on the repair stage's GDS, a diode beside each cell that it names, and
+# the final database.
+final: repair-gds
+	$(STAGE) 6_final flow/antenna.tcl flow/eco_round.tcl tests/antenna/strict.py $(SHARED) \
+	  $(BUILD_DIR)/6_repair.odb $(BUILD_DIR)/6_repair.gds
 
 gds: final
 	$(STAGE) 6_gds flow/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb

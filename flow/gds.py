@@ -7,6 +7,8 @@ import pya
 
 design = "indri_feq"
 build = os.environ.get("BUILD_DIR", "build/indri_feq")
+# The stage whose DEF is streamed: the repair stage's, for the antenna stage to judge, or the final one.
+stage = os.environ.get("GDS_STAGE", "6_final")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 start = time.time()
@@ -18,7 +20,7 @@ def stop(message):
 
 # VIEWS
 # Memories come from the kit, where all three sizes are, and everything else from the platform.
-def_file = os.path.join(build, "6_final.def")
+def_file = os.path.join(build, stage + ".def")
 with open(def_file) as text:
     header, _, components = text.read().partition("\nCOMPONENTS ")
 components = components.partition("\nEND COMPONENTS")[0]
@@ -204,12 +206,14 @@ fill("Activ and GatPoly",
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
-chip.write(os.path.join(build, "6_final.gds"), save)
+chip.write(os.path.join(build, stage + ".gds"), save)
 print(f"GDS written in {time.time() - start:.0f} s", flush=True)
 
 # PICTURE
+if stage != "6_final":
+    sys.exit(0)
 view = pya.LayoutView()
-view.load_layout(os.path.join(build, "6_final.gds"), False)
+view.load_layout(os.path.join(build, stage + ".gds"), False)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.set_config("text-visible", "false")
 view.max_hier()

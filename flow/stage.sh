@@ -17,7 +17,10 @@ digest=$(for file in "$script" "$@"; do
 done | sha256sum | cut -c1-64)
 stamp=$build/$stage.sha256
 output=$build/$stage.odb
-[[ $stage == 6_gds ]] && output=$build/6_final.gds
+# The GDS stages: 6_repair_gds streams the repair stage for the antenna stage, 6_gds the final one.
+[[ $stage == 6_gds ]] && export GDS_STAGE=6_final
+[[ $stage == 6_repair_gds ]] && export GDS_STAGE=6_repair
+[[ $stage == *_gds ]] && output=$build/$GDS_STAGE.gds
 if [[ -f $output && -f $stamp && $(cat "$stamp") == "$digest" ]]; then
   echo "$stage: up to date"
   exit 0
@@ -41,7 +44,7 @@ if [[ $stage == 1_synth ]]; then
   results=$orfs_home/results/ihp-sg13g2/indri_feq/base
   cp "$results/1_synth.odb" "$build/1_synth.odb"
   cp "$results/1_2_yosys.v" "$build/1_synth.v"
-elif [[ $stage == 6_gds ]]; then
+elif [[ $stage == *_gds ]]; then
   # KLayout finds the kit's seal ring PCell through KLAYOUT_PATH.
   PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r "$script" > "$log" 2>&1 || fail
 else

@@ -10,7 +10,8 @@ a diode or a driver only through Metal4 or above.
 Trial
 -----
 
-This is a trial and not a stage of the flow. flow/antenna_trial.tcl loads
+This is a trial and not a stage of the flow. flow/antenna_trial.tcl (in
+commit 3191316; the antenna stage, flow/antenna.tcl, took its place) loads
 the final database of 3d63a15 in a build folder of its own and puts one
 ``sg13g2_antennanp`` beside each of the three cells on every input net but
 the clock. That makes seven diodes: GATE and SCE of the clock gate, A of

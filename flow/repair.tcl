@@ -1,8 +1,10 @@
-# The final stage: the second ECO round's database with the shift-mode hold cells (6_shift), with
+# The repair stage: the second ECO round's database with the shift-mode hold cells (6_shift), with
 # the leaf clock gates' test enable moved to scan enable, timed again on its own extraction at all
 # three corners in the functional mode, with the asynchronous clears timed in every mode and corner,
 # and with clears, design rules, setup where it misses and hold repaired and their cells routed
-# until nothing is left, for at most four rounds.
+# until nothing is left, for at most four rounds. The antenna stage (flow/antenna.tcl) takes its
+# database on to the final one. Its messages keep the words "Final misses" and "Final repair", which
+# the records of earlier runs quote.
 set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
@@ -21,9 +23,9 @@ read_spef -corner typ $build/6_shift.spef
 report_corners
 
 # MISSES
-# Corners whose setup or hold slack is below zero (setup includes recovery, which the final stage of
-# the rebuild of commit b4cac3c read at -1.280 ns from its first timing on and left alone), and pins
-# over their slew, capacitance or fanout limit. The
+# Corners whose setup or hold slack is below zero (setup includes recovery; the final stage of the
+# rebuild of commit b4cac3c read a core-clock setup miss of -1.280 ns from its first timing on and
+# left it alone), and pins over their slew, capacitance or fanout limit. The
 # output pads' own pad pins face the board (5 pF, beyond the pad's Liberty limits of 2.1 pF and
 # 1.2 ns) and no repair can change them; sign-off holds their load to the delay tables' range and
 # does not judge their slew, so they are left out here. On the second ECO round's database of
@@ -222,8 +224,8 @@ if {$joined} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 if {[repair_shift_hold 0.1] || $joined} {
-  eco_place_route 6_final
-  final_views 6_final
+  eco_place_route 6_repair
+  final_views 6_repair
   set repaired 1
 } else {
   global_route -end_incremental
@@ -240,7 +242,7 @@ if {[repair_shift_hold 0.1] || $joined} {
 # repairs hold, and gives every driver that repair left over its slew or load limit the next size;
 # then it reroutes and extracts again. A round that changes nothing ends the loop, since a further one would
 # find the same. The last extraction is judged once more at the end.
-set spef [expr {$repaired ? "$build/6_final" : "$build/6_shift"}]
+set spef [expr {$repaired ? "$build/6_repair" : "$build/6_shift"}]
 
 # Gives the driver of each pin in ::drv_pins the next size of its family. Returns the count.
 proc upsize_drivers {} {
@@ -289,9 +291,9 @@ for {set round 1} {$round <= 4} {incr round} {
     filler_placement [filler_masters]
     break
   }
-  eco_place_route 6_final
-  final_views 6_final
-  set spef $build/6_final
+  eco_place_route 6_repair
+  final_views 6_repair
+  set spef $build/6_repair
   set repaired 1
 }
 # The last extraction, judged without a change: in-session misses, then the asynchronous clears in
@@ -304,10 +306,10 @@ if {$misses} { puts "Final repair: misses remain" } else { puts "Final repair: n
 # Without a repair, the views are those of the shift-mode hold stage, written under this stage's
 # name.
 if {!$repaired} {
-  write_db $build/6_final.odb
-  write_def $build/6_final.def
-  write_verilog -remove_cells [filler_masters] $build/6_final.v
+  write_db $build/6_repair.odb
+  write_def $build/6_repair.def
+  write_verilog -remove_cells [filler_masters] $build/6_repair.v
   foreach suffix {"" _slow _fast} {
-    file copy -force $build/6_shift$suffix.spef $build/6_final$suffix.spef
+    file copy -force $build/6_shift$suffix.spef $build/6_repair$suffix.spef
   }
 }

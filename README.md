@@ -102,7 +102,7 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make signoff` | the whole `signoff run` and the project's own checks on the final netlist (scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs); use `make -k signoff` to see both |
 | `make function` | signoff's lock, design, bench, coverage and mutant checks, which CI runs |
 
-Build results go to `build/`, which may be a link to a cache folder. The layout stages are 1_synth, 2_floorplan, 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears, then fill and extraction), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_final (the leaf clock gates' test enable moved to scan enable, delay cells on shift-mode hold misses, then up to four rounds of removal and recovery repair in every mode and corner, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction) and 6_gds (seal ring, metal fill and the GDS).
+Build results go to `build/`, which may be a link to a cache folder. The layout stages are 1_synth, 2_floorplan, 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears, then fill and extraction), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_repair (the leaf clock gates' test enable moved to scan enable, delay cells on shift-mode hold misses, then up to four rounds of removal and recovery repair in every mode and corner, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction), 6_repair_gds (its GDS), 6_final (the strict antenna check of `make antenna-strict` on that GDS, a diode beside each cell that holds a gate over the ratio of 200, the route of those nets and the extraction) and 6_gds (seal ring, metal fill and the final GDS).
 
 ## Repository
 
