@@ -41,9 +41,9 @@ joined the test enable of the clock gates that synthesis infers from
 register enables to ``scan_en | test_mode``, so those registers loaded on
 every cycle in test mode. The final stage now moves those gates to
 ``scan_en`` (doc/specification.rst, Test), and the final netlists of commits
-08c8b0b, b4cac3c and 3d63a15 pass in those commits' whole sign-offs
-(runs/signoff-fifth.rst, runs/signoff-sixth.rst and runs/signoff-seventh.rst,
-with the same counts)::
+08c8b0b, b4cac3c, 3d63a15 and eebe781 pass in those commits' whole sign-offs
+(runs/signoff-fifth.rst, runs/signoff-sixth.rst, runs/signoff-seventh.rst and
+runs/signoff-eighth.rst, with the same counts)::
 
     egress words 360, 4 scan patterns of 96 shift cycles
     eg_data: 1839 changes after rising edges (at least 64), 0 after falling edges, 0 away from edges
@@ -311,5 +311,9 @@ inside SRAM macros and one at a leaf clock gate, which the kit's deck and
 sign-off pass (runs/signoff-sixth.rst). On that of commit 3d63a15 it fails
 on seven gate polygons at three cells, the leaf clock gate again (201.2), a
 buffer input (200.5) and a scan flop (200.2), while the SRAM gates are under
-the limit on that route (runs/signoff-seventh.rst; a listed miss in
-signoff/pending).
+the limit on that route (runs/signoff-seventh.rst). The flow's antenna
+stage (flow/antenna.tcl) now runs the same script on the repair stage's
+GDS and puts a diode beside each cell that it names. On commit eebe781 it
+put seven diodes on the seven nets of those three cells, and the check
+passes on that commit's final GDS (runs/antenna-stage.rst,
+runs/signoff-eighth.rst).

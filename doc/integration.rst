@@ -8,11 +8,14 @@ clock of 103 MHz. These notes give what chip and board integration need
 from it: pins, supplies, clocks, port timing, test, power and the hand-off
 views.
 
-Every figure below comes from the final database of commit 3d63a15
-(release 1.2), unless it names another commit, and names the run that gave
-it; runs/signoff-seventh.rst records that commit's whole sign-off from a
-clean checkout, and runs/signoff-fifth.rst that of release 1.1 (commit
-08c8b0b).
+Every figure below comes from the final database of commit eebe781
+(release 1.3), unless it names another commit, and names the run that gave
+it; runs/signoff-eighth.rst records that commit's whole sign-off from a
+clean checkout. That database is the one of commit 3d63a15 (release 1.2,
+runs/signoff-seventh.rst) with seven antenna diodes added
+(runs/antenna-stage.rst), and every timing, power and IR figure below
+reads the same on both. runs/signoff-fifth.rst records the sign-off of
+release 1.1 (commit 08c8b0b).
 The README's release section gives their verdicts. The misses and estimates that
 integration must know of are listed at the end.
 
@@ -121,7 +124,7 @@ scan clock, and ``eg_clk`` stays low.
 outputs are timed against it at the pins. The table gives, at each corner
 without on-chip variation, the delay of ``eg_clk`` at its pin after the
 ``ig_clk`` edge at its pin, and the earliest and latest change of an egress
-output after that ``eg_clk`` edge, on the final database of commit 3d63a15
+output after that ``eg_clk`` edge, on the final database of commit eebe781
 (``make egress-timing``; the latest output, ``eg_data[0]``, is 0.29 ns later
 at the slow corner than on commit b4cac3c, the other figures within 10 ps).
 The rising edge launches all 13 outputs, the
@@ -289,9 +292,9 @@ scan until the last macro leaves BIST (20,544 in some runs, as TCK and
 cycles from the BIST_START instruction to the end of the log scan, with a
 status poll every 50 TCK. These counts come from the netlist bench's
 counters in ``make bist-netlist`` and ``make bist-netlist-faults`` on the
-final netlist, in the whole sign-off runs of commits 08c8b0b, b4cac3c and
-3d63a15 (runs/signoff-fifth.rst, runs/signoff-sixth.rst and
-runs/signoff-seventh.rst, the same counts).
+final netlist, in the whole sign-off runs of commits 08c8b0b, b4cac3c,
+3d63a15 and eebe781 (runs/signoff-fifth.rst, runs/signoff-sixth.rst,
+runs/signoff-seventh.rst and runs/signoff-eighth.rst, the same counts).
 
 Both targets pass on that netlist. ``make bist-netlist`` runs a clean run
 on all twelve macros and a run with three stuck bits in ``u_tab_b1``.
@@ -308,7 +311,7 @@ Power and IR drop
 Power is taken at the typical corner from the final netlist with its
 extracted parasitics and the activity of the testbench's own runs
 (``make power-figures``, which runs the power-ratios runs and the peak run,
-on the final database of commit 3d63a15: the gate-level model's build, then
+on the final database of commit eebe781: the gate-level model's build, then
 the four runs one after another). Standard cells
 are OpenSTA's sequential, combinational and clock groups. The SRAM figures
 rest on the macros' Liberty power tables, with the clock pin energy counted
@@ -331,7 +334,7 @@ The peak run sends back-to-back bursts at the link rate and decodes
 
 Static IR drop comes from the sign-off command's ir check alone, which
 drops the power of its own full-load run onto the grid from the supply
-pads. On commit 3d63a15 (runs/signoff-seventh.rst) that run drew
+pads. On commit eebe781 (runs/signoff-eighth.rst) that run drew
 37.61 mW, of which 8.75 mW in the pads, whose current it leaves out, and
 1.89 mW in the macros. The limit is 2% at 1.25 times full-load power, and
 1.6% in the sign-off run at full load.
@@ -385,7 +388,7 @@ _shift.sdc, _bist.sdc  writes them for the netlist            with the mode's cl
 ====================== ====================================== ===============================
 
 For these notes the views were written from the final database of commit
-3d63a15, each timing model without the driving cell, and ``make
+eebe781, each timing model without the driving cell, and ``make
 views-check`` passed on them (VIEWS PASS, 12 views). On the views of
 commit 08c8b0b (under two minutes for the three corners at two threads)
 the same check read: the abstract and the three models on
@@ -412,7 +415,7 @@ Misses and estimates
 --------------------
 
 Every timing, clock and electrical item of sign-off passes on the final
-database, and so do DRC and LVS (runs/signoff-seventh.rst). The worst
+database, and so do DRC and LVS (runs/signoff-eighth.rst). The worst
 margins there are setup +0.045 ns (func, slow corner, ``u_pack.fill[5]``
 to the enable of ``leaf_clock_gate_184``), hold +0.039 ns (shift, fast
 corner, ``u_regs.host_ready``; func +0.095 ns at a BIST address pin of
@@ -424,11 +427,13 @@ short:
   signals above Metal5. This is an item of the sign-off command ('tool:' in
   signoff/pending); ``make routing-layers`` finds every routed net on Metal5
   and below.
-* Seven gate polygons at three cells stand over the antenna ratio of 200
-  before the diode that protects them is joined (``make antenna-strict``, a
-  listed miss): 201.2 at a leaf clock gate, 200.5 at a buffer input and
-  200.2 at a scan flop. The kit's antenna deck and sign-off pass them,
-  since each net reaches a diode through a higher metal.
+* The strict antenna check (``make antenna-strict``) passes on the final
+  GDS. On commit 3d63a15 it failed on seven gate polygons at three cells,
+  just over the ratio of 200, which the kit's antenna deck and sign-off
+  pass; the antenna stage now puts a diode beside each cell that it names
+  (runs/antenna-stage.rst). The diodes stand on the nets of one leaf clock
+  gate, one buffer and one scan flop of ``u_tab_b0``, that flop's reset and
+  scan enable among them.
 
 What rests on estimates or was not run:
 

@@ -88,7 +88,7 @@ and finds the egress pins and ``jtag_tdo`` changing only after rising edges
 ``eg_valid``, ``eg_line``, ``eg_frame`` and ``jtag_tdo``); on the frozen RTL
 it finds 664 changes of ``eg_data`` and 86 of ``jtag_tdo`` after falling
 edges. The final netlist gives more changes (1,839, 393, 955, 206 and 88 on
-commits 08c8b0b, b4cac3c and 3d63a15), since its scan patterns shift random data through the
+commits 08c8b0b, b4cac3c, 3d63a15 and eebe781), since its scan patterns shift random data through the
 chains and so into the egress registers, while the RTL has no chains. With
 the scan patterns left out of a scratch copy of the bench, the RTL and that
 netlist gave the same counts (174 egress words; 1,070, 192, 384, 4 and 54

@@ -536,7 +536,7 @@ Power
 -----
 
 Power at the typical corner (1.20 V, 25 C) on the final database of commit
-3d63a15 with its extracted parasitics, from the bench's own activity in each
+eebe781 with its extracted parasitics, from the bench's own activity in each
 run's power window (``make power-figures``). SRAM figures rest on the SRAM
 Liberty power tables and are estimates, and so are the totals; pads draw
 from the I/O supply.
@@ -554,7 +554,7 @@ peak         52.353    34.114    19.109    105.576    cells 140%, SRAMs 158%
 Idle cell power rose from 7.7% of full load on commit 6bd11e3 (2.765 mW)
 to 11.6%. ``make power-breakdown`` splits the idle run's 4.360 mW by the
 names that the clock scripts give their cells; the table is that of the
-final database of commit 3d63a15:
+final database of commit eebe781 (the same as on commit 3d63a15):
 
 ============================== ====== ======= =====
 group                          cells  mW      share

@@ -112,4 +112,12 @@ whole sign-off, release 1.2  3d63a15 sign-off     0.045   0.00     0.039  -     
                                                                                          SIGNOFF OPEN
 strict antenna trial, seven  3d63a15 GDS          0.04    -        0.095  -        0     strict check  antenna-trial.rst
   diodes on the final DB                                                                 passes
+routing item again, 3d63a15  3d63a15 sign-off     -       -        -      -        -     46 nets,      antenna-stage.rst
+  final DB, 1.6d                                                                         'tool:' row
+antenna stage from the       eebe781 final DB     0.000   0.00     0.095  0        0     7 diodes on   antenna-stage.rst
+  repair stage's GDS                                                                     7 nets
+whole sign-off, release 1.3  eebe781 sign-off     0.045   0.00     0.039  -        0     53.21%,       signoff-eighth.rst
+                                                                                         SIGNOFF OPEN;
+                                                                                         strict
+                                                                                         antenna passes
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
