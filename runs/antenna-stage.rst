@@ -74,6 +74,12 @@ repair stage. The legalizer put each diode within 8 um of its cell. These are th
 cells and nets as in the trial. Before the stage was run, its mapping part
 was tried on the final database of 3d63a15, with the strict check's lines
 from that commit's sign-off; it named the same seven pins.
+After the run, the same part was tried once more on that database with
+four made-up gate lines: a point inside the SRAM of ``u_tab_b0`` got its
+nearest signal input (``A_ADDR[6]``), a point in the ``clk`` input pad and
+one at (5, 5) um were reported and left, and the leaf clock gate's point
+got GATE and SCE as before. These branches have not met a real gate of
+the strict check.
 
 Whole sign-off and own checks
 -----------------------------
