@@ -49,7 +49,7 @@ What stands:
 * The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught over all modules, 17 of 20 in control logic; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (7 min 5 s on a clean clone of b8d4e69 with an empty HOME, passed).
 * The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout: 1 h 55 min on 8 threads from an empty cache on this machine for the flow of 3d63a15 (runs/rebuild-final-repair.rst); the flow of eebe781 adds the repair stage's GDS (404 s) and the antenna stage (1,500 s), and was run from the 6_repair stage on (runs/antenna-stage.rst), not from an empty cache. The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; the shift mode is repaired again on the routed extraction; the repair stage moves the leaf clock gates' test enable to scan enable and repairs the asynchronous clears, design rules, setup where it misses and hold on its own extraction, until a round changes nothing; and the antenna stage runs the strict antenna check on the repair stage's GDS and puts a diode beside each cell that it names.
 
-Closed since b4cac3c: the rebuild of that commit from an empty cache ended its final stage with setup -1.280 ns at the slow corner and two load misses (runs/rebuild-empty-cache.rst, where the miss was first read as recovery). The path runs through strings of drive-1 fanout buffers that design-rule repair makes on long nets (`fanout15534` among them in both builds; in the build of 3d63a15 the second ECO round left setup at -1.246 ns), and the final stage never counted setup. The final stage now counts setup and recovery misses, repairs setup on its own extraction (four resized cells took -1.248 ns to met), times the clears in every mode and corner in each round, and gives a driver that repair leaves over its limit the next size; on the database of 3d63a15 it ended with no miss after three rounds (runs/rebuild-final-repair.rst). The open items stand in one list, signoff/pending, since sign-off now stops when tb/pending exists beside it.
+Closed since b4cac3c: the rebuild of that commit from an empty cache ended its final stage with setup -1.280 ns at the slow corner and two load misses (runs/rebuild-empty-cache.rst, where the miss was first read as recovery). The path runs through strings of drive-1 fanout buffers that design-rule repair makes on long nets (`fanout15534` among them in both builds; in the build of 3d63a15 the second ECO round left setup at -1.246 ns), and the final stage never counted setup. The final stage (the repair stage since eebe781, flow/repair.tcl) now counts setup and recovery misses, repairs setup on its own extraction (four resized cells took -1.248 ns to met), times the clears in every mode and corner in each round, and gives a driver that repair leaves over its limit the next size; on the database of 3d63a15 it ended with no miss after three rounds (runs/rebuild-final-repair.rst). The open items stand in one list, signoff/pending, since sign-off now stops when tb/pending exists beside it.
 
 Closed since 3d63a15: `make antenna-strict` failed on that commit's final GDS on seven gate polygons at three cells, just over the antenna ratio of 200 before their diode is joined (201.2 at `leaf_clock_gate_140_copy_4`, 200.5 at a buf_4 input, 200.2 at a scan flop of `u_tab_b0`), which sign-off's antenna check and OpenROAD's pass. The antenna stage (flow/antenna.tcl) now runs that check on the repair stage's GDS and puts a diode on each signal input but the clock of each cell that holds such a gate: seven diodes on seven nets, routed with 0 violations (runs/antenna-stage.rst). The check passes on the final GDS of eebe781 (runs/signoff-eighth.rst).
 
