@@ -420,20 +420,19 @@ margins there are setup +0.045 ns (func, slow corner, ``u_pack.fill[5]``
 to the enable of ``leaf_clock_gate_184``), hold +0.039 ns (shift, fast
 corner, ``u_regs.host_ready``; func +0.095 ns at a BIST address pin of
 ``u_tab_b0``), removal +0.100 ns (shift, fast), egress output hold
-+0.171 ns (fast) and shift-mode setup +0.108 ns (slow). What stays open or
-short:
++0.171 ns (fast) and shift-mode setup +0.108 ns (slow). The strict antenna
+check (``make antenna-strict``) passes on the final GDS. On commit 3d63a15
+it failed on seven gate polygons at three cells, just over the ratio of
+200, which the kit's antenna deck and sign-off pass; the antenna stage now
+puts a diode beside each cell that it names (runs/antenna-stage.rst). The
+diodes stand on the nets of one leaf clock gate, one buffer and one scan
+flop of ``u_tab_b0``, that flop's reset and scan enable among them. What
+stays open or short:
 
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as
   signals above Metal5. This is an item of the sign-off command ('tool:' in
   signoff/pending); ``make routing-layers`` finds every routed net on Metal5
   and below.
-* The strict antenna check (``make antenna-strict``) passes on the final
-  GDS. On commit 3d63a15 it failed on seven gate polygons at three cells,
-  just over the ratio of 200, which the kit's antenna deck and sign-off
-  pass; the antenna stage now puts a diode beside each cell that it names
-  (runs/antenna-stage.rst). The diodes stand on the nets of one leaf clock
-  gate, one buffer and one scan flop of ``u_tab_b0``, that flop's reset and
-  scan enable among them.
 
 What rests on estimates or was not run:
 

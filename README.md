@@ -61,7 +61,7 @@ Open:
 Weaknesses found and left in this database:
 
 * Repair inside the ECO stages times the nets that it has just made without parasitics: the session holds an extraction and no estimate, so the resizer falls back to wire load models (EST-0027). The second ECO round's setup repair read -0.735 ns where its reroute then found -1.246 ns (runs/rebuild-final-repair.rst); the final stage's rounds, which repair on their own extraction, closed it. The setup repair that commit 3d63a15 added to the second ECO round gained nothing for that reason and stays in the flow.
-* The stage inputs of 5_eco and 6_clear leave out the shift and bist constraints that flow/io_delay.tcl reads, so a change to those two files alone does not redo them (the repair stage's inputs name them since eebe781). Adding them redoes every stage from 5_eco on; it was left for the next rebuild.
+* The stage inputs of 5_eco and 6_clear leave out the shift and bist constraints that flow/io_delay.tcl reads, so a change to those two files alone does not redo them (the repair stage's inputs name them since eebe781). Adding them redoes every stage from 5_eco on; it was left for the next rebuild. The antenna stage's branch for a GDS with no gate over the limit writes the repair stage's views under its own name with the same six lines as the repair stage's branch without a repair; a shared procedure in flow/eco_round.tcl would also redo every stage from 5_eco on, and waits for the same rebuild.
 * The antenna stage puts a diode on every signal input but the clock of a cell that the strict check names, since the check gives a gate polygon and not the pin; on eebe781 that put diodes on one flop's reset and scan enable nets too, whose whole nets were rerouted. A diode on the pin nearest to the polygon alone was not tried.
 * The recovery branch of the clear repair, which mends every slow stage of a path in one round, has run only on placement parasitics; no recovery endpoint came under its margin in the routed stages of 3d63a15.
 * The leaf clock gates' test enable is moved in the repair stage, not joined to `scan_en` in the floorplan stage, where it belongs at the next rebuild from the floorplan.
