@@ -76,7 +76,8 @@ route: cts
 	$(STAGE) 5_route flow/route.tcl $(SHARED) $(BUILD_DIR)/4_cts.odb
 
 eco: route
-	$(STAGE) 5_eco flow/eco.tcl flow/eco_round.tcl flow/io_delay.tcl $(SHARED) $(BUILD_DIR)/5_route.odb
+	$(STAGE) 5_eco flow/eco.tcl flow/eco_round.tcl flow/io_delay.tcl constraints/shift.sdc constraints/bist.sdc \
+	  $(SHARED) $(BUILD_DIR)/5_route.odb
 
 # Fill and extraction after the first ECO round, for the second.
 extract: eco
@@ -89,7 +90,8 @@ shift: extract
 # The second ECO round, on the first one's own extraction, with the shift-mode cells, and the
 # repair of asynchronous clears.
 clear: shift
-	$(STAGE) 6_clear flow/eco2.tcl flow/eco_round.tcl flow/io_delay.tcl flow/macro_pins.tcl $(SHARED) $(BUILD_DIR)/5_shift.odb
+	$(STAGE) 6_clear flow/eco2.tcl flow/eco_round.tcl flow/io_delay.tcl flow/macro_pins.tcl constraints/shift.sdc \
+	  constraints/bist.sdc $(SHARED) $(BUILD_DIR)/5_shift.odb
 
 # Hold in the shift mode on the second round's own extraction.
 shift-final: clear

@@ -1,16 +1,13 @@
 # The antenna stage: the strict antenna check (tests/antenna/strict.py) on the repair stage's GDS,
-# a diode beside each cell that holds a gate over the ratio of 200, and the final database.
-# Sign-off's antenna check and OpenROAD's check_antennas pass such gates, since each of their nets
-# reaches a diode or a driver only through a higher metal; the strict check counts a diode only
-# where it is joined at the layer judged. On the GDS of commit 3d63a15 it found seven polygons at
-# three cells (runs/signoff-seventh.rst), and a trial of this edit on that final database cleared
-# them all (runs/antenna-trial.rst).
+# a diode beside each gate pin that it finds over the ratio of 200, and the final database.
+# OpenROAD's check_antennas, like sign-off's antenna check, counts a net protected once a driver or
+# diode joins it at any layer, so no ratio margin of the route stage's repair reaches these gates;
+# the strict check counts a diode only where it is joined at the layer judged.
 #
-# A standard cell gets one sg13g2_antennanp on each signal input but the clock, since the check
-# names a gate polygon and not the pin that reaches it. A gate inside an SRAM gets one on the
-# memory's signal input nearest to it. A gate in a pad cell is reported and left: the pads' own
-# inputs face the board. The stage judges the strict check once; the final checks run it again on
-# the final GDS.
+# The check names a gate polygon, not a pin: the cell whose outline holds the polygon gives the
+# inputs, and OpenROAD's own ratio at each of them names the pin that charges the gate. A gate in a
+# pad cell is reported and left, since the pads' own inputs face the board. The final checks run
+# the strict check again on the final GDS.
 set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
@@ -61,28 +58,57 @@ proc cell_at {x y} {
   return NULL
 }
 
-# The signal input ITerms that take a diode for a gate at (X, Y) um in INST.
+# OpenROAD's largest cumulative area ratio at the gate pin ITERM, over the layers of its net. The
+# checker prints it whether or not it counts the net protected. It lies close to the strict
+# check's figure at the pin that charges the gate, and far below it at the cell's other inputs.
+proc pin_ratio {iterm} {
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  utl::redirectStringBegin
+  check_antennas -net [[$iterm getNet] getName] -verbose
+  set lines [split [utl::redirectStringEnd] \n]
+  set ratio 0.0
+  set here 0
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} { set here [expr {$name eq $pin}] }
+    if {$here && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]
+        && [string match "*(Cumulative area)*" [lindex $lines [expr {$index + 1}]]]} {
+      set ratio [expr {max($ratio, $value)}]
+    }
+  }
+  return $ratio
+}
+
+# The signal input ITerms of INST, but the clock, that take a diode for a gate at (X, Y) um.
+# In a standard cell: the pins whose ratio is within a tenth of the limit of 200, or else the pin
+# with the largest ratio. In an SRAM, whose abstract adds the memory's own metal to every pin's
+# ratio (380 to 580 at some pins that the strict check passes): the inputs within 1 um of the
+# nearest, measured along the edge that holds them, since an input gate lies tens of um inside the
+# edge, above or beside its pin, and pins stand 0.5 um apart.
 proc diode_pins {inst x y} {
+  set outline [$inst getBBox]
   set inputs {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} continue
     if {[[$iterm getMTerm] getName] eq "CLK" || [$net getSigType] eq "CLOCK"} continue
-    lappend inputs $iterm
-  }
-  if {![[$inst getMaster] isBlock]} { return $inputs }
-  set nearest {}
-  set best inf
-  foreach iterm $inputs {
     set box [$iterm getBBox]
-    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x * $::dbu,
-                              ([$box yMin] + [$box yMax]) / 2.0 - $y * $::dbu)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest [list $iterm]
+    if {[$box yMin] == [$outline yMin] || [$box yMax] == [$outline yMax]} {
+      set along [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x * $::dbu) / $::dbu}]
+    } else {
+      set along [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $::dbu) / $::dbu}]
     }
+    lappend inputs [list $iterm $along]
   }
-  return $nearest
+  if {![llength $inputs]} { return {} }
+  if {[[$inst getMaster] isBlock]} {
+    set nearest [lindex [lsort -real -index 1 $inputs] 0 1]
+    return [lmap input $inputs { if {[lindex $input 1] > $nearest + 1.0} continue; lindex $input 0 }]
+  }
+  set ratios [lmap input $inputs { list [lindex $input 0] [pin_ratio [lindex $input 0]] }]
+  set high [lmap entry $ratios { if {[lindex $entry 1] < 180.0} continue; lindex $entry 0 }]
+  if {[llength $high]} { return $high }
+  return [list [lindex [lsort -real -decreasing -index 1 $ratios] 0 0]]
 }
 
 set places {}
@@ -109,30 +135,27 @@ foreach gate $gates {
   }
   foreach iterm $pins {
     set key "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {![dict exists $places $key]} { dict set places $key [list $inst $iterm $ratio] }
+    if {![dict exists $places $key]} { dict set places $key [list $inst $iterm $ratio [pin_ratio $iterm]] }
   }
 }
 
 # DIODES
-# Each diode starts on its cell's origin, or on its memory pin, and the round legalizes it.
+# Each diode starts on its pin, and the round legalizes it.
 if {[dict size $places]} {
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   remove_fillers
   eco_start
   set count 0
   dict for {key place} $places {
-    lassign $place inst iterm ratio
+    lassign $place inst iterm ratio pin_ratio
     incr count
     set cell [odb::dbInst_create $block $diode antenna_strict_$count]
-    if {[[$inst getMaster] isBlock]} {
-      set box [$iterm getBBox]
-      $cell setLocation [$box xMin] [$box yMin]
-    } else {
-      $cell setLocation {*}[$inst getLocation]
-    }
+    set box [$iterm getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect [$iterm getNet]
-    puts "Antenna stage: antenna_strict_$count on [[$iterm getNet] getName] at $key (ratio $ratio)"
+    puts [format "Antenna stage: antenna_strict_%d on %s at %s (ratio %s, %.1f at the pin)" $count \
+      [[$iterm getNet] getName] $key $ratio $pin_ratio]
   }
   puts "Antenna stage: $count diodes, $left gates left"
   eco_place_route 6_final
@@ -140,10 +163,5 @@ if {[dict size $places]} {
 } else {
   # No gate over the limit: the repair stage's views, under this stage's name.
   puts "Antenna stage: no diode, $left gates left"
-  write_db $build/6_final.odb
-  write_def $build/6_final.def
-  write_verilog -remove_cells [filler_masters] $build/6_final.v
-  foreach suffix {"" _slow _fast} {
-    file copy -force $build/6_repair$suffix.spef $build/6_final$suffix.spef
-  }
+  unchanged_views 6_repair 6_final
 }

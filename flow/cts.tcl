@@ -496,7 +496,15 @@ foreach {pad_name clock} {u_pad_ig_clk link_clk u_pad_spi_sclk spi_clk u_pad_jta
 # to their centre, and the new net is judged the same way, so that no clock net above the leaves
 # spans more than about REACH from its driver to a load. The balance evens out the stages added.
 set repeaters 0
-set queue [lsort -unique $::upper_nets]
+# Each net once, in the order the tree made them. Sorted as a list, database objects order by their
+# addresses, which change from run to run, and so did the repeaters' names and the placement after.
+set queue {}
+set queued {}
+foreach net $::upper_nets {
+  if {[dict exists $queued [$net getName]]} continue
+  dict set queued [$net getName] 1
+  lappend queue $net
+}
 set repeat_reach [expr {350 * $dbu}]
 while {[llength $queue]} {
   set queue [lassign $queue net]
@@ -647,7 +655,11 @@ repair_timing -hold -hold_margin 0.04
 
 # Repair puts some buffers at the pads, up to 400 um from the nearest row.
 detailed_placement -max_displacement {1000 1000}
+# Mirroring runs on one thread: on eight, one database gave 23,707 and 23,708 mirrored cells in
+# two runs.
+set_thread_count 1
 optimize_mirroring
+set_thread_count $::env(NUM_CORES)
 check_placement -verbose
 
 # REPORTS

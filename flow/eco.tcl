@@ -9,9 +9,7 @@ eco_egress_out_of_repair
 
 # PARASITICS
 # The routed database's own extraction, written by the route stage.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route_$corner.spef
-}
+read_extraction 5_route
 report_corners
 
 eco_start

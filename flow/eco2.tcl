@@ -41,10 +41,7 @@ proc eco_start {} {
 # The first ECO repaired on the wires from before it rerouted 1,363 nets. Its own extraction read
 # -1.0 ns of setup and 0.97 ns of skew, so a second round repairs on that extraction. The cells
 # that the shift stage added have no parasitics yet.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_extract_$corner.spef
-}
-read_spef -corner typ $build/5_extract.spef
+read_extraction 5_extract
 report_corners
 remove_fillers
 

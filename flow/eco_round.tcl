@@ -133,20 +133,13 @@ proc final_views {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Corners whose hold slack is below zero, and pins over their slew or capacitance limit.
-proc final_misses {} {
-  set misses 0
-  foreach corner $::flow_corners {
-    set slack [sta::worst_slack_scene [sta::find_scene $corner] min]
-    if {$slack < 0} {
-      puts [format "Final misses: hold %s ns at the %s corner" [sta::format_time $slack 3] $corner]
-      incr misses
-    }
+# The database as it stands, with fill, under the stage name NAME, and the extractions of the
+# stage FROM, for a stage that changed no cell or wire.
+proc unchanged_views {from name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+  write_verilog -remove_cells [filler_masters] $::build/$name.v
+  foreach suffix {"" _slow _fast} {
+    file copy -force $::build/$from$suffix.spef $::build/$name$suffix.spef
   }
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [utl::teeStringEnd]
-  set pins [regexp -all {VIOLATED} $text]
-  if {$pins} { puts "Final misses: $pins slew or capacitance violations" }
-  return [expr {$misses + $pins}]
 }

@@ -8,33 +8,31 @@ set dbu [$block getDefUnits]
 remove_buffers
 
 # LEAF CLOCK GATE TEST ENABLE
-# Synthesis tied the test enable of its inferred gates low. They take the net that drives the
-# test enable of the clock_gate wrappers, so that every gate opens in scan shift.
-set enables {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match leaf_clock_gate_* [$inst getName]]} continue
-  set net [[$inst findITerm SCE] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-  dict incr enables [$net getName]
-}
-set test_enable [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $enables] 0]]
+# Synthesis tied the test enable of its inferred gates low. They take scan enable from its pad, so
+# that they open in scan shift only: on the wrappers' net, scan_en | test_mode, they stood open in
+# test mode with scan enable low, and the registers behind them lost their enables. The clock gate
+# wrappers keep scan_en | test_mode, as in the RTL.
+set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set tie_nets {}
+set leaf_gates 0
 foreach inst [$block getInsts] {
   if {![string match leaf_clock_gate_* [$inst getName]]} continue
   set iterm [$inst findITerm SCE]
   lappend tie_nets [$iterm getNet]
   $iterm disconnect
-  $iterm connect $test_enable
+  $iterm connect $scan_enable
+  incr leaf_gates
 }
-foreach net [lsort -unique $tie_nets] {
+# By name, not as objects, whose order follows their addresses from run to run.
+set tie_names [lsort -unique [lmap net $tie_nets { $net getName }]]
+foreach net [lmap name $tie_names { $block findNet $name }] {
   if {[llength [$net getITerms]] == 1} {
     set tie [[$net getFirstOutput] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $net
   }
 }
-puts "Leaf clock gates joined to [$test_enable getName]"
+puts "Leaf clock gates joined to [$scan_enable getName]: $leaf_gates"
 
 # GATED FLOPS
 set flops 0
@@ -50,7 +48,6 @@ puts [format "Flops behind clock gates: %d of %d (%.1f%%)" $gated $flops [expr {
 # SCAN FLOPS
 # Swapped before the power grid exists, since scan_replace crashes on IHP once the grid is built.
 scan_replace
-set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SCE]
   if {$iterm ne "NULL" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} { $iterm connect $scan_enable }

@@ -91,6 +91,17 @@ proc extract_corners {name} {
   if {"typ" in $::flow_corners} { read_spef -corner typ $::build/$name.spef }
 }
 
+# Reads the extraction NAME.spef (NAME_slow.spef and NAME_fast.spef at those corners) for every flow
+# corner. The global routes saved in the database give every net an estimate first, so that a net
+# that repair makes or changes is timed on its global route, and not on wire load models
+# (EST-0027); the extraction then replaces the estimate on each net that it holds.
+proc read_extraction {name} {
+  estimate_parasitics -global_routing
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::build/$name[dict get {slow _slow typ {} fast _fast} $corner].spef
+  }
+}
+
 # Diodes where antenna ratios break the rule with 30% to spare. A diode that repair_antennas cannot
 # legalize (DPL-0036) stops the repair half done, and the global routes then no longer match the
 # placement (EST-0104). The diodes are legalized again with a longer reach and, before detailed

@@ -16,10 +16,7 @@ routing_layers
 
 eco_egress_out_of_repair
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_shift_$corner.spef
-}
-read_spef -corner typ $build/6_shift.spef
+read_extraction 6_shift
 report_corners
 
 # MISSES
@@ -129,101 +126,10 @@ proc repair_shift_hold {margin} {
   return [dict size $counts]
 }
 
-# LEAF CLOCK GATE TEST ENABLE
-# The floorplan stage joins the test enable of the clock gates that synthesis infers from register
-# enables to the net that the clock gate wrappers use, scan_en | test_mode. In test mode with scan
-# enable low those gates then stood open, their registers loaded on every cycle, and the chip lost
-# its register enables: the bench's SPI read of the ID register returned 0 in test mode on the
-# final netlist of commit 5de4732. A leaf gate has to open in scan shift only, so its test enable
-# is scan enable. The wrappers keep scan_en | test_mode, as in the RTL.
-# The buffer tree that repair built on that net keeps its cells and wires: its first buffers take
-# scan enable from the pad, and the seventeen wrapper gates move to the tree's root net, which repair
-# then buffers for fanout. A tree that already starts at scan enable is left alone.
-proc join_leaf_gates_to_scan_enable {} {
-  set block [ord::get_db_block]
-  set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
-  set root [$block findNet u_core.test_enable]
-  if {$root eq "NULL"} { error "Leaf gate test enable: no net u_core.test_enable" }
-  set touched [dict create [$root getName] $root [$scan_enable getName] $scan_enable]
-
-  # The tree: every net reached from the root through buffers.
-  set tree {}
-  set frontier [list $root]
-  while {[llength $frontier]} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    lappend tree $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend frontier [[$inst findITerm X] getNet]
-      }
-    }
-  }
-
-  # The wrappers' clock gates on the tree, and the root's own buffers.
-  set wrappers {}
-  set heads {}
-  foreach net $tree {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$master eq "sg13g2_slgcp_1" && ![string match leaf_clock_gate_* [$inst getName]]} {
-        lappend wrappers $iterm
-      } elseif {$net eq $root && [string match sg13g2_buf_* $master]} {
-        lappend heads $iterm
-      }
-    }
-  }
-  set leaves 0
-  foreach net $tree {
-    foreach iterm [$net getITerms] {
-      if {[string match leaf_clock_gate_* [[$iterm getInst] getName]]} { incr leaves }
-    }
-  }
-  puts "Leaf gate test enable: [llength $tree] nets, $leaves leaf gates, [llength $wrappers] wrapper gates, [llength $heads] buffers at the root"
-  if {![llength $heads]} {
-    puts "Leaf gate test enable: the tree has no buffer at its root, nothing moved"
-    return 0
-  }
-
-  foreach iterm $heads {
-    $iterm disconnect
-    $iterm connect $scan_enable
-  }
-  foreach iterm $wrappers {
-    set net [$iterm getNet]
-    dict set touched [$net getName] $net
-    $iterm disconnect
-    $iterm connect $root
-  }
-
-  # A buffer left without a load would be a dead end of the tree.
-  foreach net $tree {
-    set loads [llength [lmap iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
-      set iterm
-    }]]
-    if {!$loads} { error "Leaf gate test enable: [$net getName] has no load left" }
-  }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  puts "Leaf gate test enable: [llength $heads] buffers moved to [$scan_enable getName], [llength $wrappers] wrapper gates to [$root getName], [dict size $touched] nets to route again"
-  return [expr {[llength $heads] + [llength $wrappers]}]
-}
-
 set repaired 0
 remove_fillers
 eco_start
-set joined [join_leaf_gates_to_scan_enable]
-if {$joined} {
-  # Fanout of the root net, which now drives the wrapper gates across the core.
-  repair_design -slew_margin 10 -cap_margin 10
-}
-if {[repair_shift_hold 0.1] || $joined} {
+if {[repair_shift_hold 0.1]} {
   eco_place_route 6_repair
   final_views 6_repair
   set repaired 1
@@ -305,11 +211,4 @@ if {$misses} { puts "Final repair: misses remain" } else { puts "Final repair: n
 
 # Without a repair, the views are those of the shift-mode hold stage, written under this stage's
 # name.
-if {!$repaired} {
-  write_db $build/6_repair.odb
-  write_def $build/6_repair.def
-  write_verilog -remove_cells [filler_masters] $build/6_repair.v
-  foreach suffix {"" _slow _fast} {
-    file copy -force $build/6_shift$suffix.spef $build/6_repair$suffix.spef
-  }
-}
+if {!$repaired} { unchanged_views 6_shift 6_repair }

@@ -9,9 +9,7 @@ read_db $build/5_extract.odb
 set block [ord::get_db_block]
 read_sdc constraints/shift.sdc
 source $platform/setRC.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_extract_$corner.spef
-}
+read_extraction 5_extract
 report_corners
 remove_fillers
 routing_layers

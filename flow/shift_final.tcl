@@ -16,10 +16,7 @@ read_db $build/6_clear.odb
 set block [ord::get_db_block]
 read_sdc constraints/shift.sdc
 source $platform/setRC.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_clear_$corner.spef
-}
-read_spef -corner typ $build/6_clear.spef
+read_extraction 6_clear
 report_corners
 routing_layers
 # The egress chains are sized one corner at a time (flow/io_delay.tcl), so repair leaves them alone.
