@@ -5,24 +5,19 @@ set dbu [$block getDefUnits]
 set tech [ord::get_db_tech]
 
 # CLOCK WIRES
-# Clock nets above the leaves route on Metal4 and Metal5. On the final database of commit 6bd11e3
-# the layer RC of those two gave 4.405 ns of insertion at the slow corner against 4.430 ns from its
-# extraction, where the platform's clock wire RC gave 5.332 ns, so this stage estimates with them.
+# Clock nets above the leaves route on Metal4 and Metal5, so the tree is estimated with their RC.
+# The platform's clock wire RC overstates insertion by about a fifth.
 set_wire_rc -clock -layers {Metal4 Metal5}
 
 repair_clock_inverters
 
-# The clock trees are built here by script rather than by the tree builder, level by level, so that
-# every sink of a clock passes the same kinds of stages. The tree builder grew four levels below
-# each unit's root gate and four more below each leaf gate, and left insertion at 4.2 ns (whole
-# sign-off of commit 6bd11e3). Every sink of core_clk now passes:
-#   pad, trunk, unit root gate and its head buffer, two distribution levels with repeaters on long
-#   wires, leaf gate copy and its head buffer, leaf buffer
-# and the budget of each level is in the specification (Clock tree and power grid).
+# The trees are built level by level rather than by the tree builder, which grew four levels below
+# each root gate and four more below each leaf gate, past the insertion budget. Every sink of
+# core_clk passes the pad, the trunk, its unit's root gate and head buffer, two distribution levels
+# with repeaters on long wires, a leaf gate copy with its head buffer, and a leaf buffer.
 
 # SETTINGS
-# The flow runs with these values; a trial of the stage alone may override them from the
-# environment (CTS_TRUNK_SPACING and so on).
+# CTS_TRUNK_SPACING and the like override these from the environment, for runs of this stage alone.
 proc setting {name default} {
   if {[info exists ::env(CTS_$name)]} { return $::env(CTS_$name) }
   return $default
@@ -36,8 +31,8 @@ set fanout 8
 
 # A buffer of the lowest distribution level drives loads within REACH (width plus height of their
 # spread), and a buffer higher up within REACH times its number of levels. Where the fewest groups
-# would spread wider, the level takes more groups, up to eight: a cut forced by the fanout alone
-# joined sinks 1.5 mm apart behind one buffer in a trial.
+# would spread wider, the level takes more groups, up to eight, since a cut forced by the fanout
+# alone can join sinks 1.5 mm apart behind one buffer.
 set reach [expr {500 * $dbu}]
 
 set buf16 [[ord::get_db] findMaster sg13g2_buf_16]
@@ -491,7 +486,7 @@ foreach {pad_name clock} {u_pad_ig_clk link_clk u_pad_spi_sclk spi_clk u_pad_jta
 
 # REPEATERS
 # A head or distribution buffer with loads far away slews past the 150 ps limit of the typical
-# corner: the unit heads drove eight buffers up to 1.2 mm away at 0.6 ns in a trial. Loads more
+# corner, as a unit head driving eight buffers up to 1.2 mm away does (0.6 ns). Loads more
 # than REACH from their driver, grouped within REACH of each other, get a buf_16 REACH along the way
 # to their centre, and the new net is judged the same way, so that no clock net above the leaves
 # spans more than about REACH from its driver to a load. The balance evens out the stages added.
@@ -655,8 +650,7 @@ repair_timing -hold -hold_margin 0.04
 
 # Repair puts some buffers at the pads, up to 400 um from the nearest row.
 detailed_placement -max_displacement {1000 1000}
-# Mirroring runs on one thread: on eight, one database gave 23,707 and 23,708 mirrored cells in
-# two runs.
+# Mirroring runs on one thread, since on eight its result changes from run to run.
 set_thread_count 1
 optimize_mirroring
 set_thread_count $::env(NUM_CORES)

@@ -55,8 +55,8 @@ foreach inst [$block getInsts] {
 
 # CORE SIZE
 # The core holds cells and macros at 53% utilization once placed, but never less than the macro
-# ring needs. Placement's repair adds buffers and resizes cells: the placed cells of commit 6bd11e3
-# took 924,312 um2 against 813,011 um2 after synthesis, 13.7% more, and the core is sized for that.
+# ring needs. Placement's repair adds buffers and resizes cells, which takes the cell area 13.7%
+# above synthesis, and the core is sized for that.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -17,7 +17,7 @@ yosys rename -wire
 opt -purge
 
 # LEAF CLOCK GATES
-# The test enable is tied low here and joined to the chip's test enable by the floorplan stage.
+# The test enable is tied low here and joined to scan enable by the floorplan stage.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 yosys rename -enumerate -pattern leaf_clock_gate_% t:sg13g2_slgcp_1
 
