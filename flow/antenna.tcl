@@ -1,13 +1,3 @@
-# The antenna stage: the strict antenna check (tests/antenna/strict.py) on the repair stage's GDS,
-# a diode beside each gate pin that it finds over the ratio of 200, and the final database.
-# OpenROAD's check_antennas, like sign-off's antenna check, counts a net protected once a driver or
-# diode joins it at any layer, so no ratio margin of the route stage's repair reaches these gates;
-# the strict check counts a diode only where it is joined at the layer judged.
-#
-# The check names a gate polygon, not a pin: the cell whose outline holds the polygon gives the
-# inputs, and OpenROAD's own ratio at each of them names the pin that charges the gate. A gate in a
-# pad cell is reported and left, since the pads' own inputs face the board. The final checks run
-# the strict check again on the final GDS.
 set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
@@ -19,7 +9,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # STRICT CHECK
-# Its verdict line must agree with the gates that it lists, or the stage stops.
+# The strict check counts a diode only where it joins at the layer judged, while check_antennas
+# and sign-off count a net protected once a driver or diode joins it at any layer.
 set folder $build/antenna
 set status [catch {exec python3 tests/antenna/strict.py $build/6_repair.gds indri_feq $folder \
                      --threads $::env(NUM_CORES) 2>@1} output]
@@ -40,7 +31,8 @@ if {[regexp -line {^ANTENNA STRICT PASS} $output]} {
 puts "Antenna stage: [llength $gates] gate polygons over the limit"
 
 # CELLS
-# The cell whose outline holds the polygon's first corner; fill cells hold no gate.
+# The check names a gate polygon, so the cell whose outline holds it gives the inputs, and
+# OpenROAD's ratio at each input picks the pin that charges the gate.
 set fillers [filler_masters]
 set outlines {}
 foreach inst [$block getInsts] {
@@ -58,9 +50,7 @@ proc cell_at {x y} {
   return NULL
 }
 
-# OpenROAD's largest cumulative area ratio at the gate pin ITERM, over the layers of its net. The
-# checker prints it whether or not it counts the net protected. It lies close to the strict
-# check's figure at the pin that charges the gate, and far below it at the cell's other inputs.
+# OpenROAD ratio at a pin
 proc pin_ratio {iterm} {
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   utl::redirectStringBegin
@@ -79,12 +69,7 @@ proc pin_ratio {iterm} {
   return $ratio
 }
 
-# The signal input ITerms of INST, but the clock, that take a diode for a gate at (X, Y) um.
-# In a standard cell: the pins whose ratio is within a tenth of the limit of 200, or else the pin
-# with the largest ratio. In an SRAM, whose abstract adds the memory's own metal to every pin's
-# ratio (380 to 580 at some pins that the strict check passes): the inputs within 1 um of the
-# nearest, measured along the edge that holds them, since an input gate lies tens of um inside the
-# edge, above or beside its pin, and pins stand 0.5 um apart.
+# Inputs that take a diode
 proc diode_pins {inst x y} {
   set outline [$inst getBBox]
   set inputs {}
@@ -101,16 +86,20 @@ proc diode_pins {inst x y} {
     lappend inputs [list $iterm $along]
   }
   if {![llength $inputs]} { return {} }
+  # An SRAM abstract adds the memory's own metal to every pin's ratio, so there the inputs within
+  # 1 um of the nearest along the pin edge take a diode.
   if {[[$inst getMaster] isBlock]} {
     set nearest [lindex [lsort -real -index 1 $inputs] 0 1]
     return [lmap input $inputs { if {[lindex $input 1] > $nearest + 1.0} continue; lindex $input 0 }]
   }
+  # Standard-cell pins near the limit
   set ratios [lmap input $inputs { list [lindex $input 0] [pin_ratio [lindex $input 0]] }]
   set high [lmap entry $ratios { if {[lindex $entry 1] < 180.0} continue; lindex $entry 0 }]
   if {[llength $high]} { return $high }
   return [list [lindex [lsort -real -decreasing -index 1 $ratios] 0 0]]
 }
 
+# Diode places
 set places {}
 set left 0
 foreach gate $gates {
@@ -122,6 +111,7 @@ foreach gate $gates {
     continue
   }
   set master [$inst getMaster]
+  # Gates in pads are left
   if {[$master isPad] || [string match PAD* [$master getType]]} {
     puts "Antenna stage: gate at ($x,$y) um, ratio $ratio, lies in pad [$inst getName] and is left"
     incr left
@@ -140,7 +130,6 @@ foreach gate $gates {
 }
 
 # DIODES
-# Each diode starts on its pin, and the round legalizes it.
 if {[dict size $places]} {
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   remove_fillers
@@ -161,7 +150,7 @@ if {[dict size $places]} {
   eco_place_route 6_final
   final_views 6_final
 } else {
-  # No gate over the limit: the repair stage's views, under this stage's name.
+  # Repair stage views reused
   puts "Antenna stage: no diode, $left gates left"
   unchanged_views 6_repair 6_final
 }

@@ -8,18 +8,16 @@ routing_layers
 eco_egress_out_of_repair
 
 # PARASITICS
-# The routed database's own extraction, written by the route stage.
 read_extraction 5_route
 report_corners
 
 eco_start
 
 # LINK PORTS
-# Fixed delays after the 14 ingress pads and ahead of the 13 egress pads, sized on the routed
-# extraction one corner at a time. A chain that cannot meet hold and keep setup is left out, and
-# sign-off reports the miss.
+# A chain that cannot meet hold and keep setup is left out, and sign-off reports the miss.
 if {[catch {delay_ingress_inputs 0.2 $build/5_route} message]} { puts "Ingress delay left out: $message" }
 if {[catch {delay_egress_outputs 0.15 $build/5_route} message]} { puts "Egress delay left out: $message" }
 
+# REPAIR AND REROUTE
 eco_repair 5_eco
 write_db $build/5_eco.odb

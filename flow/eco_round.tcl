@@ -1,6 +1,6 @@
-# An ECO round and the final views, shared by the ECO stages and the finish stage.
+# FILL CELLS
 
-# Plain filler cells only: IHP's decap cells break rule M1.b.
+# Plain filler cells only, since IHP's decap cells break rule M1.b.
 proc filler_masters {} {
   set fillers {}
   foreach library [[ord::get_db] getLibs] {
@@ -11,17 +11,14 @@ proc filler_masters {} {
   return $fillers
 }
 
-# Keeps the egress ports out of an ECO round's repair. With both corners in one session the
-# forwarded egress clock takes one corner's latency at both, and setup repair read -1.14 ns at those
-# ports where sessions of one corner each find 1.55 ns. It then sped up the fixed egress delay chains
-# and undid their hold: -0.95 ns at the slow corner after the first round of commit a315340. The
-# chains are sized, setup included, one corner at a time (flow/io_delay.tcl).
+# Egress ports stay out of an ECO round's repair, which would otherwise speed up the egress delay
+# chains and undo their hold. With both corners in one session the forwarded egress clock takes one
+# corner's latency at both, so the chains are sized one corner at a time (flow/io_delay.tcl).
 proc eco_egress_out_of_repair {} {
   set_false_path -to [get_ports {eg_data[*] eg_valid eg_line[*] eg_frame}]
 }
 
-# Records every cell's master and place, so that a cell added or resized from here on counts as a
-# change, and opens incremental global routing.
+# Cell snapshot and incremental route
 proc eco_start {} {
   set ::eco_before {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -30,13 +27,11 @@ proc eco_start {} {
   global_route -start_incremental
 }
 
-# Balances the trees again on the loaded parasitics, repairs, legalizes only the changed cells and
-# reroutes every net on a changed or moved cell. NAME names the route's database and reports.
+# Balance, repair and reroute
 proc eco_repair {name} {
   set start [clock seconds]
 
   # SKEW
-  # Two rounds, as in the tree stage.
   foreach round {1 2} {
     balance_clock 0.3 0.25
     balance_clock 0.3 0.25 link_clk
@@ -44,16 +39,14 @@ proc eco_repair {name} {
   report_clock_tree
 
   # REPAIR
-  # Slew, capacitance and fanout first, then setup, then hold with a small margin. Setup repair
-  # keeps every buffer, so that no net loses a driver unseen.
+  # Setup repair keeps every buffer, so that no net loses a driver unseen.
   repair_design
   repair_timing -setup -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin 0.03
   eco_place_route $name $start
 }
 
-# Legalizes only the cells added, resized or moved since eco_start and reroutes every net on them.
-# NAME names the route's database and reports.
+# Legalize and reroute the changes
 proc eco_place_route {name {start ""}} {
   set block [ord::get_db_block]
   if {$start eq ""} { set start [clock seconds] }
@@ -68,7 +61,6 @@ proc eco_place_route {name {start ""}} {
   puts "$name: [dict size $changed] cells added or resized"
 
   # PLACEMENT
-  # Only the changed cells move: the others are locked while the new ones are legalized.
   if {[dict size $changed]} {
     foreach inst [$block getInsts] {
       if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -103,6 +95,7 @@ proc eco_place_route {name {start ""}} {
     puts "$name route: [dict size $touched] nets, $violations violations"
   }
 
+  # UNROUTED NETS
   # A net with pins but no wire stops the round. Incremental routing routes only the nets that
   # changed in its own session, and the router counts no violation on a net it never saw.
   set unrouted [lmap net [$block getNets] {
@@ -113,13 +106,13 @@ proc eco_place_route {name {start ""}} {
   puts "$name: [expr {[clock seconds] - $start}] s"
 }
 
-# Fill, then the database, DEF and netlist as NAME, then extraction and the timing reports. The
-# views are written before extraction, which drops the router's patches.
+# Fill, views, extraction and reports
 proc final_views {name} {
   set fillers [filler_masters]
   filler_placement $fillers
   check_placement
   global_connect
+  # The views are written before extraction, which drops the router's patches.
   write_db $::build/$name.odb
   write_def $::build/$name.def
   write_verilog -remove_cells $fillers $::build/$name.v
@@ -133,8 +126,7 @@ proc final_views {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# The database as it stands, with fill, under the stage name NAME, and the extractions of the
-# stage FROM, for a stage that changed no cell or wire.
+# Views of an unchanged stage
 proc unchanged_views {from name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def

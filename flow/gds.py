@@ -7,7 +7,7 @@ import pya
 
 design = "indri_feq"
 build = os.environ.get("BUILD_DIR", "build/indri_feq")
-# The stage whose DEF is streamed: the repair stage's, for the antenna stage to judge, or the final one.
+# Repair or final stage
 stage = os.environ.get("GDS_STAGE", "6_final")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
@@ -19,7 +19,6 @@ def stop(message):
 
 
 # VIEWS
-# Memories come from the kit, where all three sizes are, and everything else from the platform.
 def_file = os.path.join(build, stage + ".def")
 with open(def_file) as text:
     header, _, components = text.read().partition("\nCOMPONENTS ")
@@ -43,14 +42,15 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
-# The DEF reader makes each cell from its abstract. Those cells are emptied and filled again from
-# the kit's layouts, which keeps the vias that the DEF made.
+# The cells that the DEF reader made from abstracts are emptied and filled again from the kit's
+# layouts, which keeps the DEF's vias.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 for path in gds_files:
     layout.read(path)
 
+# Clean copy of the top cell
 chip = pya.Layout()
 chip.dbu = layout.dbu
 chip_top = chip.create_cell(design)
@@ -60,13 +60,13 @@ empty = [cell.name for cell in chip.each_cell()
          if cell.is_empty() and not re.match(r"RM_IHPSG13_1P_BITKIT_16x2_", cell.name)]
 if empty:
     stop("cells without layout: " + ", ".join(sorted(empty)[:10]))
+# Die box
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", header)[1])
 corners = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", header).groups()
 die = pya.DBox(*(int(value) / units for value in corners)).to_itype(chip.dbu)
 print(f"Cells {sum(1 for _ in chip.each_cell())}, die {die.width() * chip.dbu:.2f} x {die.height() * chip.dbu:.2f} um", flush=True)
 
 # SEAL RING
-# The kit's seal ring PCell, drawn over the whole die and flattened into the top cell.
 library = pya.Library.library_by_name("SG13_dev")
 if library is None:
     stop("the kit's PCell library SG13_dev is not loaded: run KLayout with -n sg13g2 and KLAYOUT_PATH set")
@@ -81,16 +81,12 @@ chip.cell(seal).delete()
 print(f"Seal ring added in {time.time() - start:.0f} s", flush=True)
 
 # FILL
-# Fill stays inside the seal ring, clear of every drawn shape, off the kit's no-fill layers and off
-# the memories, pads, bond pads, corners and I/O fillers, which keep their own layout. The die is
-# worked in tiles of 200 um, so that each step reads only the routing and cells near it.
 def um(value):
     return int(round(value / chip.dbu))
 
 
-# A cell counts as hard when one of its instances is longer than 50 um, and then every instance of
-# it is kept off. The test must not go by height alone, because the west and east edges turn the
-# I/O fillers on their side, where the narrow ones are only a few microns tall.
+# A cell is kept off when any of its instances is longer than 50 um on either side, since the west
+# and east edges turn the I/O fillers on their side.
 hard_cells = set()
 for instance in chip_top.each_inst():
     if max(instance.bbox().width(), instance.bbox().height()) > um(50):
@@ -102,6 +98,7 @@ for instance in chip_top.each_inst():
     if instance.cell_index in hard_cells:
         hard.insert(instance.bbox())
 hard.merge()
+# Area inside the seal ring
 edge_seal = pya.Region(chip_top.shapes(chip.layer(39, 0)))
 inside = edge_seal.holes().sized(-um(10))
 step = um(200)
@@ -109,6 +106,7 @@ tiles = [pya.Box(x, y, min(x + step, die.right), min(y + step, die.top))
          for x in range(die.left, die.right, step) for y in range(die.bottom, die.top, step)]
 
 
+# Drawn shapes near a box
 def drawn(number, datatype, box):
     shapes = chip_top.begin_shapes_rec_touching(chip.layer(number, datatype), box)
     shapes.unselect_cells(list(hard_cells))
@@ -144,9 +142,8 @@ def fill(name, passes, gap, clear, blocked, origin=None):
             free = remaining + untouched
     holder.flatten(True)
 
-    # Two polygons of free area that meet at a corner or a narrow neck get patterns of their own, and
-    # their fill can come closer than the gap. Shapes that do are dropped in pairs, which costs far
-    # less than one grid for the whole tile would.
+    # Patterns of two free polygons that meet at a corner or a narrow neck can come closer than the
+    # gap, so the shapes that do are dropped in pairs.
     area = 0
     dropped = 0
     layers = sorted({(number, datatype) for shapes, *_ in passes for number, datatype, _ in shapes})
@@ -169,12 +166,8 @@ def fill(name, passes, gap, clear, blocked, origin=None):
     print(f"{name} fill: {share:.1f}% of the die, {dropped} shapes dropped, {time.time() - start:.0f} s", flush=True)
 
 
-# Metal1 to Metal5 keep 0.5 um from drawn metal and 0.6 um between fill shapes, against 0.42 um in
-# the rules. Open ground takes squares first, 3 um at a pitch of 4.2 um, which cover about half of
-# it. Metal2 and Metal5 take 3.6 um squares at the same pitch, because the memories and pads leave
-# them little else to fill. Metal2 has the least routing, and Metal5 is kept off the memories. Bars
-# of 2 um and 1 um width, 4.8 um long in the routing direction, then go into the gaps between wires,
-# and 1 um squares take what is left.
+# Lower metals
+# Fill keeps 0.5 um from drawn metal and 0.6 um between its shapes, above the 0.42 um of the rules.
 metals = (("Metal1", 8, False, 3.0, 4.2), ("Metal2", 10, True, 3.6, 4.2), ("Metal3", 30, False, 3.0, 4.2),
           ("Metal4", 50, True, 3.0, 4.2), ("Metal5", 67, False, 3.6, 4.2))
 for name, number, vertical, square, pitch in metals:
@@ -188,15 +181,14 @@ for name, number, vertical, square, pitch in metals:
          lambda box: drawn(number, 0, box).sized(um(0.5)) + drawn(number, 23, box) + drawn(number, 24, box)
          + drawn(26, 0, box).sized(um(1.0)) + drawn(160, 0, box))
 
-# TopMetal1 and TopMetal2 take 5 x 10 um bars at a pitch of 8.1 x 13.1 um, 3.05 um clear of drawn
-# metal and 3.1 um clear of the bond pads.
+# Top metals
 for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
     fill(name, [([(number, 22, (0, 0, 5.0, 10.0))], (0, 0, 5.0, 10.0), 8.1, 13.1)], 3.1, 3.1,
          lambda box: drawn(number, 0, box).sized(um(3.05)) + drawn(number, 23, box) + drawn(number, 24, box)
          + drawn(26, 0, box).sized(um(4.9)) + drawn(160, 0, box))
 
-# Activ takes 4 um squares and GatPoly 4.2 x 2.8 um bars, 1.1 um apart, in one 5 x 9 um pattern on
-# a grid from the die origin. Both stay 1.2 um outside every cell, so that no device changes.
+# Activ and GatPoly
+# Both stay 1.2 um outside every cell, so that no device changes.
 cell_keep_off = cells.merged().sized(um(1.2))
 fill("Activ and GatPoly",
      [([(1, 22, (0.0, 0.0, 4.0, 4.0)), (5, 22, (0.0, 5.1, 4.2, 7.9))], (0, 0, 5.0, 9.0), 5.0, 9.0)], 0, 1.0,

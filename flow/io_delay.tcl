@@ -1,16 +1,13 @@
 # CORNER SESSIONS
-# With two corners in one session, OpenSTA gives the forwarded egress clock the latency of one
-# corner at both. Every figure here therefore comes from sessions that load one corner's Liberty
-# alone, as sign-off does.
+# OpenSTA gives the forwarded egress clock one corner's latency at both when two corners share a
+# session, so every figure here comes from sessions of one corner each, as in sign-off.
 set io_corners {
   slow    {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
   typical {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
   fast    {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 
-# Writes the database as it stands and times it in one openroad session for each mode and corner.
-# SPEF names an extraction (SPEF_slow.spef, SPEF.spef, SPEF_fast.spef), or is empty for placement
-# parasitics. Returns a dict from {mode corner} to the records that QUERY printed there.
+# Timing sessions by mode and corner
 proc time_corners {modes query spef} {
   set database $::build/io_delay.odb
   write_db $database
@@ -29,6 +26,7 @@ proc time_corners {modes query spef} {
     }
   }
 
+  # Sessions in batches of NUM_CORES
   set results {}
   set width [expr {max(1, $::env(NUM_CORES))}]
   for {set first 0} {$first < [llength $jobs]} {incr first $width} {
@@ -41,7 +39,7 @@ proc time_corners {modes query spef} {
     append command { failed=0; for pid in $pids; do wait $pid || failed=1; done; exit $failed}
     set status [catch {exec bash -c $command}]
 
-    # A session that stopped early, or printed no end record, stops the stage.
+    # Session records
     foreach job $batch {
       lassign $job mode corner script log
       set records {}
@@ -65,8 +63,7 @@ proc time_corners {modes query spef} {
   return $results
 }
 
-# One session: the corner's Liberty, the database, its parasitics and the mode's constraints, then
-# QUERY. Records go out as Tcl lists that start with IO_DELAY.
+# One corner session
 proc corner_session {corner mode database spef query} {
   lassign [dict get $::io_corners $corner] cells pads macros
   read_liberty $::platform/lib/$cells.lib
@@ -77,6 +74,7 @@ proc corner_session {corner mode database spef query} {
   }
   read_db $database
 
+  # Constraints and parasitics
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   if {$mode ne "shift" && [[ord::get_db_block] findInst scan_lockup_0] ne "NULL"} { read_sdc constraints/lockup.sdc }
@@ -93,20 +91,16 @@ proc corner_session {corner mode database spef query} {
 }
 
 # DELAY CELLS
-# sg13g2_dlygate4sd3_1 gives the most delay per cell and per area in the kit, so a chain stays
-# short. Buffers spread as much across corners and would take five times as many cells. The
-# figures below are its Liberty delay at 0.1 ns input slew into a light load, in ns.
+# sg13g2_dlygate4sd3_1 gives the most delay per cell and per area in the kit. The figures are its
+# Liberty delay in ns at 0.1 ns input slew into a light load.
 set io_delay_master sg13g2_dlygate4sd3_1
 set io_delay_ns {slow 0.58 typical 0.39 fast 0.27}
 
-# An egress chain ends in a buf_8 that drives the wire over the macro column to the pad. Driven by
-# a drive-1 cell, that wire and the pad's 42 fF gave the pad a 1.9 ns input edge at the slow
-# corner, which made its own delay 1.1 ns longer and took that much from output setup.
+# A buf_8 drives the wire over the macro column to each egress pad, since a weaker driver gives the
+# pad a slow input edge that costs output setup.
 set io_pad_driver sg13g2_buf_8
 
-# Puts a chain of cells of MASTERS, in order, between NET and the input pins LOADS, all at
-# LOCATION. Cells are named PREFIX_N and their output nets PREFIX_net_N, numbered on from those
-# that exist.
+# Delay chain in the database
 proc add_delay_cells {net loads masters prefix location} {
   set block [ord::get_db_block]
   set index 0
@@ -126,7 +120,7 @@ proc add_delay_cells {net loads masters prefix location} {
   }
 }
 
-# The point of a placement row nearest PIN, 5 um in from the row's end.
+# Nearest row point
 proc row_point {pin} {
   set block [ord::get_db_block]
   set inset [expr {5 * [$block getDefUnits]}]
@@ -152,10 +146,8 @@ proc link_ports {side} {
   return $ports
 }
 
-# Adds COUNT delay cells at the core side of PORT's pad: between the pad and its driver for an
-# output, between the pad and its loads for an input. They stand at the row point nearest the pad
-# and are named SIDE_delay_PORT_N (egress_delay_eg_valid_1). A chain that exists grows at its
-# input end, so that an egress chain keeps its buf_8 at the pad.
+# Delay cells at a link pad
+# An existing chain grows at its input end, so that an egress chain keeps its buf_8 at the pad.
 proc delay_port {side port count} {
   set block [ord::get_db_block]
   set pad ""
@@ -182,6 +174,7 @@ proc delay_port {side port count} {
     }
   }
 
+  # Chain input and loads
   if {$head ne ""} {
     set net [[$head findITerm A] getNet]
     set loads [list [$head findITerm A]]
@@ -199,8 +192,7 @@ proc delay_port {side port count} {
   add_delay_cells $net $loads $masters $prefix [row_point $pin]
 }
 
-# Session query: the worst hold and setup slack of each port of SIDE, as it stands and then with
-# one delay cell more at every port, up to STEPS more. Records: port STEP PORT HOLD SETUP.
+# Port slacks per added cell
 proc port_slacks {side steps} {
   set ports [link_ports $side]
   set direction [dict get {egress -to ingress -from} $side]
@@ -221,7 +213,7 @@ proc port_slacks {side steps} {
   }
 }
 
-# Worst hold and setup slack over the port records of one step, and the port with the worst hold.
+# Worst port of a step
 proc worst_port {records step} {
   set hold Inf
   set setup Inf
@@ -238,11 +230,7 @@ proc worst_port {records step} {
   return [list $hold $setup $worst]
 }
 
-# The same chain goes behind every port of SIDE. The first cell also takes over the wire to the pad
-# or from it, so its gain differs from that of each further cell, and both are measured: with H0,
-# H1 and H2 the worst hold slack at a corner with no, one and two cells, that corner needs none if
-# H0 reaches MARGIN, else one, else 1 + (MARGIN - H1) / (H2 - H1) rounded up. The chain takes the
-# most that any corner needs. Setup at the slow corner must keep 1 ns, or the stage stops.
+# Chain length for one side
 proc delay_link_ports {side margin spef} {
   set label [string totitle $side]
   set floor 1.0
@@ -276,7 +264,7 @@ proc delay_link_ports {side margin spef} {
   puts [format "%s delay: %d %s at each of %d ports for %.2f ns of hold margin" $label $count $::io_delay_master [llength $ports] $margin]
   if {$count == 0} { return 0 }
 
-  # A corner left a few picoseconds short gets up to two more cells.
+  # Up to two more cells
   foreach port $ports { delay_port $side $port $count }
   for {set extra 0} {1} {incr extra} {
     set timed [time_corners func [list port_slacks $side 0] $spef]
@@ -296,32 +284,22 @@ proc delay_link_ports {side margin spef} {
 }
 
 # EGRESS OUTPUTS
-# At the fast corner the eg_clk pad's rising edge into the 5 pF board load takes about 0.64 ns
-# longer than a falling data bit, so data launched on an edge of the link clock reached its pin
-# before that edge of eg_clk. A fixed chain beside each of the 13 egress pads covers that at every
-# corner. Timing repair cannot do it, because it sees both corners at once.
-#
-# Both chains are sized from the clock nets' parasitics, so they need an extraction that holds the
-# ig_clk and eg_clk pad buffers. A placement estimate put the link tree and the eg_clk pad about
-# 1 ns late at the slow corner, and an extraction from before the buffers were added left their
-# nets without parasitics and eg_clk 0.3 ns early at the fast corner.
+# At the fast corner the eg_clk pad's rising edge into the 5 pF board load is about 0.64 ns slower
+# than a falling data bit, so a fixed chain beside each egress pad covers that at every corner.
+# The chains are sized from the clock nets' parasitics, so the extraction must hold the ig_clk and
+# eg_clk pad buffers.
 proc delay_egress_outputs {margin {spef ""}} {
   delay_link_ports egress $margin $spef
 }
 
 # INGRESS INPUTS
-# Ingress data may change at the very edge that captures it (minimum input delay 0), so its hold
-# slack is the pad and wire delay less the link tree's latency. A fixed chain after each of the 14
-# ingress pads meets it against the tree as it stands, and every link port register keeps the one
-# latency of that tree.
+# Ingress data may change at the edge that captures it (minimum input delay 0), so hold is met by a
+# fixed chain after each ingress pad rather than by an early tap of the link tree.
 proc delay_ingress_inputs {margin {spef ""}} {
   delay_link_ports ingress $margin $spef
 }
 
 # ASYNCHRONOUS CLEARS
-# Session query: the worst removal and recovery slack at the asynchronous pins, and each endpoint
-# under MARGIN with its worst path as pin and arrival pairs. Records: worst CHECK SLACK, and
-# CHECK ENDPOINT SLACK POINTS.
 proc clear_slacks {margin} {
   set pins [all_registers -async_pins]
   foreach {check delay} {removal min recovery max} {
@@ -335,9 +313,7 @@ proc clear_slacks {margin} {
   }
 }
 
-# The stages of a path, each from a standard cell's input pin on it to the next cell's input pin,
-# that take longer than LIMIT ns, or the slowest stage where none does. Each is a list of the cell's
-# name, its output pin and the stage's delay in ns. Pads, registers and clock gates are passed over.
+# Slow stages of a path
 proc slow_stages {points limit} {
   set stages {}
   set slowest {}
@@ -360,25 +336,8 @@ proc slow_stages {points limit} {
   return $stages
 }
 
-# The flow's repair times removal and recovery only in the functional mode, and no step after the
-# shift stage times the shift mode again. The whole sign-off of commit 6bd11e3 still found removal
-# 0.012 ns short at spi_cs_n and shift recovery 0.152 ns short from rst_n, so this step judges both
-# checks in every mode after the last repair.
-#
-# Removal endpoints under MARGIN get delay cells on a branch of their clear net that feeds only
-# them, so the other endpoints keep their recovery. A branch takes (MARGIN - slack) / (a cell's
-# delay at the corner of that slack) cells, rounded up, for its worst endpoint.
-#
-# Recovery: the rebuild of commit b4cac3c from an empty cache missed by 1.280 ns at the slow corner
-# into u_collar_coef3.background, through a string of seven buf_1 and buf_2 fanout buffers of
-# 0.5 to 1.1 ns each on the synchronised reset (runs/rebuild-empty-cache.rst). Mending only the
-# slowest stage of a path per round gained one stage in a round, and three rounds were not enough.
-# So every stage of an endpoint's worst path that takes longer than clear_stage_ns (or the slowest
-# stage, where none does) is mended in the same round: a buffer goes to at least buf_4 and any
-# other cell one size up; a delay cell or a cell at its largest size gets a buf_4 beside it that
-# drives its net. Rounds go on until no endpoint is under MARGIN, for at most ROUNDS rounds of
-# changes. Returns the number of cells changed; the last timing's worst slacks are in
-# ::clear_worst, keyed by mode and corner.
+# Removal and recovery are judged in every mode after the last repair, because the flow's repair
+# times them only in the functional mode and no later step times the shift mode again.
 set clear_stage_ns 0.35
 
 proc repair_async_clears {margin {spef ""} {rounds 6}} {
@@ -405,6 +364,8 @@ proc repair_async_clears {margin {spef ""} {rounds 6}} {
     if {$round > $rounds || [dict size $removal] + [dict size $recovery] == 0} break
 
     # REMOVAL
+    # Delay cells go on a branch of the clear net that feeds only the endpoints under MARGIN, so that
+    # the other endpoints keep their recovery.
     set branches {}
     set counts {}
     dict for {endpoint entry} $removal {
@@ -443,8 +404,8 @@ proc repair_async_clears {margin {spef ""} {rounds 6}} {
           $inst swapMaster $larger
           puts [format "Recovery: %s (%.3f ns) from %s to %s" $inst_name $delay $master [$larger getName]]
         } else {
-          # Made in the database, as the delay cells are: the resizer's insert_buffer stopped on a
-          # parasitics state that the swaps above had left stale (EST-0104).
+          # The buffer is made in the database, because insert_buffer stops on the parasitics that
+          # the swaps above leave stale (EST-0104).
           set net [[sta::sta_to_db_pin [get_pins $output]] getNet]
           set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
           add_delay_cells $net $loads sg13g2_buf_4 clear_buffer [$inst getLocation]
@@ -454,6 +415,7 @@ proc repair_async_clears {margin {spef ""} {rounds 6}} {
     }
   }
 
+  # Worst slacks by mode and corner
   set ::clear_worst {}
   foreach mode {func bist shift} {
     foreach corner [dict keys $::io_corners] {
@@ -467,7 +429,7 @@ proc repair_async_clears {margin {spef ""} {rounds 6}} {
   return $changes
 }
 
-# The worst removal or recovery slack of the last timing of repair_async_clears.
+# Worst clear slack
 proc clear_worst_slack {} {
   set slack Inf
   dict for {key slacks} $::clear_worst {
@@ -476,8 +438,7 @@ proc clear_worst_slack {} {
   return $slack
 }
 
-# The master one size up in MASTER's family, a buffer at least buf_4, or nothing for a delay cell
-# or a cell at its largest size.
+# Next drive size
 proc larger_master {master} {
   if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> family drive] || [string match *dlygate* $family]} { return "" }
   set larger ""

@@ -1,12 +1,11 @@
 # MACRO PINS
-# The SRAM pins' own limits (0.595 ns of input slew and 64 fF on the data outputs at the slow
-# corner) were broken at three inputs and about ten data outputs in the whole sign-off of commit
-# 958b65b (A_MEN 0.70 ns, A_DOUT[47] 84.5 fF). repair_design mends neither. Each such output gets
-# a buf_2 at its pin, and each such input a buf_4 beside it that drives it alone. The outputs are
-# judged against 56 fF here, since rerouting moves the load by up to a tenth.
+# repair_design does not mend the SRAM pins' own limits (0.595 ns of input slew, and 64 fF on the
+# data outputs at the slow corner). A data output over its limit gets a buf_2 at its pin, and an
+# input a buf_4 beside it that drives it alone.
 proc buffer_macro_pins {} {
   set block [ord::get_db_block]
   set um [[ord::get_db_tech] getDbUnitsPerMicron]
+  # Outputs are judged against 56 fF, since rerouting moves the load by up to a tenth.
   set_max_capacitance 0.056 [get_pins */A_DOUT*]
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators

@@ -2,9 +2,8 @@ source flow/load.tcl
 set ::clock_tree_built 1
 
 # SHIFT CONSTRAINTS
-# The other stages time the functional mode, in which the domains are asynchronous and scan_in and
-# rst_n have no hold or removal check. In shift every clock pin takes the one 20 MHz scan clock, so
-# the chains, the paths between domains and the reset bypass are repaired here on their own.
+# In shift every clock pin takes the one 20 MHz scan clock, so the paths between domains, scan_in
+# and the reset bypass get hold and removal checks that the functional stages never time.
 read_db $build/5_extract.odb
 set block [ord::get_db_block]
 read_sdc constraints/shift.sdc
@@ -15,6 +14,7 @@ remove_fillers
 routing_layers
 global_route -start_incremental
 
+# Cells before repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -34,7 +34,7 @@ report_corners
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
-# The second ECO round places and routes these cells, and the nets made here, with its own.
+# Cells for the second round to place
 set changes [open $build/5_shift.changes w]
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,17 +1,8 @@
-# Hold in the shift mode on the second ECO round's own extraction. The shift stage repairs the shift
-# mode before the second round, on the first round's extraction and with the new cells unrouted.
-# On the final database of commit 2dc81b5 sign-off still found one endpoint short at every corner:
-# scan_in[1] through the shift stage's one delay cell into the scan data pin of
-# u_pack.pending[12], -0.331, -0.376 and -0.373 ns at the slow, typical and fast corners. This stage
-# times the shift mode on the routed extraction at all three corners, repairs hold with a small
-# margin, and routes the new cells. A margin of 0.15 ns (release 1.1, commit 08c8b0b) took 1,374
-# delay cells for one missing endpoint, since 1,672 endpoints lay within it, 371 of them functional
-# data pins; a margin of 0.05 ns found 44 and changed 17 cells. Neither margin survives the reroute
-# at u_pack.pending[12], so the final stage puts its delay cells beside that pin.
 set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
 set ::clock_tree_built 1
+# SHIFT CONSTRAINTS
 read_db $build/6_clear.odb
 set block [ord::get_db_block]
 read_sdc constraints/shift.sdc
@@ -19,11 +10,16 @@ source $platform/setRC.tcl
 read_extraction 6_clear
 report_corners
 routing_layers
-# The egress chains are sized one corner at a time (flow/io_delay.tcl), so repair leaves them alone.
+# Egress ports out of repair
 eco_egress_out_of_repair
 
+# SHIFT-MODE HOLD
+# The shift stage repaired on the first round's extraction with its cells unrouted, so hold is
+# repaired again here on the second round's routed extraction at all three corners.
 remove_fillers
 eco_start
+# The margin stays small, because a wide one takes in many endpoints, functional data pins among
+# them.
 for {set pass 0} {$pass < 4} {incr pass} {
   repair_timing -hold -hold_margin 0.05
   if {[sta::worst_slack_cmd min] >= 0.03} break
@@ -33,8 +29,8 @@ report_corners
 report_checks -path_delay min -group_path_count 5 -format end
 eco_place_route 6_shift
 
-# Fill, the database, DEF and netlist, and the extraction, as the final views write them; the
-# timing reports of those views name the functional clocks, which this mode does not have.
+# VIEWS
+# final_views is not used, because its reports name functional clocks that this mode does not have.
 set fillers [filler_masters]
 filler_placement $fillers
 check_placement

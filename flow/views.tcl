@@ -1,5 +1,3 @@
-# Hand-off views of the final database for one corner. Each corner is written in a session of its
-# own, since with several corners loaded a timing model mixes their delays.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set build $::env(BUILD_DIR)
@@ -8,6 +6,8 @@ set views $build/views
 file mkdir $views
 
 # LIBRARIES
+# One corner per session, since a timing model written with several corners loaded mixes their
+# delays.
 set suffixes {
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C 6_final_slow.spef}
   typ  {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C 6_final.spef}
@@ -23,9 +23,9 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 
-# write_timing_model counts the input ports' driving cell into every arc, and the board's driver is
-# no part of the chip: the constraints' set_driving_cell calls are held back while the model is
-# written, and applied after it for the SDC files below.
+# DRIVING CELLS
+# The constraints' set_driving_cell calls are held back while the timing model is written and applied
+# after it, because write_timing_model counts the board's driver into every arc.
 set ::driving_cells {}
 rename ::sta::set_driving_cell ::sta::set_driving_cell_of_kit
 proc ::sta::set_driving_cell {args} { lappend ::driving_cells $args }
