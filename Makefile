@@ -135,6 +135,26 @@ final-checks: gds
 	  scan-shift bist-netlist bist-netlist-faults gating-share clock-tree utilization routing-layers power-ratios \
 	  test-mode-outputs antenna-strict
 
+# STAGE DIGESTS
+# The netlist and DEF of every stage's database, against those of the release build in
+# runs/stage-digests.txt. DIGESTS_REFERENCE names another list.
+STAGE_DATABASES = 1_synth 2_floorplan 2_pdn 3_place 4_cts_tree 4_cts 5_1_grt 5_route 5_eco 5_extract 5_shift \
+  6_clear 6_shift 6_repair 6_final
+DIGESTS_REFERENCE ?= runs/stage-digests.txt
+.PHONY: digests digests-bad
+digests:
+	@for stage in $(STAGE_DATABASES); do \
+	  test -f $(BUILD_DIR)/$$stage.odb || { echo "DIGESTS FAIL: no $(BUILD_DIR)/$$stage.odb"; exit 1; }; \
+	  DIGEST_STAGE=$$stage openroad -no_init -exit flow/digest.tcl 2>&1 | grep '^DIGEST ' || { echo "DIGESTS FAIL: $$stage"; exit 1; }; \
+	done > $(BUILD_DIR)/stage-digests.txt
+	@cat $(BUILD_DIR)/stage-digests.txt
+	@diff $(DIGESTS_REFERENCE) $(BUILD_DIR)/stage-digests.txt && echo "DIGESTS MATCH $(DIGESTS_REFERENCE)" \
+	  || { echo "DIGESTS DIFFER from $(DIGESTS_REFERENCE)"; exit 1; }
+
+# Fails on purpose: a list whose 4_cts netlist differs.
+digests-bad:
+	! $(MAKE) --no-print-directory digests DIGESTS_REFERENCE=tests/cases/stage_digests_other.txt
+
 # Writes runs/layout.png from a stage's database: macros blue, pads grey, cells green, clock cells red.
 PICTURE_DB ?= $(BUILD_DIR)/6_final.odb
 picture:
