@@ -67,6 +67,19 @@ reason = "scan replacement, chain stitching and lockup latches are added by the 
 # POWER
 [power]
 workload = "test=workload"
+# The workload run's full-load window: eight lines of upstream traffic at the specification's rate,
+# 750 us between the bench's two marks. Outside it the run configures, resets and drains, and the
+# whole run's average is not a full-load current for the drop.
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+# The SRAM clock pins' energy at full load, as the workload run counts it by the enables' state at
+# each edge (tests/power_ratios/macro_mw.py, the mean of each type's instances). The timer weighs
+# the clock pin's states by each enable's duty as if they were independent, and so misses that
+# the gated macro clock rises only with A_MEN high. Its own share of those pins stays in and is
+# counted twice, which errs high.
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.859
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 1.367
+macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 1.427
 
 # STRUCTURE
 [[allow]]
