@@ -648,12 +648,10 @@ write_db $build/4_cts_tree.odb
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 0.04
 
-# Repair puts some buffers at the pads, up to 400 um from the nearest row.
+# Repair puts some buffers at the pads, up to 400 um from the nearest row. The cells are not
+# mirrored again here, since optimize_mirroring after this repair gave another database from run
+# to run, on one thread too.
 detailed_placement -max_displacement {1000 1000}
-# Mirroring runs on one thread, since on eight its result changes from run to run.
-set_thread_count 1
-optimize_mirroring
-set_thread_count $::env(NUM_CORES)
 check_placement -verbose
 
 # REPORTS

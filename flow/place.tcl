@@ -121,7 +121,7 @@ repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 # DETAILED PLACEMENT
 # Global placement leaves a few pad-side cells over the macro ring, up to 700 um from the centre.
 detailed_placement -max_displacement {1000 1000}
-# Mirroring runs on one thread, since on eight its result changes from run to run.
+# Mirroring on one thread
 set_thread_count 1
 optimize_mirroring
 set_thread_count $::env(NUM_CORES)
