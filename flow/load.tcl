@@ -92,14 +92,14 @@ proc extract_corners {name} {
 }
 
 # Reads the extraction NAME.spef (NAME_slow.spef and NAME_fast.spef at those corners) for every flow
-# corner. The global routes saved in the database give every net an estimate first, so that a net
-# that repair makes or changes is timed on its global route, and not on wire load models
-# (EST-0027); the extraction then replaces the estimate on each net that it holds.
+# corner. Repair then estimates the nets that it makes or changes from their placement rather than
+# from wire load models (EST-0027). Global routes cannot serve: in a routed database's session
+# repair_design stops on nets whose saved guides reach only some of their pins (RSZ-0074).
 proc read_extraction {name} {
-  estimate_parasitics -global_routing
   foreach corner $::flow_corners {
     read_spef -corner $corner $::build/$name[dict get {slow _slow typ {} fast _fast} $corner].spef
   }
+  est::set_parasitics_src placement
 }
 
 # Diodes where antenna ratios break the rule with 30% to spare. A diode that repair_antennas cannot
