@@ -225,3 +225,82 @@ the plan, the specification, the flow and one trial's database.
      - The shift stage keeps only its repair; the specification's changes list is updated.
      - the flow's shift stage (its log states cells added and delay cells)
 
+
+Clock power review
+------------------
+
+The plan to size the scripted clock trees for their slew budget rather than
+for speed (fewer and smaller buffers level by level, fewer leaf-gate copies)
+was reviewed before its trials by a reviewer who had the requirements, this
+specification and the plan. The cases are ranked by risk. None is covered
+yet: each names the run or measurement that will cover it, on the trials at
+the clock tree stage and on the release build that follows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - case
+     - failing case
+     - severity
+     - to be covered by
+   * - CP-1
+     - Every level that shrinks below a clock gate delays the flops behind it and not the gate, and each picosecond comes off that gate's enable setup. The worst func path already ends at a leaf gate's enable (+0.045 ns); fewer copies and longer leaf nets act the same way.
+     - high
+     - setup to the GATE pin of every ``sg13g2_slgcp_1`` at the slow corner with derates, after the tree stage and on the routed extraction, launch latency minus gate latency against release 1.3.1
+   * - CP-2
+     - The balance leaves sinks up to 0.55 ns early (CR-9) against the 0.6 ns link_clk port skew, and the link tree crosses the die to 49 egress sinks; a slower east branch pads the west registers toward it with little margin left for routing.
+     - high
+     - ``make clock-tree`` spread of the link port registers at slow and fast on the trial; sign-off clocks check, link_clk port skew
+   * - CP-3
+     - One cell per level must suit the level's worst instance, so per-level sizing saves less than the per-instance study (1.50 mW); the target needs 1.09 mW of it, and extra delay cells, repeaters and hold cells eat into the rest.
+     - high
+     - ``make power-breakdown`` on the idle run of the full build, group by group against release 1.3.1, with the count of cells by master per level
+   * - CP-4
+     - The forwarded eg_clk and the egress registers pass levels that change by different amounts, and differently at slow and fast, while egress hold is out of repair and met only by fixed chains.
+     - high
+     - egress setup at slow and hold at fast on both eg_clk edges after the first ECO round, chains left out; ``make egress-timing``
+   * - CP-5
+     - The trial measure runs every clock at its SDC rate, where the idle run stops SPI and TCK and opens only some link leaf gates, so a trial can win on savings that never reach the idle figure.
+     - medium
+     - trial ranking checked against ``make power-figures`` (idle) on the full build
+   * - CP-6
+     - Weak drivers turn capacitance errors into slew: levels sized to about 100 ps on the estimate at the typical corner may pass 150 ps at slow or after routing, and leaf nets have no repeaters.
+     - medium
+     - worst clock-pin slew at slow and typical by net type on the trial and after routing; sign-off clocks and electrical checks
+   * - CP-7
+     - The SPI and TCK delay chains are sized against the core mean before the balance raises it, and are not balanced again, so shift port skew (1.5 ns) can grow, more at the fast corner.
+     - medium
+     - sign-off clocks check, shift port skew at slow and fast; each branch's mean against the core mean printed after the balance
+   * - CP-8
+     - Routed insertion and skew drift further from the placement estimate when wire delay takes a larger share; about 0.15 ns of skew is left for routing.
+     - medium
+     - ``make clock-tree`` at slow on the routed extraction against the tree stage's estimate
+   * - CP-9
+     - Any offset between domains in shift turns into fast-corner hold repair on crossings, scan inputs and the reset bypass, some on functional pins, which costs func setup and power.
+     - medium
+     - shift-mode hold at fast after routing, cells added by the shift stages and how many sit on func paths
+   * - CP-10
+     - Uneven shrinking sends more branches early, and the balance adds delay cells in parts that run at idle; delay cells scale differently with corner and leave skew at fast.
+     - medium
+     - count and idle power of ``clock_delay_*`` per tree after each balance; fast-corner skew
+   * - CP-11
+     - Slower leaf edges raise the flops' clock-pin energy at full load, and hold repair on close scan hops adds cells that switch with data; full-load cell power must stay at or under 37.43 mW.
+     - medium
+     - ``make power-figures`` at full load; hold cells added by the tree stage and the ECO rounds
+   * - CP-12
+     - Slower edges at the SRAM clock pins move the SRAM read path, which leaves about 1.8 ns after uncertainty at slow.
+     - low
+     - setup from each macro clock pin to its capture flops at slow after routing; slew at both macro clock pins
+   * - CP-13
+     - Link latency moves by a tenth of a nanosecond or more against the fixed ingress hold chains, which scale differently with corner.
+     - low
+     - ingress setup at slow and hold at fast after the first ECO round
+   * - CP-14
+     - The four pads' own nets already pass 150 ps on the estimate and met it only after routing; shrinking the pad buffers, edge heads or the eg_clk driver removes that margin.
+     - low
+     - slew on the pad nets from the sign-off clocks check after the second ECO reroute; trials keep the pad buffers
+   * - CP-15
+     - The per-level cells and the repeater reach are fixed in the script today, so trial figures could come from code other than the flow's (CR-11).
+     - low
+     - each trial's settings logged against the flow's defaults, and the chosen cells made the flow's defaults
