@@ -598,9 +598,7 @@ synchronized resets are bypassed to rst_n. The clock gate wrappers take
 stand open in test mode. The gates that synthesis infers from register
 enables take ``scan_en`` alone: they open in shift only, and their
 registers keep their enables in capture, as in the RTL. The floorplan stage
-first joins them to the wrappers' net, and the final stage moves the buffer
-tree of that net to ``scan_en`` while the wrappers stay on the net's root
-(doc/integration.rst, Test). Signal routing uses
+joins them to the ``scan_en`` pad's net (doc/integration.rst, Test). Signal routing uses
 Metal1 to Metal5.
 
 Changes from the plan

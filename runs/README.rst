@@ -120,4 +120,69 @@ whole sign-off, release 1.3  eebe781 sign-off     0.045   0.00     0.039  -     
                                                                                          SIGNOFF OPEN;
                                                                                          strict
                                                                                          antenna passes
+second run of each stage on  eebe781 each stage    -       -        -      -        -     4_cts         release-1.3.1.rst
+  the cached input                                                                       differs:
+                                                                                         repeater
+                                                                                         order
+two empty-cache builds       14e8bab 4_cts        -       -        -      -        -     same netlist, release-1.3.1.rst
+                                                                                         3 cells
+                                                                                         mirrored
+                                                                                         otherwise
+two empty-cache builds       bc610f8 5_route      -       -        -      0        0     same netlist  release-1.3.1.rst
+                                                                                         and DEF; 5_eco
+                                                                                         stopped
+                                                                                         EST-0104
+sign-off power and IR, full  eebe781 sign-off     -       -        -      -        -     77.19 mW,     release-1.3.1.rst
+  load window, macro_mw                                                                  IR 0.518%
+two empty-cache builds,      78be77c all stages   0.000   0.00     0.047  -        0     same digests  release-1.3.1.rst
+  release 1.3.1                                                                          at every
+                                                                                         stage; strict
+                                                                                         antenna: 2
+                                                                                         SRAM polygons
+clock tree trials t1, t2     78be77c 4_cts        -       -        -      -        -     -1.03, -1.04  clock-power-trials.rst
+                                                                                         mW at idle
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
+
+Releases
+========
+
+* Release 1.3.1, commit 78be77c (runs/release-1.3.1.rst): two builds
+  from empty build folders gave the same database; ``make antenna-strict``
+  fails on two SRAM gate polygons.
+
+Each release is the commit of a whole sign-off, on the final database that
+the flow of that commit builds. None is signed off.
+
+* Release 1.3, commit eebe781 (runs/signoff-eighth.rst): SIGNOFF OPEN, 28
+  checks passed, routing open on its 'tool:' row (46 pad-ring nets counted
+  above Metal5 through the pads' and bond pads' own TopMetal2 pins). Every
+  own check passed, ``make antenna-strict`` among them. Every slack, clock,
+  power and IR figure equalled that of 3d63a15. The stages up to 6_shift
+  had the scripts and inputs of 3d63a15, whose flow built them from an empty
+  cache (runs/rebuild-final-repair.rst); the repair stage rebuilt that
+  commit's final database byte for byte, and the antenna stage put seven
+  diodes beside three cells (runs/antenna-stage.rst). A clean rebuild of
+  the next commit, aac16af, on another machine gave another database, whose
+  strict antenna check failed on an SRAM gate, so the release's verdict held
+  only for the cache it was judged on (runs/release-1.3.1.rst).
+* Release 1.2, commit 3d63a15 (runs/signoff-seventh.rst): the same verdict
+  and figures, and ``make antenna-strict`` failed on seven gate polygons at
+  three cells, the worst at 201.2 (201.2 at ``leaf_clock_gate_140_copy_4``,
+  200.5 at a buf_4 input, 200.2 at a scan flop of ``u_tab_b0``). Sign-off's
+  antenna check and OpenROAD's pass them. Closed in release 1.3 by the
+  antenna stage.
+* Commit b4cac3c (runs/signoff-sixth.rst) is not a release: its verdict was
+  not read, and its database rebuilt from an empty cache ended the final
+  stage with setup -1.280 ns at the slow corner and two load misses
+  (runs/rebuild-empty-cache.rst, where the miss was first read as
+  recovery). The path ran through strings of drive-1 fanout buffers that
+  design-rule repair makes on long nets, and the final stage never counted
+  setup. From 3d63a15 on, the final stage counts setup and recovery
+  misses, repairs setup on its own extraction (four resized cells took
+  -1.248 ns to met), times the clears in every mode and corner in each
+  round, and gives a driver that repair leaves over its limit the next
+  size (runs/rebuild-final-repair.rst).
+* Release 1.1, commit 08c8b0b (runs/signoff-fifth.rst): the same verdict;
+  ``make antenna-strict``, written after it, fails on its GDS too.
+* Release 1.0, commit 5de4732 (runs/signoff-fourth.rst): the verdict of
+  release 1.1, and the test-mode output check failed on its final netlist.

@@ -4,78 +4,62 @@ Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It 
 
 ![Indri-FEQ after routing: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the final database of commit eebe781 judged in runs/signoff-eighth.rst (`make picture`).
+The picture is the final database of release 1.3.1 (`make picture`).
 
 ## Targets and results
 
-Figures name the commit and run that gave them; runs/ holds the records. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. The final database is the one that the flow of commit eebe781 builds: its stages up to 6_shift have the same scripts and inputs as those of commit 3d63a15, whose flow built them from an empty cache (runs/rebuild-final-repair.rst); the repair stage rebuilt that commit's final database byte for byte, and the antenna stage then put seven diodes beside three cells (runs/antenna-stage.rst). Its whole sign-off from a clean checkout of eebe781 (runs/signoff-eighth.rst, release 1.3) gives the timing, clock and electrical figures below; every slack, clock, power and IR figure equals that of 3d63a15.
+Release 1.3.1 is commit 78be77c. Every figure below comes from its flow run from an empty build folder in a clean checkout and from the whole sign-off of that database (runs/release-1.3.1.rst), unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate.
 
-| target | specification | measured | commit, run |
-|---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS +0.045 ns (func, slow, u_pack.fill[5] to the enable of leaf_clock_gate_184; the lockup latch of chain 0 reads 0.000 ns, borrowing time), hold WNS +0.039 ns (shift, fast, u_regs.host_ready; func +0.095 ns), removal +0.100 ns, recovery +0.650 ns, egress output hold +0.171 ns, shift output setup +19.1 ns | eebe781, whole sign-off (runs/signoff-eighth.rst) |
-| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s decoded over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; signoff bench on every commit since |
-| flops behind clock gates | at least 90% | 97.4% on the final netlist | eebe781, `make gating-share` in `make signoff` |
-| clock insertion from the clk pad | at most 3.5 ns | 2.939 ns at the slow corner without derate (3.086 ns with both SDC derates); 4.219 ns on 6bd11e3 | eebe781, `make clock-tree` in `make signoff` |
-| clock skew | at most 0.7 ns | 0.530 ns at the slow corner without derate (0.797 ns with both SDC derates); 0.870 ns on 6bd11e3 | eebe781, `make clock-tree` |
-| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.197 ns, shift 0.504 ns, SPI 0.129 ns, TCK 0.181 ns; clock slew 50.6 ps (0.961 ns and 264.9 ps on 6bd11e3) | eebe781, sign-off clocks check |
-| idle standard-cell power | at most 15% of full load | 11.6% (4.360 of 37.429 mW, typical corner, with parasitics) | eebe781, `make power-figures` |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 34.1%, SRAMs 25.0% (SRAM figures are estimates) | eebe781, `make power-figures` |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.26% on VDD (3.09 mV) and 0.20% on VSS (2.43 mV) at the check's full load of 37.61 mW | eebe781, sign-off ir check |
-| core utilization | 53% of the placed design | 53.21% placed (55.91% routed, for information) | eebe781, `make utilization` |
-| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | 95f940d, floorplan |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,301 synthesized cells, about 41,000 without ABC buffers | eebe781, sign-off size check |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' item; every own check passes, `make antenna-strict` among them | eebe781, `make signoff` (runs/signoff-eighth.rst) |
+| target | specification | measured |
+|---|---|---|
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners (sign-off slack check, 63 of 63 items) |
+| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts (commit d30caaa, `test=peak`; the sign-off bench passes on every commit since) |
+| flops behind clock gates | at least 90% | 97.4% (`make gating-share`) |
+| clock insertion from the clk pad | at most 3.5 ns | 2.833 ns at the slow corner without derate, 2.975 ns with both SDC derates (`make clock-tree`) |
+| clock skew | at most 0.7 ns | 0.525 ns at the slow corner without derate, 0.782 ns with both SDC derates (`make clock-tree`) |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | sign-off clocks check, 27 of 27 items |
+| idle standard-cell power | at most 15% of full load | 11.4% (4.269 of 37.458 mW; `make power-figures`) |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 33.9%, SRAMs 25.0% (SRAM figures are estimates) |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | sign-off ir check at full load passes (figures in runs/release-1.3.1.rst) |
+| core utilization | 53% of the placed design | 53.21% placed (`make utilization`) |
+| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 |
+| size | about 32,000 cells (limit 96,000 synthesized) | about 51,000 synthesized cells, about 41,000 without ABC buffers (sign-off size check) |
+| antenna ratios | every gate within the kit's ratio | `make antenna-strict` fails on 2 gate polygons inside the SRAM of `u_snr1` at a ratio of 259.8 (signoff/pending) |
+| sign-off | SIGNOFF PASS at every level | not signed off: routing open on its 'tool:' row; see Status |
 
-Power at the typical corner on the final database of eebe781 (`make power-figures`, runs/signoff-eighth.rst; SRAM figures and totals rest on the SRAM Liberty tables and are estimates):
+Power at the typical corner with extracted parasitics (`make power-figures`). Each run's window is the bench's: idle is 100 us with the lines disabled, two lines and full load are 750 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
 
 | run | cells | SRAMs | pads | total | share of full load |
 |---|---|---|---|---|---|
-| idle | 4.360 mW | 0.008 mW | 3.598 mW | 7.965 mW | cells 11.6% |
-| two lines (0 and 5) | 12.773 mW | 5.413 mW | 6.105 mW | 24.290 mW | cells 34.1%, SRAMs 25.0% |
-| full load | 37.429 mW | 21.616 mW | 13.563 mW | 72.609 mW | - |
-| peak | 52.353 mW | 34.114 mW | 19.109 mW | 105.576 mW | cells 140%, SRAMs 158% |
+| idle | 4.269 mW | 0.008 mW | 3.598 mW | 7.875 mW | cells 11.4% |
+| two lines (0 and 5) | 12.713 mW | 5.413 mW | 5.932 mW | 24.058 mW | cells 33.9%, SRAMs 25.0% |
+| full load | 37.458 mW | 21.616 mW | 12.945 mW | 72.019 mW | - |
 
-Idle cell power is 11.6% of full load against 7.7% on 6bd11e3 (2.765 mW then); `make power-breakdown` finds three quarters of the idle run's 4.360 mW in clock distribution that runs whatever the enables: the link clock tree (1.463 mW), the core distribution above the root gates (1.237 mW), the clock repeaters (0.536 mW) and the trunk (0.106 mW), all built from buf_16 cells (doc/specification.rst, Power).
+The sign-off power and IR checks use the workload run's full-load window and add each SRAM type's counted clock-pin energy (`[power]` in signoff/indri_feq.toml); the timer's own macro figure stays in, which errs high by about 4.7 mW.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of commit eebe781 from a clean checkout (runs/signoff-eighth.rst, release 1.3) ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`. Its one open item is the routing check's top-layer item, a 'tool:' row in signoff/pending (below); DRC (0 violations, 4,998 s), LVS (26 of 26), IR, slack (63 of 63), clocks (27 of 27) and electrical (28 of 28) pass. Every own check on the final netlist passes, `make antenna-strict` among them.
-
-The RTL was frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason from the sign-off report in its commit, and `make func-equivalence` proves the functional mode unchanged.
+The design is **not signed off**. Release 1.3.1's database was built twice from empty build folders, and both builds gave the same netlist and DEF at every stage (runs/stage-digests.txt, `make digests`). Its whole sign-off from the clean checkout is recorded in runs/release-1.3.1.rst. Two items stand in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 61,630 routed nets on Metal5 and below), and `make antenna-strict`, which fails on two gate polygons inside one SRAM. Every other own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios and test-mode outputs.
 
 What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
-* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught over all modules, 17 of 20 in control logic; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (7 min 5 s on a clean clone of b8d4e69 with an empty HOME, passed).
-* The flow runs from synthesis to a filled GDS with a seal ring, and `make` rebuilds it from a clean checkout: 1 h 55 min on 8 threads from an empty cache on this machine for the flow of 3d63a15 (runs/rebuild-final-repair.rst); the flow of eebe781 adds the repair stage's GDS (404 s) and the antenna stage (1,500 s), and was run from the 6_repair stage on (runs/antenna-stage.rst), not from an empty cache. The clock trees are built by script, level by level, to the budget in doc/specification.rst (runs/clock-tree-scripted.rst); the link ports get fixed delay chains sized one corner at a time; removal and recovery get a repair step of their own; the shift mode is repaired again on the routed extraction; the repair stage moves the leaf clock gates' test enable to scan enable and repairs the asynchronous clears, design rules, setup where it misses and hold on its own extraction, until a round changes nothing; and the antenna stage runs the strict antenna check on the repair stage's GDS and puts a diode beside each cell that it names.
+* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (10 min 18 s on a clean clone of cbb80a8 with an empty HOME, passed, on a loaded machine).
+* The RTL is frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason in its commit, and `make func-equivalence` proves the functional mode unchanged.
+* The flow runs from synthesis to a filled GDS with a seal ring in 2 h 25 min on 8 threads from an empty build folder, and repeats: two such builds of commit 78be77c gave the same netlist and DEF at every stage.
 
-Closed since b4cac3c: the rebuild of that commit from an empty cache ended its final stage with setup -1.280 ns at the slow corner and two load misses (runs/rebuild-empty-cache.rst, where the miss was first read as recovery). The path runs through strings of drive-1 fanout buffers that design-rule repair makes on long nets (`fanout15534` among them in both builds; in the build of 3d63a15 the second ECO round left setup at -1.246 ns), and the final stage never counted setup. The final stage (the repair stage since eebe781, flow/repair.tcl) now counts setup and recovery misses, repairs setup on its own extraction (four resized cells took -1.248 ns to met), times the clears in every mode and corner in each round, and gives a driver that repair leaves over its limit the next size; on the database of 3d63a15 it ended with no miss after three rounds (runs/rebuild-final-repair.rst). The open items stand in one list, signoff/pending, since sign-off now stops when tb/pending exists beside it.
+Open, and weaknesses found and left:
 
-Closed since 3d63a15: `make antenna-strict` failed on that commit's final GDS on seven gate polygons at three cells, just over the antenna ratio of 200 before their diode is joined (201.2 at `leaf_clock_gate_140_copy_4`, 200.5 at a buf_4 input, 200.2 at a scan flop of `u_tab_b0`), which sign-off's antenna check and OpenROAD's pass. The antenna stage (flow/antenna.tcl) now runs that check on the repair stage's GDS and puts a diode on each signal input but the clock of each cell that holds such a gate: seven diodes on seven nets, routed with 0 violations (runs/antenna-stage.rst). The check passes on the final GDS of eebe781 (runs/signoff-eighth.rst).
+* `make antenna-strict`: two gate polygons inside the SRAM of `u_snr1` read 259.8 (188.1 of it on Metal4, with no diode joined). The antenna stage diodes an SRAM's inputs nearest to the gate along the pin edge (`A_ADDR[6]` and `A_BIST_ADDR[6]` here), and those are not the gate's net. It cleared the other four SRAM polygons (`u_surv`) and a standard cell's; an SRAM's internal gate cannot yet be mapped to its pin. The same happened on another machine's build of aac16af at `u_delay`.
+* The routing check's 'tool:' row, as above.
+* The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it. The clock tree stage no longer mirrors, since there it did not repeat.
+* ECO repair estimates the nets that it makes from placement; global-route estimates stopped on saved guides that do not reach every pin (RSZ-0074).
+* The sign-off's macro power counts the timer's own clock-pin share twice (about 4.7 mW, high).
+* The recovery branch of the clear repair has run only on placement parasitics.
+* Full-load cell power is 37.458 mW, 0.03 mW above release 1.3's.
+* Seven mutants survive; none changes the chip's pins in the bench's runs (runs/mutants-second.rst).
 
-Open:
-
-* The routing check counts the pads' and bond pads' own TopMetal2 pins as signals above Metal5 (a 'tool:' row in signoff/pending, tried again with signoff 1.6d on the final databases of 5de4732, 08c8b0b, b4cac3c, 3d63a15 (twice, the second time after the command's closing notes were corrected; runs/antenna-stage.rst) and eebe781, with the same 46 nets); `make routing-layers` stands in and finds every routed wire of the final database on Metal5 and below (61,410 nets on eebe781).
-* The chip has about 41,000 cells against the planned 32,000 (ACS_UNITS is at its smallest legal value, 4).
-
-Weaknesses found and left in this database:
-
-* Repair inside the ECO stages times the nets that it has just made without parasitics: the session holds an extraction and no estimate, so the resizer falls back to wire load models (EST-0027). The second ECO round's setup repair read -0.735 ns where its reroute then found -1.246 ns (runs/rebuild-final-repair.rst); the final stage's rounds, which repair on their own extraction, closed it. The setup repair that commit 3d63a15 added to the second ECO round gained nothing for that reason and stays in the flow.
-* The stage inputs of 5_eco and 6_clear leave out the shift and bist constraints that flow/io_delay.tcl reads, so a change to those two files alone does not redo them (the repair stage's inputs name them since eebe781). Adding them redoes every stage from 5_eco on; it was left for the next rebuild. The antenna stage's branch for a GDS with no gate over the limit writes the repair stage's views under its own name with the same six lines as the repair stage's branch without a repair; a shared procedure in flow/eco_round.tcl would also redo every stage from 5_eco on, and waits for the same rebuild.
-* The antenna stage puts a diode on every signal input but the clock of a cell that the strict check names, since the check gives a gate polygon and not the pin; on eebe781 that put diodes on one flop's reset and scan enable nets too, whose whole nets were rerouted. A diode on the pin nearest to the polygon alone was not tried.
-* The recovery branch of the clear repair, which mends every slow stage of a path in one round, has run only on placement parasitics; no recovery endpoint came under its margin in the routed stages of 3d63a15.
-* The leaf clock gates' test enable is moved in the repair stage, not joined to `scan_en` in the floorplan stage, where it belongs at the next rebuild from the floorplan.
-* Seven mutants survive; none changes the chip's pins in the bench's runs, one is equivalent, and two would show only with a faulty macro (runs/mutants-second.rst).
-
-## Release
-
-Release 1.3 is commit eebe781, the commit of the whole sign-off in runs/signoff-eighth.rst, on the final database that the flow of that commit builds (runs/antenna-stage.rst). **The chip is not signed off**: that run's verdict cannot be SIGNOFF PASS while signoff/pending holds a row, and `signoff run signoff/indri_feq.toml --release` was not run, since the release bars allow no open item. The one miss of that run:
-
-* routing, top_layer: 46 pad-ring nets counted above Metal5 through the pads' and bond pads' own TopMetal2 pins ('tool:' row); `make routing-layers` finds all 61,410 routed nets on Metal5 and below.
-
-Every other check of that run passed (28), and every own check on the final netlist, `make antenna-strict` among them. The commits after eebe781 change records, documents and signoff/pending (the antenna-strict row, under which nothing failed on this database, was taken out); the README's figures are those of that run.
-
-Release 1.2 (commit 3d63a15, runs/signoff-seventh.rst) had the same verdict and the same figures, and failed `make antenna-strict` on seven gate polygons, the worst at 201.2. Release 1.1 (commit 08c8b0b, runs/signoff-fifth.rst) had the same verdict; `make antenna-strict`, written after it, fails on its GDS too. Commit b4cac3c (runs/signoff-sixth.rst) is not a release: its verdict was not read, and its database rebuilt from an empty cache misses setup and two load limits. Release 1.0 (commit 5de4732, runs/signoff-fourth.rst) had the verdict of release 1.1 but failed the test-mode output check on its final netlist.
+The history of releases 1.0 to 1.3 is in runs/README.rst.
 
 ## Using the repository
 
@@ -103,8 +87,10 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make views` | timing models for each corner, the abstract, netlist, SDC and SPEF of the final database |
 | `make signoff` | the whole `signoff run` and the project's own checks on the final netlist (scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs); use `make -k signoff` to see both |
 | `make function` | signoff's lock, design, bench, coverage and mutant checks, which CI runs |
+| `make digests` | the MD5 of each stage's netlist and DEF against the release build's list in runs/stage-digests.txt |
 
-Build results go to `build/`, which may be a link to a cache folder. The layout stages are 1_synth, 2_floorplan, 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears, then fill and extraction), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_repair (the leaf clock gates' test enable moved to scan enable, delay cells on shift-mode hold misses, then up to four rounds of removal and recovery repair in every mode and corner, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction), 6_repair_gds (its GDS), 6_final (the strict antenna check of `make antenna-strict` on that GDS, a diode beside each cell that holds a gate over the ratio of 200, the route of those nets and the extraction) and 6_gds (seal ring, metal fill and the final GDS).
+Build results go to `build/`, which may be a link to a cache folder. A stage is redone when the content of its script or inputs changes, and every stage runs on eight threads whatever `NUM_CORES` says. Two builds of release 1.3.1 from empty build folders gave the same netlist and DEF at every stage (runs/release-1.3.1.rst); `make digests` compares another build with them. The layout stages are 1_synth, 2_floorplan (the leaf clock gates' test enable joined to scan enable), 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_repair (delay cells on shift-mode hold misses, then up to four rounds of clear, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction), 6_repair_gds (its GDS), 6_final (the strict antenna check of `make antenna-strict` on that GDS, a diode beside each gate pin that it finds over the ratio of 200, the route of those nets and the extraction) and 6_gds (seal ring, metal fill and the final GDS). The ECO stages read each extraction and estimate the nets that their repair makes from placement.
+
 
 ## Repository
 
@@ -118,4 +104,4 @@ Build results go to `build/`, which may be a link to a cache folder. The layout 
 | `constraints/` | SDC for the func, shift and bist modes |
 | `flow/` | ORFS synthesis settings and the Tcl stages after it |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `runs/` | runs table and records, report excerpts, layout picture |
+| `runs/` | runs table, release history and records, report excerpts, stage digests, layout picture |
