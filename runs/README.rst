@@ -119,7 +119,8 @@ antenna stage from the       eebe781 final DB     0.000   0.00     0.095  0     
 whole sign-off, release 1.3  eebe781 sign-off     0.045   0.00     0.039  -        0     53.21%,       signoff-eighth.rst
                                                                                          SIGNOFF OPEN;
                                                                                          strict
-                                                                                         antenna passes
+                                                                                         antenna
+                                                                                         passes
 second run of each stage on  eebe781 each stage    -       -        -      -        -     4_cts         release-1.3.1.rst
   the cached input                                                                       differs:
                                                                                          repeater
@@ -129,9 +130,9 @@ two empty-cache builds       14e8bab 4_cts        -       -        -      -     
                                                                                          mirrored
                                                                                          otherwise
 two empty-cache builds       bc610f8 5_route      -       -        -      0        0     same netlist  release-1.3.1.rst
-                                                                                         and DEF; 5_eco
-                                                                                         stopped
-                                                                                         EST-0104
+                                                                                         and DEF;
+                                                                                         5_eco stopped
+                                                                                         on EST-0104
 sign-off power and IR, full  eebe781 sign-off     -       -        -      -        -     77.19 mW,     release-1.3.1.rst
   load window, macro_mw                                                                  IR 0.518%
 two empty-cache builds,      78be77c all stages   0.000   0.00     0.047  -        0     same digests  release-1.3.1.rst
@@ -146,12 +147,12 @@ clock tree trials t1, t2     78be77c 4_cts        -       -        -      -     
 Releases
 ========
 
+Each release is the commit of a whole sign-off, on the final database that
+the flow of that commit builds. None is signed off.
+
 * Release 1.3.1, commit 78be77c (runs/release-1.3.1.rst): two builds
   from empty build folders gave the same database; ``make antenna-strict``
   fails on two SRAM gate polygons.
-
-Each release is the commit of a whole sign-off, on the final database that
-the flow of that commit builds. None is signed off.
 
 * Release 1.3, commit eebe781 (runs/signoff-eighth.rst): SIGNOFF OPEN, 28
   checks passed, routing open on its 'tool:' row (46 pad-ring nets counted
