@@ -178,20 +178,28 @@ standard cell's were cleared. The item stands in signoff/pending.
 Sign-off
 --------
 
-The whole sign-off of that database (signoff 1.6d, ``--record``) had
-reported every check but DRC when this record was first written::
+The whole sign-off of that database (signoff 1.6d, ``--record``, 12,893 s
+for the flow, sign-off and own checks together)::
 
+    PASS  drc          3 of 3 items passed, 4198 s
     PASS  lvs          26 of 26 items passed, 1933 s
-    PASS  slack        63 of 63 items passed
-    PASS  clocks       27 of 27 items passed
-    PASS  electrical   28 of 28 items passed
-    PASS  power        5 of 5 items passed
-    PASS  ir           2 of 2 items passed
     OPEN  routing      5 of 6 items passed
+    SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-and lock, design, size, bench, structure, antenna, placement, crossings,
-parasitics, equiv, coverage, corners, grid, constrained, exceptions, sdc,
-macros, gatesim, mutants and rtl passed. DRC was still running.
+The routing item is the pads' TopMetal2 pins on 46 pad-ring nets, its
+'tool:' row in signoff/pending. Figures of report.json: setup WNS 0.000
+ns (the lockup latch of chain 0, which borrows), hold +0.052 ns (func and
+shift, fast, ``u_bm.tone_x`` to ``u_slicer.record_point_q[8]``/SCD),
+removal +0.059 ns (shift, fast), recovery +0.680 ns (shift, slow), egress
+output hold +0.172 ns, link_clk port skew 0.219 ns, shift port skew 0.645
+ns, clock slew 48.0 ps, DRC 0, router violations 0, 51,301 synthesized
+cells. Power and IR at full load::
+
+    power_mw 76.601 (macros 26.100, pads 12.945)
+    drop/VDD 0.5265 % (at most 1.6), 6.32 mV at clock_ungated_root_head
+    drop/VSS 0.40008 % (at most 1.6), 4.8 mV at u_core.u_gate_trellis.u_cell_dist_1
+
+runs/signoff.csv is that run's record.
 
 Before and after
 ----------------
@@ -206,7 +214,14 @@ routed nets on Metal5 and below       61,410                61,630
 idle cell power                       4.360 mW (11.6%)      4.269 mW (11.4%)
 full-load cell power                  37.429 mW             37.458 mW
 two-line cells, SRAMs                 34.1%, 25.0%          33.9%, 25.0%
-sign-off power (window)               37.61 mW (whole run)  full-load window
+sign-off power, IR on VDD             37.61 mW, 0.258%      76.60 mW, 0.527%
+                                      (whole run)           (full-load window)
+setup, hold WNS                       0.000, +0.039 ns      0.000, +0.052 ns
+link_clk, shift port skew             0.197, 0.504 ns       0.219, 0.645 ns
+clock slew                            50.6 ps               48.0 ps
+DRC, LVS                              0, 26 of 26           0, 26 of 26
+verdict                               SIGNOFF OPEN          SIGNOFF OPEN
+                                      (routing)             (routing)
 strict antenna check                  pass (7 diodes)       fail, 2 SRAM polygons
                                                             (7 diodes)
 flow from an empty cache              1 h 55 min + 32 min   2 h 25 min

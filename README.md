@@ -12,20 +12,20 @@ Release 1.3.1 is commit 78be77c. Every figure below comes from its flow run from
 
 | target | specification | measured |
 |---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners (sign-off slack check, 63 of 63 items) |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (the lockup latch of chain 0, borrowing time), hold WNS +0.052 ns (func and shift, fast), removal +0.059 ns, recovery +0.680 ns, egress output hold +0.172 ns (sign-off slack check, 63 of 63 items) |
 | full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts (commit d30caaa, `test=peak`; the sign-off bench passes on every commit since) |
 | flops behind clock gates | at least 90% | 97.4% (`make gating-share`) |
 | clock insertion from the clk pad | at most 3.5 ns | 2.833 ns at the slow corner without derate, 2.975 ns with both SDC derates (`make clock-tree`) |
 | clock skew | at most 0.7 ns | 0.525 ns at the slow corner without derate, 0.782 ns with both SDC derates (`make clock-tree`) |
-| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | sign-off clocks check, 27 of 27 items |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.219 ns, shift 0.645 ns; clock slew 48.0 ps (sign-off clocks check, 27 of 27 items) |
 | idle standard-cell power | at most 15% of full load | 11.4% (4.269 of 37.458 mW; `make power-figures`) |
 | two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 33.9%, SRAMs 25.0% (SRAM figures are estimates) |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | sign-off ir check at full load passes (figures in runs/release-1.3.1.rst) |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.527% on VDD (6.32 mV) and 0.400% on VSS (4.80 mV) at full load, 76.60 mW with 26.10 mW in the macros and the pads' 12.94 mW left out of the drop (sign-off ir check) |
 | core utilization | 53% of the placed design | 53.21% placed (`make utilization`) |
 | outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 |
 | size | about 32,000 cells (limit 96,000 synthesized) | about 51,000 synthesized cells, about 41,000 without ABC buffers (sign-off size check) |
 | antenna ratios | every gate within the kit's ratio | `make antenna-strict` fails on 2 gate polygons inside the SRAM of `u_snr1` at a ratio of 259.8 (signoff/pending) |
-| sign-off | SIGNOFF PASS at every level | not signed off: routing open on its 'tool:' row; see Status |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row; `make antenna-strict` fails (see Status) |
 
 Power at the typical corner with extracted parasitics (`make power-figures`). Each run's window is the bench's: idle is 100 us with the lines disabled, two lines and full load are 750 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
 
@@ -39,7 +39,7 @@ The sign-off power and IR checks use the workload run's full-load window and add
 
 ## Status
 
-The design is **not signed off**. Release 1.3.1's database was built twice from empty build folders, and both builds gave the same netlist and DEF at every stage (runs/stage-digests.txt, `make digests`). Its whole sign-off from the clean checkout is recorded in runs/release-1.3.1.rst. Two items stand in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 61,630 routed nets on Metal5 and below), and `make antenna-strict`, which fails on two gate polygons inside one SRAM. Every other own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios and test-mode outputs.
+The design is **not signed off**. Release 1.3.1's database was built twice from empty build folders, and both builds gave the same netlist and DEF at every stage (runs/stage-digests.txt, `make digests`). Its whole sign-off from the clean checkout ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (4,198 s) and LVS 26 of 26 (runs/release-1.3.1.rst). Two items stand in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 61,630 routed nets on Metal5 and below), and `make antenna-strict`, which fails on two gate polygons inside one SRAM. Every other own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios and test-mode outputs.
 
 What stands:
 
