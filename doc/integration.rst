@@ -8,16 +8,13 @@ clock of 103 MHz. These notes give what chip and board integration need
 from it: pins, supplies, clocks, port timing, test, power and the hand-off
 views.
 
-Every figure below comes from the final database of commit eebe781
-(release 1.3), unless it names another commit, and names the run that gave
-it; runs/signoff-eighth.rst records that commit's whole sign-off from a
-clean checkout. That database is the one of commit 3d63a15 (release 1.2,
-runs/signoff-seventh.rst) with seven antenna diodes added
-(runs/antenna-stage.rst), and every timing, power and IR figure below
-reads the same on both. runs/signoff-fifth.rst records the sign-off of
-release 1.1 (commit 08c8b0b).
-The README's release section gives their verdicts. The misses and estimates that
-integration must know of are listed at the end.
+Sign-off, power, IR and the misses below come from the final database of
+release 1.3.1 (commit 78be77c), which two builds from empty build folders
+gave alike, and its whole sign-off (runs/release-1.3.1.rst). Other figures
+come from the final database of release 1.3 (commit eebe781,
+runs/signoff-eighth.rst), whose clock trees, port chains and pads are built
+by the same scripts, and name the commit that gave them. The misses and
+estimates that integration must know of are listed at the end.
 
 Pinout
 ------
@@ -333,30 +330,24 @@ The peak run sends back-to-back bursts at the link rate and decodes
 ``eg_clk`` forwarding the link clock into 5 pF.
 
 Static IR drop comes from the sign-off command's ir check alone, which
-drops the power of its own full-load run onto the grid from the supply
-pads. On commit eebe781 (runs/signoff-eighth.rst) that run drew
-37.61 mW, of which 8.75 mW in the pads, whose current it leaves out, and
-1.89 mW in the macros. The limit is 2% at 1.25 times full-load power, and
-1.6% in the sign-off run at full load.
+drops the power of the workload run's full-load window onto the grid from
+the supply pads, with each SRAM's clock-pin energy counted by the state of
+its enables (signoff/indri_feq.toml). On release 1.3.1 that power is
+76.60 mW, 26.10 mW of it in the macros and 12.94 mW in the pads, whose
+current the check leaves out. The limit is 2% at 1.25 times full-load
+power, and 1.6% in the sign-off run at full load.
 
 ========================================= ============ ============ =========
 load                                      VDD          VSS          limit
 ========================================= ============ ============ =========
-sign-off ir check, full load              0.258%       0.203%       1.6%
-                                          (3.09 mV)    (2.43 mV)
-1.25 x the check's load                   0.322%       0.253%       2%
-1.25 x full load (estimate)               0.659%       0.519%       2%
-                                          (7.91 mV)    (6.22 mV)
-peak run (estimate)                       0.772%       0.607%
+sign-off ir check, full load              0.527%       0.400%       1.6%
+                                          (6.32 mV)    (4.80 mV)
+1.25 x full load (scaled)                 0.659%       0.500%       2%
 ========================================= ============ ============ =========
 
-The check's power run counts far less SRAM clock energy than our own
-(1.89 mW for the macros against 21.6 mW). The last two rows therefore scale
-the check's drop by the ratio of our core power (cells and SRAMs, 59.05 mW
-at full load and 86.47 mW at peak) to the check's (28.86 mW). Static drop
-is linear in the currents, but the scaled figures assume that the current
-keeps the check's distribution over the die, so they are estimates. Every
-figure stays below 40% of the 2% limit.
+Static drop is linear in the currents, so the second row is the first
+scaled. The macro figure counts the timer's own share of the clock pins
+twice, about 4.7 mW, which errs high.
 
 Hand-off views
 --------------
@@ -415,20 +406,17 @@ Misses and estimates
 --------------------
 
 Every timing, clock and electrical item of sign-off passes on the final
-database, and so do DRC and LVS (runs/signoff-eighth.rst). The worst
-margins there are setup +0.045 ns (func, slow corner, ``u_pack.fill[5]``
-to the enable of ``leaf_clock_gate_184``), hold +0.039 ns (shift, fast
-corner, ``u_regs.host_ready``; func +0.095 ns at a BIST address pin of
-``u_tab_b0``), removal +0.100 ns (shift, fast), egress output hold
-+0.171 ns (fast) and shift-mode setup +0.108 ns (slow). The strict antenna
-check (``make antenna-strict``) passes on the final GDS. On commit 3d63a15
-it failed on seven gate polygons at three cells, just over the ratio of
-200, which the kit's antenna deck and sign-off pass; the antenna stage now
-puts a diode beside each cell that it names (runs/antenna-stage.rst). The
-diodes stand on the nets of one leaf clock gate, one buffer and one scan
-flop of ``u_tab_b0``, that flop's reset and scan enable among them. What
-stays open or short:
+database of release 1.3.1, and so do DRC and LVS (runs/release-1.3.1.rst).
+The worst margins there are setup 0.000 ns at the lockup latch of chain 0,
+which borrows time, hold +0.052 ns (func and shift, fast corner), removal
++0.059 ns (shift, fast), recovery +0.680 ns (shift, slow) and egress output
+hold +0.172 ns (fast). What stays open or short:
 
+* The strict antenna check (``make antenna-strict``) fails on two gate
+  polygons inside the SRAM of ``u_snr1`` at a cumulative ratio of 259.8,
+  against 200. The kit's antenna deck and sign-off pass them. The antenna
+  stage diodes an SRAM's inputs nearest to the gate, and here those are
+  not on the gate's net (signoff/pending).
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as
   signals above Metal5. This is an item of the sign-off command ('tool:' in
   signoff/pending); ``make routing-layers`` finds every routed net on Metal5
@@ -438,8 +426,7 @@ What rests on estimates or was not run:
 
 * SRAM power and every total that contains it rest on the kit's Liberty
   power tables.
-* The IR drop at 1.25 times our full-load power and at peak is the check's
-  drop scaled by power.
+* The IR drop at 1.25 times full-load power is the check's drop scaled.
 * The corner SPEF files are the typical extraction with scaled capacitance,
   not extractions of their own.
 * The egress figures leave out on-chip variation, and the board's trace

@@ -536,7 +536,7 @@ Power
 -----
 
 Power at the typical corner (1.20 V, 25 C) on the final database of commit
-eebe781 with its extracted parasitics, from the bench's own activity in each
+eebe781 (release 1.3) with its extracted parasitics, from the bench's own activity in each
 run's power window (``make power-figures``). SRAM figures rest on the SRAM
 Liberty power tables and are estimates, and so are the totals; pads draw
 from the I/O supply.
@@ -578,14 +578,14 @@ commit 6bd11e3 was not broken down this way, so the rise is not
 apportioned between the groups. The units' own logic draws about 0.45 mW,
 0.30 mW of it in the ingress and egress logic on the link side.
 
-Static IR drop at full load, from the sign-off ir check of the same commit
-(runs/signoff-seventh.rst), is 0.258% on VDD (3.09 mV) and 0.203% on VSS
-(2.43 mV) against the 1.6% that the 2% at 1.25 times full load allows;
-scaled to 1.25 times, 0.322% and 0.253%. That check's own power run
-(37.61 mW, 8.75 mW of it in the pads) counts less SRAM clock energy than
-the bench's full load (1.89 mW of macros against 21.6 mW); scaled by the
-ratio of core power, 59.05 mW against 28.86 mW, 1.25 times the bench's full
-load gives an estimated 0.659% on VDD and 0.519% on VSS.
+Static IR drop at full load, from the sign-off ir check of release 1.3.1
+(runs/release-1.3.1.rst), is 0.527% on VDD (6.32 mV) and 0.400% on VSS
+(4.80 mV) against the 1.6% that the 2% at 1.25 times full load allows;
+scaled to 1.25 times, 0.659% and 0.500%. The check's power run takes the
+workload's 750 us full-load window and adds each SRAM type's clock-pin
+energy as the power model counts it (76.60 mW, 26.10 mW in the macros),
+since the timer weighs a macro clock pin's states by each enable's duty as
+if they were independent.
 
 Test
 ----
