@@ -26,6 +26,8 @@ BIST stuck bits           each macro logs its own injected stuck bit    bist-net
 hand-off views            every view of make views exists and loads     views-check, views-check-bad
 strict antenna ratios     no gate over the antenna ratio before its     antenna-strict,
                           diode is joined                               antenna-strict-bad
+stage digests             every stage's netlist and DEF equal the       digests, digests-bad
+                          release build's (runs/stage-digests.txt)
 ========================= ============================================= ==========================
 
 ``make power-figures`` and ``make egress-timing`` print the power table and

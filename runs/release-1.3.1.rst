@@ -199,7 +199,9 @@ cells. Power and IR at full load::
     drop/VDD 0.5265 % (at most 1.6), 6.32 mV at clock_ungated_root_head
     drop/VSS 0.40008 % (at most 1.6), 4.8 mV at u_core.u_gate_trellis.u_cell_dist_1
 
-runs/signoff.csv is that run's record.
+runs/signoff.csv is that run's record. On the same database ``make views
+views-check egress-timing`` passed, and ``make digests-bad`` failed as it
+must (``DIGESTS DIFFER from tests/cases/stage_digests_other.txt``).
 
 Before and after
 ----------------
