@@ -44,7 +44,7 @@ The design is **not signed off**. Release 1.3.1's database was built twice from 
 What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
-* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (10 min 18 s on a clean clone of cbb80a8 with an empty HOME, passed, on a loaded machine).
+* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (6 min 52 s on a clean clone of 97cc1b3 with an empty HOME, passed).
 * The RTL is frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason in its commit, and `make func-equivalence` proves the functional mode unchanged.
 * The flow runs from synthesis to a filled GDS with a seal ring in 2 h 25 min on 8 threads from an empty build folder, and repeats: two such builds of commit 78be77c gave the same netlist and DEF at every stage.
 
@@ -59,7 +59,7 @@ Open, and weaknesses found and left:
 * Full-load cell power is 37.458 mW, 0.03 mW above release 1.3's.
 * Seven mutants survive; none changes the chip's pins in the bench's runs (runs/mutants-second.rst).
 
-The history of releases 1.0 to 1.3 is in runs/README.rst.
+The commits after 78be77c change records, documents, signoff/pending and the clock tree trial scripts in tests/clock_tree; the flow, constraints, RTL and sign-off configuration are those of 78be77c. The history of releases 1.0 to 1.3 is in runs/README.rst.
 
 ## Using the repository
 
