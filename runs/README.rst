@@ -135,6 +135,12 @@ two empty-cache builds       bc610f8 5_route      -       -        -      0     
                                                                                          on EST-0104
 sign-off power and IR, full  eebe781 sign-off     -       -        -      -        -     77.19 mW,     release-1.3.1.rst
   load window, macro_mw                                                                  IR 0.518%
+ECO parasitics from global   bc610f8 5_eco        -       -        -      -        -     RSZ-0074;     release-1.3.1.rst
+  routes and from placement                                                              placement
+                                                                                         source runs
+antenna stage, pin choice,   78be77c GDS          -       -        -      -        0     3 diodes,     release-1.3.1.rst
+  on release 1.3's repair                                                                strict check
+  database                                                                               passes
 two empty-cache builds,      78be77c all stages   0.000   0.00     0.047  -        0     same digests  release-1.3.1.rst
   release 1.3.1                                                                          at every
                                                                                          stage; strict

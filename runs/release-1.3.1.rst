@@ -37,7 +37,7 @@ thread; two runs on this machine agreed, but two empty-cache builds of
 commit 14e8bab still differed in three mirrored cells (23,902 and 23,903),
 so commit bc610f8 leaves mirroring out of the clock tree stage. The place
 stage keeps it, on one thread; its result was the same in every run made
-(twice at eight threads on the earlier floorplan, four times at one thread).
+(twice at eight threads on the earlier floorplan, six times at one thread).
 
 Other changes in the same rebuild
 ---------------------------------

@@ -10,24 +10,24 @@ The picture is the final database of release 1.3.1 (`make picture`).
 
 Release 1.3.1 is commit 78be77c. Every figure below comes from its flow run from an empty build folder in a clean checkout and from the whole sign-off of that database (runs/release-1.3.1.rst), unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate.
 
-| target | specification | measured |
-|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (the lockup latch of chain 0, borrowing time), hold WNS +0.052 ns (func and shift, fast), removal +0.059 ns, recovery +0.680 ns, egress output hold +0.172 ns (sign-off slack check, 63 of 63 items) |
-| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts (commit d30caaa, `test=peak`; the sign-off bench passes on every commit since) |
-| flops behind clock gates | at least 90% | 97.4% (`make gating-share`) |
-| clock insertion from the clk pad | at most 3.5 ns | 2.833 ns at the slow corner without derate, 2.975 ns with both SDC derates (`make clock-tree`) |
-| clock skew | at most 0.7 ns | 0.525 ns at the slow corner without derate, 0.782 ns with both SDC derates (`make clock-tree`) |
-| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.219 ns, shift 0.645 ns; clock slew 48.0 ps (sign-off clocks check, 27 of 27 items) |
-| idle standard-cell power | at most 15% of full load | 11.4% (4.269 of 37.458 mW; `make power-figures`) |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 33.9%, SRAMs 25.0% (SRAM figures are estimates) |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.527% on VDD (6.32 mV) and 0.400% on VSS (4.80 mV) at full load, 76.60 mW with 26.10 mW in the macros and the pads' 12.94 mW left out of the drop (sign-off ir check) |
-| core utilization | 53% of the placed design | 53.21% placed (`make utilization`) |
-| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 |
-| size | about 32,000 cells (limit 96,000 synthesized) | about 51,000 synthesized cells, about 41,000 without ABC buffers (sign-off size check) |
-| antenna ratios | every gate within the kit's ratio | `make antenna-strict` fails on 2 gate polygons inside the SRAM of `u_snr1` at a ratio of 259.8 (signoff/pending) |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row; `make antenna-strict` fails (see Status) |
+| target | specification | measured | commit, run |
+|---|---|---|---|
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (the lockup latch of chain 0, borrowing time), hold WNS +0.052 ns (func and shift, fast), removal +0.059 ns, recovery +0.680 ns, egress output hold +0.172 ns (slack check, 63 of 63 items) | 78be77c, whole sign-off (runs/release-1.3.1.rst) |
+| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; the sign-off bench passes on every commit since, 78be77c among them |
+| flops behind clock gates | at least 90% | 97.4% | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make gating-share` |
+| clock insertion from the clk pad | at most 3.5 ns | 2.833 ns at the slow corner without derate, 2.975 ns with both SDC derates | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make clock-tree` |
+| clock skew | at most 0.7 ns | 0.525 ns at the slow corner without derate, 0.782 ns with both SDC derates | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make clock-tree` |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.219 ns, shift 0.645 ns; clock slew 48.0 ps (clocks check, 27 of 27 items) | 78be77c, whole sign-off (runs/release-1.3.1.rst) |
+| idle standard-cell power | at most 15% of full load | 11.4% (4.269 of 37.458 mW) | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make power-ratios` |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 33.9%, SRAMs 25.0% (SRAM figures are estimates) | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make power-ratios` |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.527% on VDD (6.32 mV) and 0.400% on VSS (4.80 mV) at full load, 76.60 mW with 26.10 mW in the macros and the pads' 12.94 mW left out of the drop; 0.659% scaled to 1.25 times | 78be77c, whole sign-off (runs/release-1.3.1.rst), ir check |
+| core utilization | 53% of the placed design | 53.21% placed | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make utilization` |
+| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | 78be77c, floorplan stage |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,301 synthesized cells, 40,443 logic cells | 78be77c, whole sign-off (runs/release-1.3.1.rst), size check |
+| antenna ratios | every gate within the kit's ratio | `make antenna-strict` fails on 2 gate polygons inside the SRAM of `u_snr1` at a ratio of 259.8 (signoff/pending) | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst) |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row | 78be77c, whole sign-off (runs/release-1.3.1.rst) |
 
-Power at the typical corner with extracted parasitics (`make power-figures`). Each run's window is the bench's: idle is 100 us with the lines disabled, two lines and full load are 750 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
+Power at the typical corner with extracted parasitics, from `make power-ratios` in the own checks of 78be77c (runs/release-1.3.1.rst); the peak run of `make power-figures` was not run on this release. Each run's window is the bench's: idle is 100 us with the lines disabled, two lines and full load are 750 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
 
 | run | cells | SRAMs | pads | total | share of full load |
 |---|---|---|---|---|---|
