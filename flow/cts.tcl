@@ -25,7 +25,9 @@ proc setting {name default} {
 set trunk_spacing [expr {[setting TRUNK_SPACING 600] * $dbu}]
 set trunk_width [setting TRUNK_WIDTH 2]
 set group_size [setting GROUP_SIZE 64]
-set group_span [expr {[setting GROUP_SPAN 100] * $dbu}]
+# A span of 200 um takes the leaf-gate copies from 598 to 172 against 100 um, with clock slew at
+# the sinks under 75 ps on the estimate (runs/clock-power-trials.rst).
+set group_span [expr {[setting GROUP_SPAN 200] * $dbu}]
 set leaf_size 8
 set fanout 8
 
@@ -37,6 +39,19 @@ set reach [expr {500 * $dbu}]
 
 set buf16 [[ord::get_db] findMaster sg13g2_buf_16]
 set buf8 [[ord::get_db] findMaster sg13g2_buf_8]
+
+# CELLS BY LEVEL
+# CTS_HEAD_CELL and the like name another cell for one level. A leaf-gate copy or a group of plain
+# sinks has a head (HEAD) and leaf buffers (LEAF); a group of plain sinks is fed from a buffer of
+# its own (FEED), which drives only its head a few microns away; the units' root heads (ROOT_HEAD),
+# the distribution levels (DIST), the heads of the link, SPI and TCK trees (EDGE_HEAD) and the
+# repeaters on long upper nets (REPEATER) keep buf_16. Heads and feeds were sized down in the
+# clock power trials, where smaller distribution, root and edge heads or repeaters made the root
+# gates' enable setup negative on the estimate (runs/clock-power-trials.rst).
+foreach {level default} {HEAD sg13g2_buf_8 LEAF sg13g2_buf_8 DIST sg13g2_buf_16 FEED sg13g2_buf_4 ROOT_HEAD sg13g2_buf_16 EDGE_HEAD sg13g2_buf_16 REPEATER sg13g2_buf_16} {
+  set ::cell_$level [[ord::get_db] findMaster [setting ${level}_CELL $default]]
+  puts "Clock cell $level: [[set ::cell_$level] getName]"
+}
 
 # PLACEMENT AREA
 # Cells stand only inside the ring of macros along the core's edges.
@@ -168,15 +183,15 @@ proc connect_items {items net} {
 # at most eight sinks.
 proc build_leaf {net items prefix} {
   lassign [centroid $items] x y
-  set head [clock_cell $::buf16 ${prefix}_head $net $x $y]
+  set head [clock_cell $::cell_HEAD ${prefix}_head $net $x $y]
   set index 0
   foreach group [split_count $items [expr {([llength $items] + $::leaf_size - 1) / $::leaf_size}] $::leaf_size] {
     lassign [centroid $group] x y
-    connect_items $group [clock_cell $::buf8 ${prefix}_leaf_[incr index] $head $x $y]
+    connect_items $group [clock_cell $::cell_LEAF ${prefix}_leaf_[incr index] $head $x $y]
   }
 }
 
-# A distribution of DEPTH levels of buf_16 from NET to the items, each buffer at the centre of what
+# A distribution of DEPTH levels of DIST cells from NET to the items, each buffer at the centre of what
 # it drives and driving at most eight. Every item passes DEPTH buffers.
 proc distribute {net items depth prefix} {
   lappend ::upper_nets $net
@@ -194,7 +209,7 @@ proc distribute {net items depth prefix} {
   set index 0
   foreach group $groups {
     lassign [centroid $group] x y
-    distribute [clock_cell $::buf16 ${prefix}_[incr index] $net $x $y] $group [expr {$depth - 1}] ${prefix}_$index
+    distribute [clock_cell $::cell_DIST ${prefix}_[incr index] $net $x $y] $group [expr {$depth - 1}] ${prefix}_$index
   }
 }
 
@@ -298,7 +313,7 @@ proc unit_loads {net prefix} {
     group_sinks $net $sinks $prefix
     foreach entry $::group_inputs {
       lassign $entry x y head_net
-      set feed [odb::dbInst_create [ord::get_db_block] $::buf16 [$head_net getName]_feed]
+      set feed [odb::dbInst_create [ord::get_db_block] $::cell_FEED [$head_net getName]_feed]
       lassign [inside $x $y] x y
       $feed setLocation $x $y
       $feed setPlacementStatus PLACED
@@ -407,7 +422,7 @@ dict for {unit loads} $units {
     set root_out [[$gate findITerm GCLK] getNet]
     foreach iterm [input_loads $root_out] { $iterm disconnect }
   }
-  set head [clock_cell $buf16 ${unit}_root_head $root_out $x $y]
+  set head [clock_cell $::cell_ROOT_HEAD ${unit}_root_head $root_out $x $y]
   distribute $head $loads $depth ${unit}_dist
 }
 
@@ -469,7 +484,7 @@ foreach {pad_name clock} {u_pad_ig_clk link_clk u_pad_spi_sclk spi_clk u_pad_jta
     }
     set unit_items [unit_loads $edge_net ${clock}_$edge]
     lassign [centroid $unit_items] x y
-    set head [odb::dbInst_create $block $buf16 ${clock}_${edge}_head]
+    set head [odb::dbInst_create $block $::cell_EDGE_HEAD ${clock}_${edge}_head]
     $head setLocation $x $y
     $head setPlacementStatus PLACED
     lappend ::clock_cells $head
@@ -487,8 +502,8 @@ foreach {pad_name clock} {u_pad_ig_clk link_clk u_pad_spi_sclk spi_clk u_pad_jta
 # REPEATERS
 # A head or distribution buffer with loads far away slews past the 150 ps limit of the typical
 # corner, as a unit head driving eight buffers up to 1.2 mm away does (0.6 ns). Loads more
-# than REACH from their driver, grouped within REACH of each other, get a buf_16 REACH along the way
-# to their centre, and the new net is judged the same way, so that no clock net above the leaves
+# than REACH from their driver, grouped within REACH of each other, get a REPEATER cell REACH along
+# the way to their centre, and the new net is judged the same way, so that no clock net above the leaves
 # spans more than about REACH from its driver to a load. The balance evens out the stages added.
 set repeaters 0
 # Each net once, in the order the tree made them. Sorted as a list, database objects order by their
@@ -500,7 +515,7 @@ foreach net $::upper_nets {
   dict set queued [$net getName] 1
   lappend queue $net
 }
-set repeat_reach [expr {350 * $dbu}]
+set repeat_reach [expr {[setting REPEAT_REACH 350] * $dbu}]
 while {[llength $queue]} {
   set queue [lassign $queue net]
   set driver [$net getFirstOutput]
@@ -519,7 +534,7 @@ while {[llength $queue]} {
     set gy [expr {[tcl::mathop::+ 0 {*}[lmap item $group { lindex $item 1 }]] / double([llength $group])}]
     set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
     set share [expr {$distance > $repeat_reach ? $repeat_reach / $distance : 1.0}]
-    set repeated [clock_cell $buf16 clock_repeater_[incr repeaters] $net \
+    set repeated [clock_cell $::cell_REPEATER clock_repeater_[incr repeaters] $net \
       [expr {$dx + ($gx - $dx) * $share}] [expr {$dy + ($gy - $dy) * $share}]]
     connect_items $group $repeated
     lappend ::upper_nets $repeated
