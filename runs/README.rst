@@ -148,6 +148,9 @@ two empty-cache builds,      78be77c all stages   0.000   0.00     0.047  -     
                                                                                          SRAM polygons
 clock tree trials t1, t2     78be77c 4_cts        -       -        -      -        -     -1.03, -1.04  clock-power-trials.rst
                                                                                          mW at idle
+clock tree trials t3 to t8   cdd75e4 4_cts        -       -        -      -        -     -1.21 to      clock-power-trials.rst
+                                                                                         -2.41 mW at
+                                                                                         idle; t8 kept
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases

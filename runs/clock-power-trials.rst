@@ -129,3 +129,64 @@ reads -1.4 ns before routing's repair, so its margin after routing is
 open. Neither trial went through routing, and the idle run's own figure
 (``make power-figures``) was not measured on either. The target needs
 1.09 mW off that figure.
+
+Second round: fewer leaf-gate copies
+------------------------------------
+
+The cell settings became part of flow/cts.tcl (``CTS_HEAD_CELL`` and the
+like, one for each level), so that the second round ran the flow's own
+script with environment settings only. Each trial started from the placed
+database of release 1.3.1's build on four threads, and was measured with
+the same two scripts. The same measure on that build's own clock tree
+stage gives the first row. Besides the cell sizes, the trials tried
+``CTS_GROUP_SPAN``: a leaf gate is copied for each group of its sinks within
+that span, and the ingress FIFO's 35 gates each enable a word whose flops
+lie across about 320 um.
+
+=========== ============================= ====== ========== ======= ======= ======= ========= ======= ======= ====== ====== ======== ========
+trial       settings                      gate   running at link    core    leaf    repeaters delay   sink    insert skew   worst    worst
+                                          copies idle, mW   tree    above   gates   mW        cells   slew,   slow,  slow,  leaf     root
+                                                            mW      gates   mW                (cells) ps      ns     ns     enable   enable
+                                                                    mW
+=========== ============================= ====== ========== ======= ======= ======= ========= ======= ======= ====== ====== ======== ========
+release     as the flow of 78be77c        598    4.199      1.361   1.193   0.768   0.585     35      59.9    2.872  0.556  +0.080   +0.429
+1.3.1
+t3          t2 and heads buf_8            598    2.992      0.815   0.740   0.744   0.364     62      85.6    2.951  0.574  +0.143   -0.147
+t4          t3, span 150 um               318    2.355      0.622   0.596   0.526   0.415     20      108.2   3.112  0.565  +0.334   -0.253
+t5          t3, span 200 um               172    1.791      0.454   0.468   0.266   0.428     9       90.3    3.076  0.584  +0.182   -0.016
+t6          t5 with distribution and      172    2.096      0.556   0.615   0.267   0.441     19      73.4    3.012  0.572  +0.186   -0.017
+            root heads buf_16
+t7          t5 with root heads buf_16     172    1.806      0.454   0.474   0.266   0.419     12      90.3    3.045  0.582  +0.076   -0.013
+t8          span 200 um, heads buf_8,     172    2.372      0.568   0.617   0.267   0.667     32      73.4    2.932  0.562  +0.245   +0.561
+            feeds buf_4, the rest as
+            before
+=========== ============================= ====== ========== ======= ======= ======= ========= ======= ======= ====== ====== ======== ========
+
+The delay cells column counts those on ungated nets. The worst root enable
+is setup at the GATE pin of the units' root clock gates (``u_gate_snr`` in
+every row but t8, whose worst is ``u_coef3``'s gate at +0.561 ns).
+
+The span does most of the work. At 200 um the ingress FIFO's gates take
+172 copies instead of 598, so the link tree drives 426 fewer gate clock
+pins, and every unit's distribution has fewer loads and fewer buffers. Each
+copy then drives up to 64 flops through its head and eight leaves, and the
+sinks still stay under 110 ps on the estimate.
+
+Smaller distribution buffers, root heads, edge heads and repeaters save
+another 0.3 to 0.6 mW (t5 against t8), but every trial with them put the
+root gates' enables below zero, down to -0.253 ns: the flops that launch a
+root gate's enable sit below the distribution, which those cells slow,
+while the root gate's own clock comes from the trunk, which they do not
+touch. Routing's repair would have to take that back in the enable logic
+of ``u_gate_snr``. t8 keeps those levels at buf_16 and makes only the
+levels below the distribution smaller (the heads of gate copies and plain
+groups to buf_8, the fanout-1 feeds to buf_4), with a span of 200 um. Its
+root enables rise to +0.561 ns and its worst leaf enable to +0.245 ns,
+since the flops and their gates now hang on fewer, closer branches. It
+takes 1.83 mW off the measure, against 1.09 mW that the target needs off
+the idle figure, and its insertion and skew are those of release 1.3.1
+within 0.06 ns.
+
+t8's settings are the flow's defaults from commit cdd75e4 on, and the
+flow's own clock tree stage on eight threads gave the same insertion and
+skew (2.932 ns, 0.562 ns at slow, 172 copies) as the trial on four.
