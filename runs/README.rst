@@ -151,6 +151,8 @@ clock tree trials t1, t2     78be77c 4_cts        -       -        -      -     
 clock tree trials t3 to t8   cdd75e4 4_cts        -       -        -      -        -     -1.21 to      clock-power-trials.rst
                                                                                          -2.41 mW at
                                                                                          idle; t8 kept
+routing item retried         78be77c sign-off     -       -        -      -        -     same 46 pad-  signoff/pending
+                                                                                         ring nets
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases
