@@ -26,6 +26,8 @@ BIST stuck bits           each macro logs its own injected stuck bit    bist-net
 hand-off views            every view of make views exists and loads     views-check, views-check-bad
 strict antenna ratios     no gate over the antenna ratio before its     antenna-strict,
                           diode is joined                               antenna-strict-bad
+SRAM pin of a gate        a gate inside an SRAM is traced to the one    sram-pin, sram-pin-bad
+                          pin whose net reaches it
 stage digests             every stage's netlist and DEF equal the       digests, digests-bad
                           release build's (runs/stage-digests.txt)
 ========================= ============================================= ==========================
@@ -319,3 +321,18 @@ GDS and puts a diode beside each cell that it names. On commit eebe781 it
 put seven diodes on the seven nets of those three cells, and the check
 passes on that commit's final GDS (runs/antenna-stage.rst,
 runs/signoff-eighth.rst).
+
+On release 1.3.1 (commit 78be77c) the stage still chose an SRAM's pin by
+position, the inputs nearest the gate along the pin edge, and two gate
+polygons inside u_snr1's SRAM stayed at 259.8 behind diodes on A_ADDR[6]
+and A_BIST_ADDR[6] (runs/release-1.3.1.rst). The stage now traces such a
+gate to its pin through the macro's own layout from the kit
+(``tests/antenna/sram_pin.py``: KLayout's netlist extraction over GatPoly,
+Cont and Metal1 to Metal4 with their vias, and the LEF pin shapes). For
+those two gates it names A_ADDR[7], whose routed net has the 188 um run on
+Metal4 that the ratio's Metal4 share of 188.1 counts, and whose pin's
+Metal2 ratio in the LEF (62.7) is the ratio's Metal2 share of 63.3 less the
+chip's own stub. ``make sram-pin`` holds that case, and ``make sram-pin-bad``
+expects the failure on a point of the same macro that lies in no gate. A
+gate traced to no pin, or to several, is left by the stage with its reason
+in the log, and the strict check then fails on it.

@@ -71,29 +71,35 @@ proc pin_ratio {iterm} {
 
 # Inputs that take a diode
 proc diode_pins {inst x y} {
-  set outline [$inst getBBox]
   set inputs {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} continue
     if {[[$iterm getMTerm] getName] eq "CLK" || [$net getSigType] eq "CLOCK"} continue
-    set box [$iterm getBBox]
-    if {[$box yMin] == [$outline yMin] || [$box yMax] == [$outline yMax]} {
-      set along [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x * $::dbu) / $::dbu}]
-    } else {
-      set along [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $::dbu) / $::dbu}]
-    }
-    lappend inputs [list $iterm $along]
+    lappend inputs $iterm
   }
   if {![llength $inputs]} { return {} }
-  # An SRAM abstract adds the memory's own metal to every pin's ratio, so there the inputs within
-  # 1 um of the nearest along the pin edge take a diode.
+  # SRAM pin by connectivity
+  # The pin nearest the gate need not be its net, so the gate is traced to its pin in the macro's
+  # own layout.
   if {[[$inst getMaster] isBlock]} {
-    set nearest [lindex [lsort -real -index 1 $inputs] 0 1]
-    return [lmap input $inputs { if {[lindex $input 1] > $nearest + 1.0} continue; lindex $input 0 }]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] left bottom
+    set status [catch {exec python3 tests/antenna/sram_pin.py \
+                         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$master.gds $master $x $y \
+                         --place [expr {double($left) / $::dbu}] [expr {double($bottom) / $::dbu}] [$inst getOrient] 2>@1} output]
+    if {$status || ![regexp -line {^gate at \S+ um: pin (\S+)$} $output -> pin]} {
+      puts "Antenna stage: no SRAM pin found for the gate at ($x,$y) um in [$inst getName]\n$output"
+      return {}
+    }
+    foreach iterm $inputs {
+      if {[[$iterm getMTerm] getName] eq $pin} { return [list $iterm] }
+    }
+    puts "Antenna stage: pin $pin of [$inst getName] charges the gate at ($x,$y) um and is no signal input but the clock"
+    return {}
   }
   # Standard-cell pins near the limit
-  set ratios [lmap input $inputs { list [lindex $input 0] [pin_ratio [lindex $input 0]] }]
+  set ratios [lmap iterm $inputs { list $iterm [pin_ratio $iterm] }]
   set high [lmap entry $ratios { if {[lindex $entry 1] < 180.0} continue; lindex $entry 0 }]
   if {[llength $high]} { return $high }
   return [list [lindex [lsort -real -decreasing -index 1 $ratios] 0 0]]
@@ -119,7 +125,7 @@ foreach gate $gates {
   }
   set pins [diode_pins $inst $x $y]
   if {![llength $pins]} {
-    puts "Antenna stage: gate at ($x,$y) um, ratio $ratio, in [$inst getName] ([$master getName]) has no signal input but the clock and is left"
+    puts "Antenna stage: gate at ($x,$y) um, ratio $ratio, in [$inst getName] ([$master getName]) has no pin to take a diode and is left"
     incr left
     continue
   }

@@ -16,7 +16,7 @@ checks: four-state gating-share scan-shift bist-netlist
 
 checks-bad: four-state-bad gating-share-bad scan-shift-bad bist-netlist-bad clock-tree-bad utilization-bad routing-layers-bad \
   power-ratios-bad test-mode-outputs-bad func-equivalence-bad bist-netlist-faults-bad views-check-bad \
-  antenna-strict-bad
+  antenna-strict-bad sram-pin-bad
 
 # NETLIST MODELS
 # Cells as their Liberty functions describe them, less the clock gates and lockup latches

@@ -75,3 +75,20 @@ antenna-strict-bad:
 	grep -q '^ANTENNA STRICT FAIL: 1 gate' $(ANTENNA_DIR)/late.log
 	$(PYTHON_EXE) tests/cases/antenna_late_diode.py $(ANTENNA_DIR)/early.gds early
 	python3 tests/antenna/strict.py $(ANTENNA_DIR)/early.gds antenna_case $(ANTENNA_DIR)/early --threads 1
+
+# SRAM PIN OF A GATE
+# The antenna stage traces a gate inside an SRAM to its pin in the macro's own layout. The two gates
+# of u_snr1's SRAM that release 1.3.1 left at 259.8 are on A_ADDR[7], whose routed net carries the
+# Metal4 run that the ratio counts; the nearest pins along the edge are A_ADDR[6] and A_BIST_ADDR[6].
+SRAM_PIN = $(PYTHON_EXE) tests/antenna/sram_pin.py $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+  RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+.PHONY: sram-pin sram-pin-bad
+
+sram-pin:
+	$(SRAM_PIN) 2689.97 1262.525 2687.945 1262.525 --place 2644.82 852.5 E | tee /dev/stderr \
+	  | grep -c ': pin A_ADDR\[7\]$$' | grep -qx 2
+
+# Fails on purpose: a point of the same macro that lies in no gate.
+sram-pin-bad:
+	! $(SRAM_PIN) 2700 1300 --place 2644.82 852.5 E

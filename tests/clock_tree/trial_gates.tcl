@@ -1,11 +1,17 @@
 # CLOCK GATE ENABLES
-# Setup at every clock gate's enable pin at the slow corner on placement parasitics, with the clock
-# wires estimated as in the clock tree stage.
+# Setup at every clock gate's enable pin at the slow corner. GATES_STAGE names a routed stage, read
+# with its extraction; the clock tree stage is estimated from placement, with the clock wires as
+# the tree stage estimates them.
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage 4_cts
-set_wire_rc -clock -layers {Metal4 Metal5}
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(GATES_STAGE)] ? $::env(GATES_STAGE) : "4_cts"}]
+load_stage $stage
+if {$stage eq "4_cts"} {
+  set_wire_rc -clock -layers {Metal4 Metal5}
+  estimate_parasitics -placement
+} else {
+  read_extraction $stage
+}
 report_clock_tree
 set pins {}
 foreach inst [[ord::get_db_block] getInsts] {
