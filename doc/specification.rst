@@ -444,9 +444,9 @@ cells. A sink of the core clock passes:
    wider than 500 um per level below it; repeaters (buf_16) every 350 um
    on the long wires of these nets, which run at minimum width;
 5. a copy of its leaf gate, one for each group of at most 64 of the gate's
-   sinks within 100 um, at the group's centre with a buf_16 head beside it;
+   sinks within 200 um, at the group's centre with a buf_8 head beside it;
    sinks that hang on a root gate or the pad without a leaf gate are grouped
-   the same way behind a buf_16 and its head;
+   the same way behind a buf_4 feed and a buf_8 head;
 6. a leaf buf_8 at the centre of at most eight sinks.
 
 A macro's clock gate counts as a leaf gate with one or two sinks, so both
