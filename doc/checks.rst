@@ -34,7 +34,8 @@ stage digests             every stage's netlist and DEF equal the       digests,
 
 ``make power-figures`` and ``make egress-timing`` print the power table and
 eg_clk against the egress outputs at each corner for doc/integration.rst,
-and ``make power-breakdown`` splits the idle run's cell power by group;
+and ``make power-breakdown`` splits the idle run's cell power by group
+(``BREAKDOWN_RUN=workload`` that of full load);
 they judge nothing beyond the power ratios.
 
 ``make test-mode-outputs NETLIST=build/indri_feq/6_final.v`` runs the

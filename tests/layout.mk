@@ -92,3 +92,17 @@ sram-pin:
 # Fails on purpose: a point of the same macro that lies in no gate.
 sram-pin-bad:
 	! $(SRAM_PIN) 2700 1300 --place 2644.82 852.5 E
+
+# CLOCK REVIEW CASES
+# Figures for the clock power review's cases (doc/design_review.rst) on a routed stage with its
+# extraction, one corner per session: clock-pin slew by tree part, SRAM clock pins, setup from the
+# SRAM clock pins, ingress setup and hold, delay cells by tree. They judge nothing.
+CASES_STAGE ?= 6_final
+.PHONY: clock-cases
+clock-cases:
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	for corner in slow typ fast; do \
+	  CORNER=$$corner CASES_STAGE=$(CASES_STAGE) openroad -no_init -exit -threads 1 tests/clock_tree/release_cases.tcl \
+	    > $(LAYOUT_CHECKS_DIR)/cases_$$corner.log 2>&1 || { tail -5 $(LAYOUT_CHECKS_DIR)/cases_$$corner.log; exit 1; }; \
+	done
+	grep -h '^CASES' $(foreach corner,slow typ fast,$(LAYOUT_CHECKS_DIR)/cases_$(corner).log) | tee $(LAYOUT_CHECKS_DIR)/cases.txt

@@ -56,10 +56,12 @@ power-ratios-bad:
 	  --two-lines tests/cases/power_idle_high_two_lines.rpt --workload tests/cases/power_idle_high_workload.rpt \
 	  --output $(POWER_DIR)/ratios_bad.txt; test $$? -eq 1
 
-# IDLE POWER BY GROUP
-# Where the idle run's standard-cell power goes: clock network parts and the logic of each unit.
-power-breakdown: $(POWER_WORK)/idle.saif
-	NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) SAIF=$< EVENTS=$(POWER_WORK)/idle.log \
-	  sta -no_init -no_splash -exit tests/power_ratios/breakdown.tcl > $(POWER_WORK)/idle_breakdown.rpt 2>&1 \
-	  || { tail -5 $(POWER_WORK)/idle_breakdown.rpt; exit 1; }
-	grep "^BREAKDOWN" $(POWER_WORK)/idle_breakdown.rpt
+# POWER BY GROUP
+# Where one run's standard-cell power goes: clock network parts and the logic of each unit. The idle
+# run by default; BREAKDOWN_RUN=workload gives full load.
+BREAKDOWN_RUN ?= idle
+power-breakdown: $(POWER_WORK)/$(BREAKDOWN_RUN).saif
+	NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) SAIF=$< EVENTS=$(POWER_WORK)/$(BREAKDOWN_RUN).log \
+	  sta -no_init -no_splash -exit tests/power_ratios/breakdown.tcl > $(POWER_WORK)/$(BREAKDOWN_RUN)_breakdown.rpt 2>&1 \
+	  || { tail -5 $(POWER_WORK)/$(BREAKDOWN_RUN)_breakdown.rpt; exit 1; }
+	grep "^BREAKDOWN" $(POWER_WORK)/$(BREAKDOWN_RUN)_breakdown.rpt

@@ -77,7 +77,7 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make func-equivalence` | formal proof that the egress transmitter and the TAP are unchanged in functional use since the freeze |
 | `make utilization` | the placed database against 53% within one point, with the routed figure for information |
 | `make power-figures` | power of the idle, two-line, full-load and peak runs on the final netlist with its parasitics, and the ratios |
-| `make power-breakdown` | the idle run's standard-cell power by clock network part and by unit |
+| `make power-breakdown` | the idle run's standard-cell power by clock network part and by unit (`BREAKDOWN_RUN=workload`: full load) |
 | `make bist-netlist-faults` | one stuck bit per macro in turn on the final netlist; each macro must log exactly its own |
 | `make views-check` | every hand-off view exists and loads (OpenROAD, STA, KLayout) |
 | `make antenna-strict` | the final GDS under the kit's antenna deck with each diode counted only from the layer that joins it |
