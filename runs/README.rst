@@ -153,6 +153,18 @@ clock tree trials t3 to t8   cdd75e4 4_cts        -       -        -      -     
                                                                                          idle; t8 kept
 routing item retried         78be77c sign-off     -       -        -      -        -     same 46 pad-  signoff/pending
                                                                                          ring nets
+release 1.4 build from an    b0d47e1 all stages   0.000   0.00     0.053  -        0     idle cells    release-1.4.rst
+  empty cache                                                                            2.748 mW,
+                                                                                         172 copies
+link_clk port skew after     b0d47e1 5_route      -0.817  -8.15    -0.083 -        -     0.490 ns      release-1.4.rst
+  routing, both releases                                                                 (0.224 in
+                                                                                         1.3.1)
+release 1.3.1 rebuilt beside 78be77c all stages   0.000   0.00     0.052  -        0     DIGESTS MATCH release-1.4.rst
+  release 1.4
+whole sign-off, release 1.4  b0d47e1 sign-off     0.000   0.00     0.041  -        0     SIGNOFF OPEN; release-1.4.rst
+                                                                                         strict
+                                                                                         antenna
+                                                                                         passes
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases
@@ -161,6 +173,12 @@ Releases
 Each release is the commit of a whole sign-off, on the final database that
 the flow of that commit builds. None is signed off.
 
+* Release 1.4, commit b0d47e1 (runs/release-1.4.rst): SIGNOFF OPEN, 28
+  checks passed, routing open on its 'tool:' row; every own check passed,
+  ``make antenna-strict`` among them. Idle standard-cell power 2.748 mW
+  (4.269 mW in release 1.3.1), full load 30.302 mW (37.458 mW), from 172
+  leaf-gate copies instead of 598 and buf_8 heads and buf_4 feeds below
+  the distribution. Built once from an empty build folder.
 * Release 1.3.1, commit 78be77c (runs/release-1.3.1.rst): two builds
   from empty build folders gave the same database; ``make antenna-strict``
   fails on two SRAM gate polygons.
