@@ -34,9 +34,10 @@ stage digests             every stage's netlist and DEF equal the       digests,
 
 ``make power-figures`` and ``make egress-timing`` print the power table and
 eg_clk against the egress outputs at each corner for doc/integration.rst,
-and ``make power-breakdown`` splits the idle run's cell power by group
-(``BREAKDOWN_RUN=workload`` that of full load);
-they judge nothing beyond the power ratios.
+``make power-breakdown`` splits the idle run's cell power by group
+(``BREAKDOWN_RUN=workload`` that of full load), and ``make clock-cases``
+prints the clock figures that the clock power review's cases name. They
+judge nothing beyond the power ratios.
 
 ``make test-mode-outputs NETLIST=build/indri_feq/6_final.v`` runs the
 test-mode bench on the final netlist as part of ``make final-checks``. On
@@ -336,4 +337,7 @@ Metal2 ratio in the LEF (62.7) is the ratio's Metal2 share of 63.3 less the
 chip's own stub. ``make sram-pin`` holds that case, and ``make sram-pin-bad``
 expects the failure on a point of the same macro that lies in no gate. A
 gate traced to no pin, or to several, is left by the stage with its reason
-in the log, and the strict check then fails on it.
+in the log, and the strict check then fails on it. In the release 1.4 build
+the stage traced the two gate polygons that it found, inside u_surv's SRAM
+at a ratio of 218.5, to A_ADDR[5], and one diode there cleared both; the
+check passes on that build's final GDS (runs/release-1.4.rst).

@@ -232,9 +232,9 @@ Clock power review
 The plan to size the scripted clock trees for their slew budget rather than
 for speed (fewer and smaller buffers level by level, fewer leaf-gate copies)
 was reviewed before its trials by a reviewer who had the requirements, this
-specification and the plan. The cases are ranked by risk. None is covered
-yet: each names the run or measurement that will cover it, on the trials at
-the clock tree stage and on the release build that follows them.
+specification and the plan. The cases are ranked by risk. Each is covered by
+the trials at the clock tree stage (runs/clock-power-trials.rst) and by the
+release 1.4 build and its whole sign-off (runs/release-1.4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -243,64 +243,64 @@ the clock tree stage and on the release build that follows them.
    * - case
      - failing case
      - severity
-     - to be covered by
+     - covering run and result
    * - CP-1
      - Every level that shrinks below a clock gate delays the flops behind it and not the gate, and each picosecond comes off that gate's enable setup. The worst func path already ends at a leaf gate's enable (+0.045 ns); fewer copies and longer leaf nets act the same way.
      - high
-     - setup to the GATE pin of every ``sg13g2_slgcp_1`` at the slow corner with derates, after the tree stage and on the routed extraction, launch latency minus gate latency against release 1.3.1
+     - Occurred at the tree stage only. Enable setup at every clock gate (``trial_gates.tcl``) on the final extraction of release 1.4: worst leaf gate +0.315 ns (``leaf_clock_gate_183``), worst root gate +1.304 ns (``u_gate_snr``), none under 0.2 ns; release 1.3.1 +0.357 and +1.217 ns. On the tree stage of trial t8 the worst leaf enable was +0.245 ns; smaller distribution cells (t3 to t7) put root enables below zero and were not taken (runs/clock-power-trials.rst)
    * - CP-2
      - The balance leaves sinks up to 0.55 ns early (CR-9) against the 0.6 ns link_clk port skew, and the link tree crosses the die to 49 egress sinks; a slower east branch pads the west registers toward it with little margin left for routing.
      - high
-     - ``make clock-tree`` spread of the link port registers at slow and fast on the trial; sign-off clocks check, link_clk port skew
+     - Occurred after routing and was balanced back. Sign-off clocks check, link_clk port skew at slow: 0.490 ns on the routed database before the ECO rounds (release 1.3.1: 0.224 ns) and 0.293 ns on the final one (0.219 ns), against 0.6 ns. The egress registers arrive as before; after routing the mean of the port registers was 0.29 ns earlier, because the west branches lost most of their gate copies (runs/release-1.4.rst)
    * - CP-3
      - One cell per level must suit the level's worst instance, so per-level sizing saves less than the per-instance study (1.50 mW); the target needs 1.09 mW of it, and extra delay cells, repeaters and hold cells eat into the rest.
      - high
-     - ``make power-breakdown`` on the idle run of the full build, group by group against release 1.3.1, with the count of cells by master per level
+     - Did not bind. ``make power-breakdown`` on the idle run: 2.748 mW for 4.269 mW, every clock group smaller except the repeaters (+0.104 mW) and the delay cells (+0.105 mW); the target needed 3.27 mW (runs/release-1.4.rst)
    * - CP-4
      - The forwarded eg_clk and the egress registers pass levels that change by different amounts, and differently at slow and fast, while egress hold is out of repair and met only by fixed chains.
      - high
-     - egress setup at slow and hold at fast on both eg_clk edges after the first ECO round, chains left out; ``make egress-timing``
+     - Covered, no miss. ``make egress-timing`` on the final database: data 0.537 to 1.285 ns after eg_clk on its falling edge at fast (release 1.3.1: 0.498 to 1.274 ns); sign-off egress output hold +0.207 ns and setup met in every mode and corner (runs/release-1.4.rst)
    * - CP-5
      - The trial measure runs every clock at its SDC rate, where the idle run stops SPI and TCK and opens only some link leaf gates, so a trial can win on savings that never reach the idle figure.
      - medium
-     - trial ranking checked against ``make power-figures`` (idle) on the full build
+     - Occurred in part. Only t8 went through the flow, so the trials' order was not checked against the idle run. t8 took 1.83 mW off the trial measure and 1.52 mW off ``make power-figures`` at idle (4.269 to 2.748 mW)
    * - CP-6
      - Weak drivers turn capacitance errors into slew: levels sized to about 100 ps on the estimate at the typical corner may pass 150 ps at slow or after routing, and leaf nets have no repeaters.
      - medium
-     - worst clock-pin slew at slow and typical by net type on the trial and after routing; sign-off clocks and electrical checks
+     - Occurred inside the tree, not at sinks. ``make clock-cases`` on the final extraction: sinks at most 85.7 ps at typical and 135.2 ps at slow (release 1.3.1: 48.0 and 76.1 ps); inside the tree seven distribution inputs of ``u_gate_trellis`` reach 263 ps at typical and the clock pin of ``u_delay``'s macro clock gate 157.7 ps (release 1.3.1: 231.5 ps, and 117.5 ps at its worst gate). Sign-off's clocks check judges register clock pins and passed at 85.7 ps; the macro gate is listed as a weakness
    * - CP-7
      - The SPI and TCK delay chains are sized against the core mean before the balance raises it, and are not balanced again, so shift port skew (1.5 ns) can grow, more at the fast corner.
      - medium
-     - sign-off clocks check, shift port skew at slow and fast; each branch's mean against the core mean printed after the balance
+     - Covered, no miss. Sign-off shift port skew 0.494 ns at slow and 0.226 ns at fast (limit 1.5; release 1.3.1 0.645 ns); after the tree stage's balance the link, SPI and TCK means were 2.689, 2.385 and 2.692 ns against the core's 2.509 ns (4_cts log)
    * - CP-8
      - Routed insertion and skew drift further from the placement estimate when wire delay takes a larger share; about 0.15 ns of skew is left for routing.
      - medium
-     - ``make clock-tree`` at slow on the routed extraction against the tree stage's estimate
+     - Occurred. Insertion and skew at slow by the flow's own report: 2.932 and 0.562 ns at the tree stage, 3.079 and 0.669 ns after routing, 3.079 and 0.568 ns after the first ECO round's balance, 3.071 and 0.559 ns on the final database; ``make clock-tree`` 2.925 and 0.544 ns (release 1.3.1: 2.833 and 0.525 ns)
    * - CP-9
      - Any offset between domains in shift turns into fast-corner hold repair on crossings, scan inputs and the reset bypass, some on functional pins, which costs func setup and power.
      - medium
-     - shift-mode hold at fast after routing, cells added by the shift stages and how many sit on func paths
+     - Occurred, no miss. The shift stage added 308 delay cells for 178 in release 1.3.1; sign-off shift hold at fast +0.041 ns. How many of them sit on functional paths was not counted
    * - CP-10
      - Uneven shrinking sends more branches early, and the balance adds delay cells in parts that run at idle; delay cells scale differently with corner and leave skew at fast.
      - medium
-     - count and idle power of ``clock_delay_*`` per tree after each balance; fast-corner skew
+     - Occurred. Delay cells behind the clk pad 185 (release 1.3.1: 165) and behind ig_clk 160 (16), most of them added by the first ECO round's balance on the extraction (50 and 29 at the tree stage); 0.255 mW at idle for 0.150 mW. Skew at fast 0.287 ns on the final database (0.305 ns)
    * - CP-11
      - Slower leaf edges raise the flops' clock-pin energy at full load, and hold repair on close scan hops adds cells that switch with data; full-load cell power must stay at or under 37.43 mW.
      - medium
-     - ``make power-figures`` at full load; hold cells added by the tree stage and the ECO rounds
+     - Did not bind. Full-load cell power 30.302 mW (release 1.3.1: 37.458 mW, limit 37.43 mW); the first ECO round changed 516 cells (381 in release 1.3.1), the shift stage added 308 delay cells (178) and the second round changed 824 (679)
    * - CP-12
      - Slower edges at the SRAM clock pins move the SRAM read path, which leaves about 1.8 ns after uncertainty at slow.
      - low
-     - setup from each macro clock pin to its capture flops at slow after routing; slew at both macro clock pins
+     - Covered, no miss. Setup from the SRAM clock pins at slow +0.754 ns (release 1.3.1: +0.716 ns); macro clock pin slew at most 43.4 ps at slow and 27.3 ps at typical (``make clock-cases``)
    * - CP-13
      - Link latency moves by a tenth of a nanosecond or more against the fixed ingress hold chains, which scale differently with corner.
      - low
-     - ingress setup at slow and hold at fast after the first ECO round
+     - Covered, no miss. Ingress setup at slow +1.068 ns (release 1.3.1: +0.775 ns), ingress hold at fast +0.288 ns (``make clock-cases``, functional constraints with ingress hold)
    * - CP-14
      - The four pads' own nets already pass 150 ps on the estimate and met it only after routing; shrinking the pad buffers, edge heads or the eg_clk driver removes that margin.
      - low
-     - slew on the pad nets from the sign-off clocks check after the second ECO reroute; trials keep the pad buffers
+     - Unchanged. The pad cells and pad buffers were kept; the TCK pad net reads 249.8 ps at typical (release 1.3.1: 236.7 ps), a net without register clock pins
    * - CP-15
      - The per-level cells and the repeater reach are fixed in the script today, so trial figures could come from code other than the flow's (CR-11).
      - low
-     - each trial's settings logged against the flow's defaults, and the chosen cells made the flow's defaults
+     - Covered. The t8 settings are the flow's defaults (commit cdd75e4); the flow's own tree stage and that of the release 1.4 build gave 2.932 and 0.562 ns and 172 gate copies, as the trial did

@@ -8,12 +8,11 @@ clock of 103 MHz. These notes give what chip and board integration need
 from it: pins, supplies, clocks, port timing, test, power and the hand-off
 views.
 
-Sign-off, power, IR and the misses below come from the final database of
-release 1.3.1 (commit 78be77c), which two builds from empty build folders
-gave alike, and its whole sign-off (runs/release-1.3.1.rst). Other figures
-come from the final database of release 1.3 (commit eebe781,
-runs/signoff-eighth.rst), whose clock trees, port chains and pads are built
-by the same scripts, and name the commit that gave them. The misses and
+Sign-off, power, IR, the egress table, the views and the misses below come
+from the final database of release 1.4, built from an empty build folder,
+and its whole sign-off (runs/release-1.4.rst). Other figures come from
+earlier releases, whose port chains and pads are built by the same
+scripts, and name the commit that gave them. The misses and
 estimates that integration must know of are listed at the end.
 
 Pinout
@@ -121,9 +120,9 @@ scan clock, and ``eg_clk`` stays low.
 outputs are timed against it at the pins. The table gives, at each corner
 without on-chip variation, the delay of ``eg_clk`` at its pin after the
 ``ig_clk`` edge at its pin, and the earliest and latest change of an egress
-output after that ``eg_clk`` edge, on the final database of commit eebe781
-(``make egress-timing``; the latest output, ``eg_data[0]``, is 0.29 ns later
-at the slow corner than on commit b4cac3c, the other figures within 10 ps).
+output after that ``eg_clk`` edge, on the final database of release 1.4
+(``make egress-timing``; within 0.16 ns of release 1.3.1's figures, whose
+latest output was ``eg_data[0]``).
 The rising edge launches all 13 outputs, the
 falling edge the eight data pins. Each output passes a fixed chain of three
 delay cells and a buf_8 ahead of its pad, sized one corner at a time so that
@@ -132,20 +131,20 @@ no output changes before the ``eg_clk`` edge that launched it.
 ====== ===== =============== ============================================
 corner edge  eg_clk delay    outputs change after eg_clk
 ====== ===== =============== ============================================
-slow   rise  6.886 ns        1.943 ns (eg_line[0]) to 3.551 ns (eg_data[0])
-slow   fall  7.660 ns        1.294 ns (eg_data[5]) to 2.843 ns (eg_data[0])
-typ    rise  4.273 ns        1.007 ns (eg_line[0]) to 2.130 ns (eg_data[0])
-typ    fall  4.623 ns        0.774 ns (eg_data[5]) to 1.872 ns (eg_data[0])
-fast   rise  2.982 ns        0.546 ns (eg_line[0]) to 1.332 ns (eg_data[0])
-fast   fall  3.098 ns        0.498 ns (eg_data[5]) to 1.274 ns (eg_data[0])
+slow   rise  6.953 ns        1.903 ns (eg_line[0]) to 3.703 ns (eg_data[4])
+slow   fall  7.692 ns        1.405 ns (eg_data[5]) to 2.960 ns (eg_data[4])
+typ    rise  4.313 ns        0.978 ns (eg_line[0]) to 2.203 ns (eg_data[4])
+typ    fall  4.642 ns        0.836 ns (eg_data[5]) to 1.918 ns (eg_data[4])
+fast   rise  3.006 ns        0.528 ns (eg_line[0]) to 1.367 ns (eg_data[4])
+fast   fall  3.109 ns        0.537 ns (eg_data[5]) to 1.285 ns (eg_data[4])
 ====== ===== =============== ============================================
 
 The receiver captures each half on the edge after its launch: at the slow
-corner the latest output settles 7.2 ns before the falling edge that
-follows a rising one (half a period of 10 ns, widened to 10.774 ns by the
-falling edge's later pad delay) and holds at least 1.294 ns past the edge
-that launched it (0.498 ns at the fast corner). The 7.660 ns against 6.886 ns at the slow corner shortens
-the low phase of ``eg_clk`` at its pin to 9.226 ns. On the database of
+corner the latest output settles 7.0 ns before the falling edge that
+follows a rising one (half a period of 10 ns, widened to 10.739 ns by the
+falling edge's later pad delay) and holds at least 1.405 ns past the edge
+that launched it (0.528 ns at the fast corner). The 7.692 ns against 6.953 ns at the slow corner shortens
+the low phase of ``eg_clk`` at its pin to 9.261 ns. On the database of
 commit 6bd11e3, without the delay chains, outputs changed up to 0.313 ns
 before their launching edge at the fast corner (sign-off read egress output
 hold -0.588 ns there).
@@ -290,8 +289,9 @@ cycles from the BIST_START instruction to the end of the log scan, with a
 status poll every 50 TCK. These counts come from the netlist bench's
 counters in ``make bist-netlist`` and ``make bist-netlist-faults`` on the
 final netlist, in the whole sign-off runs of commits 08c8b0b, b4cac3c,
-3d63a15 and eebe781 (runs/signoff-fifth.rst, runs/signoff-sixth.rst,
-runs/signoff-seventh.rst and runs/signoff-eighth.rst, the same counts).
+3d63a15, eebe781 and b0d47e1 (runs/signoff-fifth.rst, runs/signoff-sixth.rst,
+runs/signoff-seventh.rst, runs/signoff-eighth.rst and runs/release-1.4.rst,
+the same counts).
 
 Both targets pass on that netlist. ``make bist-netlist`` runs a clean run
 on all twelve macros and a run with three stuck bits in ``u_tab_b1``.
@@ -308,8 +308,8 @@ Power and IR drop
 Power is taken at the typical corner from the final netlist with its
 extracted parasitics and the activity of the testbench's own runs
 (``make power-figures``, which runs the power-ratios runs and the peak run,
-on the final database of commit eebe781: the gate-level model's build, then
-the four runs one after another). Standard cells
+on the final database of release 1.4: the gate-level model's build, then
+the four runs). Standard cells
 are OpenSTA's sequential, combinational and clock groups. The SRAM figures
 rest on the macros' Liberty power tables, with the clock pin energy counted
 per edge (own checks, Power ratios). Power is in mW, and the SRAM and total
@@ -318,11 +318,11 @@ columns are estimates.
 ========== ======= ======== ======== ======== ========= ======================== ========================
 run        window  cells    SRAMs    pads     total     share of full load       target
 ========== ======= ======== ======== ======== ========= ======================== ========================
-idle       100 us  4.360    0.008    3.598    7.965     cells 11.6%              cells at most 15%, met
-two_lines  750 us  12.773   5.413    6.105    24.290    cells 34.1%, SRAMs 25.0% cells at most 40% and
+idle       100 us  2.748    0.008    3.598    6.354     cells 9.1%               cells at most 15%, met
+two_lines  750 us  9.765    5.413    5.933    21.110    cells 32.2%, SRAMs 25.0% cells at most 40% and
                                                                                  SRAMs at most 35%, met
-workload   750 us  37.429   21.616   13.563   72.609    full load
-peak       332 us  52.353   34.114   19.109   105.576   cells 140%, SRAMs 158%   none
+workload   750 us  30.302   21.616   12.949   64.867    full load
+peak       332 us  42.812   34.114   17.896   94.822    cells 141%, SRAMs 158%   none
 ========== ======= ======== ======== ======== ========= ======================== ========================
 
 The peak run sends back-to-back bursts at the link rate and decodes
@@ -332,17 +332,17 @@ The peak run sends back-to-back bursts at the link rate and decodes
 Static IR drop comes from the sign-off command's ir check alone, which
 drops the power of the workload run's full-load window onto the grid from
 the supply pads, with each SRAM's clock-pin energy counted by the state of
-its enables (signoff/indri_feq.toml). On release 1.3.1 that power is
-76.60 mW, 26.10 mW of it in the macros and 12.94 mW in the pads, whose
+its enables (signoff/indri_feq.toml). On release 1.4 that power is
+69.45 mW, 26.10 mW of it in the macros and 12.95 mW in the pads, whose
 current the check leaves out. The limit is 2% at 1.25 times full-load
 power, and 1.6% in the sign-off run at full load.
 
 ========================================= ============ ============ =========
 load                                      VDD          VSS          limit
 ========================================= ============ ============ =========
-sign-off ir check, full load              0.527%       0.400%       1.6%
-                                          (6.32 mV)    (4.80 mV)
-1.25 x full load (scaled)                 0.659%       0.500%       2%
+sign-off ir check, full load              0.460%       0.353%       1.6%
+                                          (5.52 mV)    (4.24 mV)
+1.25 x full load (scaled)                 0.575%       0.442%       2%
 ========================================= ============ ============ =========
 
 Static drop is linear in the currents, so the second row is the first
@@ -378,9 +378,9 @@ indri_feq_func.sdc,    constraints of each mode as OpenSTA    OpenSTA, each in i
 _shift.sdc, _bist.sdc  writes them for the netlist            with the mode's clocks
 ====================== ====================================== ===============================
 
-For these notes the views were written from the final database of commit
-eebe781, each timing model without the driving cell, and ``make
-views-check`` passed on them (VIEWS PASS, 12 views). On the views of
+For these notes the views were written from the final database of release
+1.4, each timing model without the driving cell, and ``make views-check``
+passed on them (VIEWS PASS, 12 views). On the views of
 commit 08c8b0b (under two minutes for the three corners at two threads)
 the same check read: the abstract and the three models on
 the test top, the netlist with the three SPEF files (every driven net
@@ -406,21 +406,21 @@ Misses and estimates
 --------------------
 
 Every timing, clock and electrical item of sign-off passes on the final
-database of release 1.3.1, and so do DRC and LVS (runs/release-1.3.1.rst).
+database of release 1.4, and so do DRC and LVS (runs/release-1.4.rst).
 The worst margins there are setup 0.000 ns at the lockup latch of chain 0,
-which borrows time, hold +0.052 ns (func and shift, fast corner), removal
-+0.059 ns (shift, fast), recovery +0.680 ns (shift, slow) and egress output
-hold +0.172 ns (fast). What stays open or short:
+which borrows time, hold +0.041 ns (shift, fast corner; +0.053 ns in func),
+removal +0.124 ns (shift, fast), recovery +1.276 ns (func, slow), egress
+output hold +0.207 ns (fast) and link_clk port skew 0.293 ns against
+0.6 ns (slow). What stays open or short:
 
-* The strict antenna check (``make antenna-strict``) fails on two gate
-  polygons inside the SRAM of ``u_snr1`` at a cumulative ratio of 259.8,
-  against 200. The kit's antenna deck and sign-off pass them. The antenna
-  stage diodes an SRAM's inputs nearest to the gate, and here those are
-  not on the gate's net (signoff/pending).
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as
   signals above Metal5. This is an item of the sign-off command ('tool:' in
   signoff/pending); ``make routing-layers`` finds every routed net on Metal5
   and below.
+* The clock pin of ``u_delay``'s macro clock gate takes 157.7 ps at the
+  typical corner and some distribution inputs inside the tree up to
+  263 ps. The 150 ps limit holds at the register clock pins (85.7 ps),
+  and the gate's own checks meet.
 
 What rests on estimates or was not run:
 

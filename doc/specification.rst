@@ -459,34 +459,69 @@ the insertion of the routed tree of commit 6bd11e3 within 0.03 ns. Insertion
 from the pad must stay within 3.5 ns and skew within 0.7 ns at the slow
 corner, over every sink and both clock pins of every macro.
 
-The budget at the slow corner, without derate, beside the levels that the
-tree builder made (commit ead0478, runs/clock-tree-buffers.rst) and those of
-the scripted tree (trial t10 of runs/clock-tree-scripted.rst), each at the
-latest sink on placement parasitics:
+The budget at the slow corner, without derate, at the latest sink, beside
+the levels of release 1.4 on the clock tree stage's placement estimate and
+on the final extraction (``tests/clock_tree/level_delays.tcl``,
+runs/release-1.4.rst). The plan's budget stands beside it:
 
-============ ========= ============================ =========================
-level        plan, ns  tree builder, ns             scripted tree, ns
-============ ========= ============================ =========================
-pad          0.30      0.27                         0.27
-trunk        0.80      1.10 (five buf_16 on a       0.78 (four buf_16, 600 um
-                       diagonal)                    apart, double width)
-root gate    0.25      0.17                         0.21
-root head    0.20      0.32 (a buf_8 and a buf_4)   0.23
-distribution 0.60      0.98 (four buf_16 levels)    1.03 (two levels and four
-                                                    repeaters)
-leaf gate    0.30      0.19                         0.22
-leaf head    0.15      1.39 for the leaf gate's     0.29
-leaf buffer  0.20      tree of five levels
-latest sink  2.80      4.43                         3.03
-============ ========= ============================ =========================
+============ ======== ========== ============== ========= =================================
+level        plan, ns budget, ns tree stage, ns final, ns cells
+============ ======== ========== ============== ========= =================================
+pad          0.30     0.30       0.27           0.29      input pad
+trunk        0.80     0.80       0.79           0.72      four buf_16, 600 um apart
+root gate    0.25     0.25       0.22           0.22      sg13g2_slgcp_1
+root head    0.20     0.25       0.22           0.20      buf_16, fanout 5
+distribution 0.60     1.05       0.99           1.15      two buf_16 levels, five repeaters
+leaf gate    0.30     0.20       0.17           0.18      sg13g2_slgcp_1
+leaf head    0.15     0.20       0.15           0.16      buf_8, fanout 3
+leaf buffer  0.20     0.15       0.13           0.15      buf_8, fanout 8
+latest sink  2.80     3.20       2.93           3.07
+============ ======== ========== ============== ========= =================================
 
+The distribution takes most of the insertion: a unit's flops and macros
+lie up to 1.6 mm from its root gate, and a repeater every 350 um adds
+about 0.15 ns. Its budget is the plan's 0.6 ns plus what the repeaters
+cost, and the leaf levels give back what their small groups save.
 Without the repeaters 64 clock pins slewed past the 150 ps limit at the
-typical corner in a trial, on an estimate at minimum width; with them only
-the four pads' own nets did, which the routed extraction of commit 6bd11e3
-kept within the limit. A double-width rule on the heads' and distribution
-nets was tried as well and dropped, since the estimate met the limit
-without it and the first global route with it stopped on an overflow. The latest sink
-leaves 0.47 ns for the routed wires. The link, SPI and TCK clocks have the
+typical corner in a trial, on an estimate at minimum width. A double-width
+rule on the heads' and distribution nets was tried as well and dropped,
+since the estimate met the limit without it and the first global route
+with it stopped on an overflow.
+
+Each clock budget keeps a margin for what the tree stage cannot see:
+
+* Insertion, 3.5 ns. The levels add up to 3.20 ns, which leaves 0.30 ns
+  for routing. Routed wires on Metal2 and Metal3 take longer paths than
+  the estimate on Metal4 and Metal5, and in release 1.4 the route added
+  0.15 ns at the latest sink (2.93 to 3.08 ns), nearly all of it in the
+  distribution, which ends 0.10 ns over its level budget. No later step
+  moves the latest sink, since the balance only delays early branches.
+* Skew, 0.7 ns. The balance puts a delay cell of about 0.25 ns ahead of
+  every branch more than 0.3 ns early, so up to 0.55 ns stays before
+  routing. The route moved it by 0.11 ns in release 1.4 (0.56 to 0.67 ns),
+  and the first ECO round balances again on the extraction, so 0.15 ns is
+  the margin that the reroutes after that round have.
+* Clock slew, 150 ps at register clock pins at the typical corner. The
+  leaf levels drive at most eight pins each within a group's span, and
+  stay near half the limit (85.7 ps after routing in release 1.4). The
+  other half covers the slow corner's steeper tables and routed leaf nets
+  longer than their estimate. Pins inside the tree are not held to the
+  limit, and some distribution inputs pass it (up to 260 ps at the
+  typical corner); they count only through the insertion and the sink
+  slew that follow them.
+* Link port skew, 0.6 ns at every corner. The ingress port registers sit
+  on short branches near the west pads and the egress registers at the
+  end of the east branch, about 4 mm of wire further, so the link tree's
+  own spread sets it. It keeps 0.31 ns at the slow corner in release 1.4
+  (0.293 ns), against 0.38 ns in release 1.3.1, because fewer ingress
+  FIFO gate copies made the west branches earlier. After routing, before
+  the ECO rounds balanced the link tree again, it read 0.490 ns.
+* Shift port skew, 1.5 ns. Each clock's delay chain brings its mean
+  within a delay cell (0.25 ns) of the core clock's mean, and each tree
+  spreads by about 0.55 ns, so 0.7 ns is left (0.494 ns measured at the
+  slow corner in release 1.4).
+
+The link, SPI and TCK clocks have the
 same levels from their pads: a buf_16 beside the pad, a chain of delay
 cells, a head, as many distribution levels as their loads need, and the
 leaves. In shift mode one scan clock enters at all four pads, so each chain
@@ -535,55 +570,59 @@ full load is held to 1.6%.
 Power
 -----
 
-Power at the typical corner (1.20 V, 25 C) on the final database of commit
-eebe781 (release 1.3) with its extracted parasitics, from the bench's own activity in each
-run's power window (``make power-figures``). SRAM figures rest on the SRAM
-Liberty power tables and are estimates, and so are the totals; pads draw
-from the I/O supply.
+Power at the typical corner (1.20 V, 25 C) on the final database of
+release 1.4 with its extracted parasitics, from the bench's own activity in
+each run's power window (``make power-figures``, runs/release-1.4.rst).
+SRAM figures rest on the SRAM Liberty power tables and are estimates, and
+so are the totals; pads draw from the I/O supply.
 
 ============ ========= ========= ========= ========== ===========================
 run          cells, mW SRAMs, mW pads, mW  total, mW  share of full load
 ============ ========= ========= ========= ========== ===========================
-idle         4.360     0.008     3.598     7.965      cells 11.6% (target 15%)
-two lines    12.773    5.413     6.105     24.290     cells 34.1% (target 40%),
+idle         2.748     0.008     3.598     6.354      cells 9.1% (target 15%)
+two lines    9.765     5.413     5.933     21.110     cells 32.2% (target 40%),
 (0 and 5)                                             SRAMs 25.0% (target 35%)
-full load    37.429    21.616    13.563    72.609     -
-peak         52.353    34.114    19.109    105.576    cells 140%, SRAMs 158%
+full load    30.302    21.616    12.949    64.867     -
+peak         42.812    34.114    17.896    94.822     cells 141%, SRAMs 158%
 ============ ========= ========= ========= ========== ===========================
 
-Idle cell power rose from 7.7% of full load on commit 6bd11e3 (2.765 mW)
-to 11.6%. ``make power-breakdown`` splits the idle run's 4.360 mW by the
-names that the clock scripts give their cells; the table is that of the
-final database of commit eebe781 (the same as on commit 3d63a15):
+``make power-breakdown`` splits a run's cell power by the names that the
+clock scripts give their cells (``BREAKDOWN_RUN=workload`` for full load):
 
-============================== ====== ======= =====
-group                          cells  mW      share
-============================== ====== ======= =====
-link clock tree                157    1.463   33.6%
-core distribution above the    62     1.237   28.4%
+============================== ============ ======= =========
+group                          cells        idle,   full
+                                            mW      load, mW
+============================== ============ ======= =========
+link clock tree                80           0.558   0.558
+core distribution above the    41           0.606   0.606
 gates (``clock_ungated_*``)
-clock repeaters                139    0.536   12.3%
-leaf gates and their trees     3,696  0.439   10.1%
-clock trunk                    4      0.106   2.4%
-clock delay cells              149    0.072   1.6%
-logic of every unit, repair    -      0.507   11.6%
-cells and root gates
-============================== ====== ======= =====
+clock repeaters                134          0.576   1.426
+clock delay cells              345          0.255   0.574
+clock trunk                    4            0.104   0.104
+root gates and the             426          0.008   4.317
+distribution below them
+leaf gates and their trees     2,106        0.144   4.328
+logic of every unit and        -            0.497   18.389
+repair cells, SPI and TCK
+trees
+============================== ============ ======= =========
 
-Three quarters of idle cell power is the clock distribution that runs
-whatever the enables: the link clock tree, which runs while the link is
-up, and the core distribution and repeaters above the root gates. Both are
-built from buf_16 cells for insertion delay and skew. The stock tree of
-commit 6bd11e3 was not broken down this way, so the rise is not
-apportioned between the groups. The units' own logic draws about 0.45 mW,
-0.30 mW of it in the ingress and egress logic on the link side.
+Release 1.3.1 drew 4.269 mW at idle and 37.458 mW at full load. Its link
+tree (1.382 mW) and its distribution above the root gates (1.198 mW) ran
+whatever the enables, built from buf_16 cells for a tree of 598 leaf-gate
+copies. With leaf-gate groups of 200 um the ingress FIFO's gates take 172
+copies, and the heads and feeds below the distribution are buf_8 and
+buf_4, so both trees halved. The rest of idle cell power is the repeaters
+and delay cells of the trees that run (0.83 mW) and the units' own logic
+(about 0.5 mW, 0.3 mW of it in the ingress and egress logic on the link
+side).
 
-Static IR drop at full load, from the sign-off ir check of release 1.3.1
-(runs/release-1.3.1.rst), is 0.527% on VDD (6.32 mV) and 0.400% on VSS
-(4.80 mV) against the 1.6% that the 2% at 1.25 times full load allows;
-scaled to 1.25 times, 0.659% and 0.500%. The check's power run takes the
+Static IR drop at full load, from the sign-off ir check of release 1.4
+(runs/release-1.4.rst), is 0.460% on VDD (5.52 mV) and 0.353% on VSS
+(4.24 mV) against the 1.6% that the 2% at 1.25 times full load allows;
+scaled to 1.25 times, 0.575% and 0.442%. The check's power run takes the
 workload's 750 us full-load window and adds each SRAM type's clock-pin
-energy as the power model counts it (76.60 mW, 26.10 mW in the macros),
+energy as the power model counts it (69.45 mW, 26.10 mW in the macros),
 since the timer weighs a macro clock pin's states by each enable's duty as
 if they were independent.
 

@@ -4,62 +4,65 @@ Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It 
 
 ![Indri-FEQ after routing: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the final database of release 1.3.1 (`make picture`).
+The picture is the final database of release 1.4 (`make picture`).
 
 ## Targets and results
 
-Release 1.3.1 is commit 78be77c. Every figure below comes from its flow run from an empty build folder in a clean checkout and from the whole sign-off of that database (runs/release-1.3.1.rst), unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate.
+Release 1.4 is commit b0d47e1 and its records. Every figure below comes from its flow run from an empty build folder in a clean checkout and from the whole sign-off of that database (runs/release-1.4.rst), unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (the lockup latch of chain 0, borrowing time), hold WNS +0.052 ns (func and shift, fast), removal +0.059 ns, recovery +0.680 ns, egress output hold +0.172 ns (slack check, 63 of 63 items) | 78be77c, whole sign-off (runs/release-1.3.1.rst) |
-| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; the sign-off bench passes on every commit since, 78be77c among them |
-| flops behind clock gates | at least 90% | 97.4% | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make gating-share` |
-| clock insertion from the clk pad | at most 3.5 ns | 2.833 ns at the slow corner without derate, 2.975 ns with both SDC derates | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make clock-tree` |
-| clock skew | at most 0.7 ns | 0.525 ns at the slow corner without derate, 0.782 ns with both SDC derates | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make clock-tree` |
-| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.219 ns, shift 0.645 ns; clock slew 48.0 ps (clocks check, 27 of 27 items) | 78be77c, whole sign-off (runs/release-1.3.1.rst) |
-| idle standard-cell power | at most 15% of full load | 11.4% (4.269 of 37.458 mW) | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make power-ratios` |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 33.9%, SRAMs 25.0% (SRAM figures are estimates) | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make power-ratios` |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.527% on VDD (6.32 mV) and 0.400% on VSS (4.80 mV) at full load, 76.60 mW with 26.10 mW in the macros and the pads' 12.94 mW left out of the drop; 0.659% scaled to 1.25 times | 78be77c, whole sign-off (runs/release-1.3.1.rst), ir check |
-| core utilization | 53% of the placed design | 53.21% placed | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst), `make utilization` |
-| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | 78be77c, floorplan stage |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,301 synthesized cells, 40,443 logic cells | 78be77c, whole sign-off (runs/release-1.3.1.rst), size check |
-| antenna ratios | every gate within the kit's ratio | `make antenna-strict` fails on 2 gate polygons inside the SRAM of `u_snr1` at a ratio of 259.8 (signoff/pending) | 78be77c, own checks in `make signoff` (runs/release-1.3.1.rst) |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row | 78be77c, whole sign-off (runs/release-1.3.1.rst) |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (the lockup latch of chain 0, borrowing time), hold WNS +0.041 ns (shift, fast), removal +0.124 ns, recovery +1.276 ns, egress output hold +0.207 ns (slack check, 63 of 63 items) | b0d47e1, whole sign-off (runs/release-1.4.rst) |
+| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; the sign-off bench passes on every commit since, b0d47e1 among them |
+| flops behind clock gates | at least 90% | 97.4% | b0d47e1, own checks in `make signoff`, `make gating-share` |
+| clock insertion from the clk pad | at most 3.5 ns | 2.925 ns at the slow corner without derate, 3.071 ns with both SDC derates | b0d47e1, own checks in `make signoff`, `make clock-tree` |
+| clock skew | at most 0.7 ns | 0.544 ns at the slow corner without derate, 0.809 ns with both SDC derates | b0d47e1, own checks in `make signoff`, `make clock-tree` |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.293 ns, shift 0.494 ns; clock slew 85.7 ps (clocks check, 27 of 27 items) | b0d47e1, whole sign-off |
+| idle standard-cell power | at most 15% of full load | 9.1% (2.748 of 30.302 mW) | b0d47e1, own checks in `make signoff`, `make power-ratios` |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 32.2%, SRAMs 25.0% (SRAM figures are estimates) | b0d47e1, own checks in `make signoff`, `make power-ratios` |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.460% on VDD (5.52 mV) and 0.353% on VSS (4.24 mV) at full load, 69.45 mW with 26.10 mW in the macros and the pads' 12.95 mW left out of the drop; 0.575% scaled to 1.25 times | b0d47e1, whole sign-off, ir check |
+| core utilization | 53% of the placed design | 53.21% placed | b0d47e1, own checks in `make signoff`, `make utilization` |
+| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | b0d47e1, floorplan stage |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,301 synthesized cells, 40,443 logic cells | b0d47e1, whole sign-off, size check |
+| antenna ratios | every gate within the kit's ratio | `make antenna-strict` passes | b0d47e1, own checks in `make signoff` |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row | b0d47e1, whole sign-off |
 
-Power at the typical corner with extracted parasitics, from `make power-ratios` in the own checks of 78be77c (runs/release-1.3.1.rst); the peak run of `make power-figures` was not run on this release. Each run's window is the bench's: idle is 100 us with the lines disabled, two lines and full load are 750 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
+Power at the typical corner with extracted parasitics, from `make power-figures` on the final database of release 1.4 (runs/release-1.4.rst). Each run's window is the bench's: idle is 100 us with the lines disabled, two lines, full load and peak are 750, 750 and 332 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
 
-| run | cells | SRAMs | pads | total | share of full load |
-|---|---|---|---|---|---|
-| idle | 4.269 mW | 0.008 mW | 3.598 mW | 7.875 mW | cells 11.4% |
-| two lines (0 and 5) | 12.713 mW | 5.413 mW | 5.932 mW | 24.058 mW | cells 33.9%, SRAMs 25.0% |
-| full load | 37.458 mW | 21.616 mW | 12.945 mW | 72.019 mW | - |
+| run | cells | SRAMs | pads | total | share of full load | release 1.3.1 cells |
+|---|---|---|---|---|---|---|
+| idle | 2.748 mW | 0.008 mW | 3.598 mW | 6.354 mW | cells 9.1% | 4.269 mW |
+| two lines (0 and 5) | 9.765 mW | 5.413 mW | 5.933 mW | 21.110 mW | cells 32.2%, SRAMs 25.0% | 12.713 mW |
+| full load | 30.302 mW | 21.616 mW | 12.949 mW | 64.867 mW | - | 37.458 mW |
+| peak | 42.812 mW | 34.114 mW | 17.896 mW | 94.822 mW | cells 141% | 52.430 mW |
 
-The sign-off power and IR checks use the workload run's full-load window and add each SRAM type's counted clock-pin energy (`[power]` in signoff/indri_feq.toml); the timer's own macro figure stays in, which errs high by about 4.7 mW.
+Release 1.4 takes 1.52 mW (36%) off standard-cell power at idle and 7.16 mW (19%) at full load: the clock trees have 172 leaf-gate copies instead of 598, and the heads and feeds below the distribution are buf_8 and buf_4 instead of buf_16 (runs/release-1.4.rst, runs/clock-power-trials.rst). The sign-off power and IR checks use the workload run's full-load window and add each SRAM type's counted clock-pin energy (`[power]` in signoff/indri_feq.toml); the timer's own macro figure stays in, which errs high by about 4.7 mW.
 
 ## Status
 
-The design is **not signed off**. Release 1.3.1's database was built twice from empty build folders, and both builds gave the same netlist and DEF at every stage (runs/stage-digests.txt, `make digests`). Its whole sign-off from the clean checkout ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (4,198 s) and LVS 26 of 26 (runs/release-1.3.1.rst). Two items stand in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 61,630 routed nets on Metal5 and below), and `make antenna-strict`, which fails on two gate polygons inside one SRAM. Every other own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios and test-mode outputs.
+The design is **not signed off**. Release 1.4's database was built from an empty build folder in a clean checkout, and its whole sign-off ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (5,563 s) and LVS 26 of 26 (runs/release-1.4.rst). One item stands in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 59,745 routed nets on Metal5 and below). Every own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs and the strict antenna check.
 
 What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
-* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit (6 min 52 s on a clean clone of 97cc1b3 with an empty HOME, passed).
-* The RTL is frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason in its commit, and `make func-equivalence` proves the functional mode unchanged.
-* The flow runs from synthesis to a filled GDS with a seal ring in 2 h 25 min on 8 threads from an empty build folder, and repeats: two such builds of commit 78be77c gave the same netlist and DEF at every stage.
+* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit.
+* The RTL is frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason in its commit, and `make func-equivalence` proves the functional mode unchanged. Release 1.4 changed no RTL.
+* The flow runs from synthesis to a filled GDS with a seal ring and the views in 2 h 17 min on 8 threads from an empty build folder. Two builds of release 1.3.1 gave the same netlist and DEF at every stage, and a third, made on this machine beside release 1.4's, matched them; release 1.4 was built once.
+* The clock budgets and the margin that each keeps are derived in doc/specification.rst (Clock tree and power grid); the fifteen cases of the clock power review are covered in doc/design_review.rst.
 
 Open, and weaknesses found and left:
 
-* `make antenna-strict`: two gate polygons inside the SRAM of `u_snr1` read 259.8 (188.1 of it on Metal4, with no diode joined). The antenna stage diodes an SRAM's inputs nearest to the gate along the pin edge (`A_ADDR[6]` and `A_BIST_ADDR[6]` here), and those are not the gate's net. It cleared the other four SRAM polygons (`u_surv`) and a standard cell's; an SRAM's internal gate cannot yet be mapped to its pin. The same happened on another machine's build of aac16af at `u_delay`.
 * The routing check's 'tool:' row, as above.
-* The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it. The clock tree stage no longer mirrors, since there it did not repeat.
+* The clock pin of `u_delay`'s macro clock gate takes 157.7 ps at the typical corner, and seven distribution inputs of `u_gate_trellis` up to 263 ps. The 150 ps limit holds at register clock pins (85.7 ps), and no check judges a gate's clock pin.
+* The link_clk port skew keeps 0.31 ns of its 0.6 ns at the slow corner, against 0.38 ns in release 1.3.1, since the west branches of the link tree now arrive earlier than its east end.
+* The ECO rounds' balance adds 164 more clock delay cells than in release 1.3.1 (345 cells, 0.255 mW at idle against 0.150 mW), most of them in the link tree.
+* The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it.
 * ECO repair estimates the nets that it makes from placement; global-route estimates stopped on saved guides that do not reach every pin (RSZ-0074).
 * The sign-off's macro power counts the timer's own clock-pin share twice (about 4.7 mW, high).
 * The recovery branch of the clear repair has run only on placement parasitics.
-* Full-load cell power is 37.458 mW, 0.03 mW above release 1.3's.
 * Seven mutants survive; none changes the chip's pins in the bench's runs (runs/mutants-second.rst).
 
-The commits after 78be77c change records, documents, signoff/pending and the clock tree trial scripts in tests/clock_tree; the flow, constraints, RTL and sign-off configuration are those of 78be77c. The history of releases 1.0 to 1.3 is in runs/README.rst.
+The history of releases 1.0 to 1.3.1 is in runs/README.rst.
 
 ## Using the repository
 
@@ -82,6 +85,7 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make views-check` | every hand-off view exists and loads (OpenROAD, STA, KLayout) |
 | `make antenna-strict` | the final GDS under the kit's antenna deck with each diode counted only from the layer that joins it |
 | `make egress-timing` | `eg_clk` against the egress outputs at each corner on the final database |
+| `make clock-cases` | clock-pin slew by tree part, SRAM clock pins, SRAM read and ingress slack, and delay cells by tree at each corner on a routed stage (`CASES_STAGE=`), for the clock power review's cases |
 | `make` | everything from synthesis to the filled GDS and the hand-off views |
 | `make gds` | the flow from synthesis to the filled GDS with its seal ring, each stage redone only when the content of its inputs changes |
 | `make views` | timing models for each corner, the abstract, netlist, SDC and SPEF of the final database |
@@ -89,7 +93,7 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make function` | signoff's lock, design, bench, coverage and mutant checks, which CI runs |
 | `make digests` | the MD5 of each stage's netlist and DEF against the release build's list in runs/stage-digests.txt |
 
-Build results go to `build/`, which may be a link to a cache folder. A stage is redone when the content of its script or inputs changes, and every stage runs on eight threads whatever `NUM_CORES` says. Two builds of release 1.3.1 from empty build folders gave the same netlist and DEF at every stage (runs/release-1.3.1.rst); `make digests` compares another build with them. The layout stages are 1_synth, 2_floorplan (the leaf clock gates' test enable joined to scan enable), 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_repair (delay cells on shift-mode hold misses, then up to four rounds of clear, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction), 6_repair_gds (its GDS), 6_final (the strict antenna check of `make antenna-strict` on that GDS, a diode beside each gate pin that it finds over the ratio of 200, the route of those nets and the extraction) and 6_gds (seal ring, metal fill and the final GDS). The ECO stages read each extraction and estimate the nets that their repair makes from placement.
+Build results go to `build/`, which may be a link to a cache folder. A stage is redone when the content of its script or inputs changes, and every stage runs on eight threads whatever `NUM_CORES` says. runs/stage-digests.txt holds the netlist and DEF digests of release 1.4's build from an empty build folder (runs/release-1.4.rst); `make digests` compares another build with them. Two builds of release 1.3.1 gave the same digests at every stage, and a third, made beside release 1.4's, matched them too. The layout stages are 1_synth, 2_floorplan (the leaf clock gates' test enable joined to scan enable), 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_repair (delay cells on shift-mode hold misses, then up to four rounds of clear, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction), 6_repair_gds (its GDS), 6_final (the strict antenna check of `make antenna-strict` on that GDS, a diode beside each gate pin that it finds over the ratio of 200, the route of those nets and the extraction) and 6_gds (seal ring, metal fill and the final GDS). The ECO stages read each extraction and estimate the nets that their repair makes from placement.
 
 
 ## Repository
