@@ -8,40 +8,14 @@ read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
   read_liberty $sram/lib/${macro}_typ_1p20V_25C.lib
 }
-proc clock_input {inst} {
-  set input [$inst findITerm CLK]
-  if {$input ne "NULL"} { return $input }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return $iterm }
-  }
-}
-
-proc clock_root {iterm} {
-  set inversions 0
-  set gates 0
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return [list "" $inversions $gates] }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return [list [$net getName] $inversions $gates] }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_IOPad* $master]} { return [list [$inst getName] $inversions $gates] }
-    if {[string match sg13g2_*lgcp* $master]} {
-      incr gates
-      set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^sg13g2_(buf|clkbuf|dlygate)} $master]} {
-      set iterm [$inst findITerm A]
-    } elseif {[regexp {^sg13g2_(inv|clkinv)} $master]} {
-      incr inversions
-      set iterm [$inst findITerm A]
-    } else {
-      return [list [$inst getName] $inversions $gates]
-    }
-  }
+# The flow's own clock_input and clock_root, taken from flow/load.tcl, whose corner setup would load
+# two corners.
+set file [open flow/load.tcl]
+set text [read $file]
+close $file
+foreach name {clock_input clock_root} {
+  if {![regexp "\nproc $name \\{.*?\n\\}\n" $text body]} { error "TRIAL FAIL: no proc $name in flow/load.tcl" }
+  eval $body
 }
 
 set ::clock_tree_built 1
