@@ -190,3 +190,8 @@ within 0.06 ns.
 t8's settings are the flow's defaults from commit cdd75e4 on, and the
 flow's own clock tree stage on eight threads gave the same insertion and
 skew (2.932 ns, 0.562 ns at slow, 172 copies) as the trial on four.
+
+t8 went through the whole flow as release 1.4 (runs/release-1.4.rst). On
+the idle run's own figure (``make power-figures``) it draws 2.748 mW of
+standard-cell power for release 1.3.1's 4.269 mW, 1.52 mW less where the
+trial measure had 1.83 mW.
