@@ -4,15 +4,10 @@
 # fanout. LEVELS_STAGE names the stage (4_cts unless set); the clock tree stage is estimated from
 # placement as the stage estimates it, a routed stage read with its extraction. It judges nothing.
 source flow/load.tcl
+source tests/clock_tree/flow_procs.tcl
 set ::clock_tree_built 1
 set stage [expr {[info exists ::env(LEVELS_STAGE)] ? $::env(LEVELS_STAGE) : "4_cts"}]
-load_stage $stage
-if {$stage eq "4_cts"} {
-  set_wire_rc -clock -layers {Metal4 Metal5}
-  estimate_parasitics -placement
-} else {
-  read_extraction $stage
-}
+load_stage_parasitics $stage
 set latencies [clock_sink_latencies core_clk]
 set latest ""
 set value -1.0

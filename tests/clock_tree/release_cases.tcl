@@ -9,15 +9,7 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set build $::env(BUILD_DIR)
 set corner $::env(CORNER)
 set stage [expr {[info exists ::env(CASES_STAGE)] ? $::env(CASES_STAGE) : "6_final"}]
-# The flow's own clock_input and clock_root, taken from flow/load.tcl, whose corner setup would load
-# two corners.
-set file [open flow/load.tcl]
-set text [read $file]
-close $file
-foreach name {clock_input clock_root} {
-  if {![regexp "\nproc $name \\{.*?\n\\}\n" $text body]} { error "CASES FAIL: no proc $name in flow/load.tcl" }
-  eval $body
-}
+source tests/clock_tree/flow_procs.tcl
 
 # One corner per session, since with several corners loaded a pin's slew is the worst of them.
 set suffixes {
@@ -78,27 +70,27 @@ foreach net [$block getNets] {
     if {[string match sg13g2_antenna* [$master getName]]} continue
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq "NULL" || $pin eq ""} continue
-    set kind [expr {[$master isBlock] ? "macro" : [regexp {^sg13g2_(buf|dlygate|inv|antenna)} [$master getName]] ? "tree" : "sink"}]
+    set kind [expr {[$master isBlock] ? "macro" : [regexp {^sg13g2_(buf|dlygate|inv)} [$master getName]] ? "tree" : "sink"}]
     lappend pins [list $group $kind $pin]
   }
 }
 set worst {}
-if {1} {
-  foreach entry $pins {
-    lassign $entry group kind pin
-    set slew [get_property $pin slew_max]
-    set key "$group|$kind"
-    if {![dict exists $worst $key] || $slew > [lindex [dict get $worst $key] 0]} {
-      dict set worst $key [list $slew [get_full_name $pin] [expr {[dict exists $worst $key] ? [lindex [dict get $worst $key] 2] : 0}]]
-    }
-    if {$slew > 0.150} { dict set worst $key [lreplace [dict get $worst $key] 2 2 [expr {[lindex [dict get $worst $key] 2] + 1}]] }
+set worst_pin {}
+set over {}
+foreach entry $pins {
+  lassign $entry group kind pin
+  set key "$group|$kind"
+  set slew [get_property $pin slew_max]
+  if {![dict exists $worst $key] || $slew > [dict get $worst $key]} {
+    dict set worst $key $slew
+    dict set worst_pin $key [get_full_name $pin]
   }
-  foreach key [lsort [dict keys $worst]] {
-    lassign [split $key |] group kind
-    lassign [dict get $worst $key] slew name over
-    puts [format "CASES slew %s %-18s %-5s worst %6.1f ps at %s, %d pins over 150 ps" $corner $group $kind \
-      [expr {$slew * 1e3}] $name $over]
-  }
+  dict incr over $key [expr {$slew > 0.150}]
+}
+foreach key [lsort [dict keys $worst]] {
+  lassign [split $key |] group kind
+  puts [format "CASES slew %s %-18s %-5s worst %6.1f ps at %s, %d pins over 150 ps" $corner $group $kind \
+    [expr {[dict get $worst $key] * 1e3}] [dict get $worst_pin $key] [dict get $over $key]]
 }
 
 # SRAM READ PATHS AND INGRESS PORTS

@@ -3,15 +3,10 @@
 # with its extraction; the clock tree stage is estimated from placement, with the clock wires as
 # the tree stage estimates them.
 source flow/load.tcl
+source tests/clock_tree/flow_procs.tcl
 set ::clock_tree_built 1
 set stage [expr {[info exists ::env(GATES_STAGE)] ? $::env(GATES_STAGE) : "4_cts"}]
-load_stage $stage
-if {$stage eq "4_cts"} {
-  set_wire_rc -clock -layers {Metal4 Metal5}
-  estimate_parasitics -placement
-} else {
-  read_extraction $stage
-}
+load_stage_parasitics $stage
 report_clock_tree
 set pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -8,15 +8,7 @@ read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
   read_liberty $sram/lib/${macro}_typ_1p20V_25C.lib
 }
-# The flow's own clock_input and clock_root, taken from flow/load.tcl, whose corner setup would load
-# two corners.
-set file [open flow/load.tcl]
-set text [read $file]
-close $file
-foreach name {clock_input clock_root} {
-  if {![regexp "\nproc $name \\{.*?\n\\}\n" $text body]} { error "TRIAL FAIL: no proc $name in flow/load.tcl" }
-  eval $body
-}
+source tests/clock_tree/flow_procs.tcl
 
 set ::clock_tree_built 1
 read_db $::env(BUILD_DIR)/4_cts.odb
