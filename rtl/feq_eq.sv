@@ -93,6 +93,7 @@ module feq_eq (
     logic        used;
     logic        data;
     logic        lms;
+    logic [3:0]  shift;                      // LMS_SHIFT, taken once with the LMS enable
   } operation_t;
 
   operation_t        head;
@@ -155,6 +156,7 @@ module feq_eq (
       stage[2].used <= entry_gain != '0;
       stage[2].data <= (entry_gain != '0) & (entry_bits >= 4'd2);
       stage[2].lms  <= stage[1].tone & (entry_gain != '0) & (entry_bits >= 4'd2) & lms_enable;
+      stage[2].shift <= lms_shift;
       for (int k = 3; k <= LAST; k++) begin
         stage[k] <= stage[k-1];
       end
@@ -493,18 +495,21 @@ module feq_eq (
   end
 
   // LMS SUM
-  // W_I adds in cycle 19 and W_Q subtracts in cycle 20. The rounding half of 2^s goes in here.
+  // W_I adds in cycle 19 and W_Q subtracts in cycle 20. The rounding half of 2^s goes in here,
+  // with the operation's own shift, which is in frame 9 in cycle 19 and in frame 10 in cycle 20.
   logic        gradient_difference;
+  logic [3:0]  gradient_shift;
   logic [28:0] gradient_total;
   logic        step_valid;
   logic [16:0] step;                         // sum shifted right by 12
 
   assign gradient_difference = !gradient_sum_phase;
+  assign gradient_shift      = gradient_sum_phase ? stage[9].shift : stage[10].shift;
   assign gradient_total      = gradient_terms[0] + gradient_terms[1]
                              + (gradient_terms[2] ^ {29{gradient_difference}})
                              + (gradient_terms[3] ^ {29{gradient_difference}})
                              + (gradient_difference ? 29'd2 : 29'd0)
-                             + (29'd1 << (5'd11 + 5'(lms_shift)));
+                             + (29'd1 << (5'd11 + 5'(gradient_shift)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -529,7 +534,7 @@ module feq_eq (
   logic [15:0] coef_saturated;
 
   assign update_write   = stage_valid[10] & (stage[10].tone | stage[10].swap);
-  assign step_shifted   = (step_valid & stage_valid[10] & stage[10].lms) ? $signed(step) >>> lms_shift : 17'sd0;
+  assign step_shifted   = (step_valid & stage_valid[10] & stage[10].lms) ? $signed(step) >>> stage[10].shift : 17'sd0;
   assign coef_before    = update_phase ? rescaled[10][15:0] : rescaled[10][31:16];
   assign coef_after     = 18'($signed(coef_before)) + 18'($signed(step_shifted));
 
