@@ -24,7 +24,11 @@ module mbist_ctrl (
 
   // START REQUEST
   // The TAP's request pulse lasts one TCK period, many core cycles, so its rising edge is
-  // taken after the synchronizer.
+  // taken after the synchronizer. TCK may stop with the pulse high, so a level that is
+  // already there when rst_n releases counts as seen: the edge detector follows the
+  // synchronizer only once it has filled, two cycles after the release.
+  logic [1:0] start_filled;
+
   sync_2ff u_start_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -34,13 +38,15 @@ module mbist_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_seen <= 1'b0;
+      start_filled <= '0;
+      start_seen   <= 1'b1;
     end else begin
-      start_seen <= start_synced;
+      start_filled <= {start_filled[0], 1'b1};
+      start_seen   <= start_filled[1] ? start_synced : 1'b1;
     end
   end
 
-  assign start_request = start_synced & !start_seen;
+  assign start_request = start_filled[1] & start_synced & !start_seen;
 
   // RUN
   // A request during a run is ignored. The done bits of the last run are still high in
