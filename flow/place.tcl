@@ -49,9 +49,12 @@ foreach index {0 1} {
   lset chains $index $chain
 }
 
-# Lockup latches hold a flop's data where the chain passes to another clock or edge. After a
-# rising-edge flop the latch is open while the clock is low; between two falling-edge groups it is
-# open while the clock is high.
+# Lockup latches hold a flop's data where the chain passes to another clock or edge. The latch's gate
+# is the source flop's own CLK net, on which every flop, falling-edge ones too, launches at the rising
+# edge. Where the next flop captures on the same edge, the latch is open while that net is low, so it
+# closes as the source launches and holds the previous bit over the capture. Where the chain passes
+# from a falling-edge to a rising-edge group, the next flop captures half a shift cycle after the
+# launch: the latch is open while the source's net is high and closes at that capture.
 set tie_high ""
 set lockups 0
 foreach index {0 1} {
@@ -61,14 +64,14 @@ foreach index {0 1} {
   foreach entry [lindex $chains $index] {
     lassign $entry key inst
     if {$previous_key ne "" && $key ne $previous_key} {
-      set falling [expr {[lindex $previous_key 0] == 0 && [lindex $key 0] == 0}]
-      set master [expr {$falling ? "sg13g2_dlhq_1" : "sg13g2_dllrq_1"}]
+      set same_edge [expr {[lindex $previous_key 0] == [lindex $key 0]}]
+      set master [expr {$same_edge ? "sg13g2_dllrq_1" : "sg13g2_dlhq_1"}]
       set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_lockup_$lockups]
       $latch setLocation {*}[$previous_inst getLocation]
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $previous
-      [$latch findITerm [expr {$falling ? "GATE" : "GATE_N"}]] connect [[$previous_inst findITerm CLK] getNet]
-      if {!$falling} {
+      [$latch findITerm [expr {$same_edge ? "GATE_N" : "GATE"}]] connect [[$previous_inst findITerm CLK] getNet]
+      if {$same_edge} {
         if {$tie_high eq ""} {
           set tie_high [odb::dbNet_create $block scan_tie_high]
           set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_tie_high_cell]
