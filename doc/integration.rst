@@ -99,21 +99,26 @@ interface below has no margin for it.
 Clocks
 ------
 
-========== ================ ========== =========== ===================================
-clock      pin              func, bist shift       relation
-========== ================ ========== =========== ===================================
-core_clk   clk              103 MHz    20 MHz      asynchronous to the others
-link_clk   ig_clk           50 MHz     20 MHz      from the line DSP, asynchronous
-egress_clk eg_clk (output)  50 MHz     stopped     ig_clk forwarded through one clock
-                                                   gate and the pad
-spi_clk    spi_sclk         25 MHz     20 MHz      runs only inside SPI frames
-tck        jtag_tck         10 MHz     20 MHz      asynchronous
-========== ================ ========== =========== ===================================
+========== ================ ============== =========== ===================================
+clock      pin              func, bist     shift       relation
+========== ================ ============== =========== ===================================
+core_clk   clk              103 MHz        20 MHz      asynchronous to the others
+link_clk   ig_clk           46.8 to 50 MHz 20 MHz      from the line DSP, asynchronous,
+                                                       clk / 2.2 to clk / 2.06
+egress_clk eg_clk (output)  as ig_clk      stopped     ig_clk forwarded through one clock
+                                                       gate and the pad
+spi_clk    spi_sclk         25 MHz         20 MHz      runs only inside SPI frames
+tck        jtag_tck         10 MHz         20 MHz      asynchronous
+========== ================ ============== =========== ===================================
 
-The frequencies are maxima. In func and bist every clock is asynchronous to
-the others, and all crossings go through synchronizers or Gray-pointer
-FIFOs, so no phase relation is needed at the pins. In shift the tester
-drives ``clk``, ``ig_clk``, ``spi_sclk`` and ``jtag_tck`` from one 20 MHz
+``clk`` must run at 2.06 to 2.2 times the frequency of ``ig_clk`` (``ig_clk``
+46.8 to 50 MHz with ``clk`` at 103 MHz). At a lower ratio the ingress FIFO
+can overflow, and at a higher one the egress FIFO, and both lose words
+without notice (specification, Sizes and margins). The SPI and TCK
+frequencies are maxima. In func and bist every clock is asynchronous to the
+others, and all crossings go through synchronizers or Gray-pointer FIFOs,
+so no phase relation is needed at the pins. In shift the tester drives
+``clk``, ``ig_clk``, ``spi_sclk`` and ``jtag_tck`` from one 20 MHz
 scan clock, and ``eg_clk`` stays low.
 
 ``eg_clk`` leaves on the east side beside the egress data, and the egress

@@ -12,7 +12,7 @@ port           dir   side   function
 ============== ===== ====== ===================================================
 clk            in    south  core clock, 103 MHz (southwest corner)
 rst_n          in    south  chip reset, active low, asynchronous
-ig_clk         in    west   link clock, 50 MHz, from the line DSP
+ig_clk         in    west   link clock from the line DSP, clk / 2.2 to clk / 2.06 (46.8 to 50 MHz)
 ig_data[11:0]  in    west   ingress data, DDR
 ig_valid       in    west   ingress word valid
 ig_frame       in    west   ingress word is a burst header
@@ -47,7 +47,11 @@ Input delay is 0 to 4.5 ns after the launching edge.
 
 A burst is one symbol of one line: a header word with ``ig_frame`` high,
 then N tone words for tones 0 to N-1, each with ``ig_valid`` high and
-``ig_frame`` low. Gaps (``ig_valid`` low) may occur anywhere.
+``ig_frame`` low. A header needs only ``ig_frame``, and ``ig_valid`` is
+ignored with it. Gaps (``ig_valid`` low) may occur anywhere. A line sends
+at most one burst per symbol period (250 us), and the chip does not check
+this. Faster traffic can overflow the ingress FIFO, which then loses words
+without a count or an error bit (specification, Sizes and margins).
 
 ============ ====== ========================================================
 word         bits   content
@@ -63,8 +67,11 @@ tone         11:0   X_Q, two's complement
 
 A burst ends after its N-th tone or at the next header, whichever is first.
 A burst is dropped, and DROP_COUNT counts it, when its line is not enabled,
-its line's sweep or swap completion runs, or BIST runs. After any reset that
-covers the link domain, words are ignored until the first header.
+its line's sweep bit is set (LINE_STATUS), its line's swap is not done, or
+BIST runs. Swap done is clear from a swap header until every tone of that
+swap, its completion included, has been written, so a header that cuts its
+own line's swap symbol is dropped too. After any reset that covers the link
+domain, words are ignored until the first header.
 
 Egress
 ------
@@ -107,7 +114,8 @@ SPI
 The SPI slave samples ``spi_mosi`` on rising edges of ``spi_sclk`` and
 updates ``spi_miso`` after rising edges; the host samples ``spi_miso`` on
 the next rising edge. Bits go most significant first. A frame starts with
-``spi_cs_n`` falling while ``spi_sclk`` is low.
+``spi_cs_n`` falling while ``spi_sclk`` is low. Between frames ``spi_cs_n``
+stays high for at least half an ``spi_sclk`` period (20 ns at 25 MHz).
 
 ============ ========= =====================================================
 frame        edges     content
@@ -140,9 +148,9 @@ address name         type reset      fields
 0x06    ERROR        W1C  0          0 HOST_BUSY, 1 HOST_REFUSED
 0x08    HOST_ADDR    RW   0          12:10 line, 9:0 tone
 0x09    HOST_WDATA   RW   0          coefficient {W_I, W_Q}, or table entry in 15:0 {b[3:0], g[11:0]}
-0x0A    HOST_CMD     WO   -          2:0 command
+0x0A    HOST_CMD     WO   -          2:0 command, reads 0
 0x0B    HOST_STATUS  RO   0          0 busy, 1 ready
-0x0C    HOST_RDATA   RO   0          result of the last read command
+0x0C    HOST_RDATA   RO   0          result of the last read command, 31:16 read 0 after an SNR or table read
 0x10-17 SNR_SUM      RO   0          25:0 SNR sum of line (address - 0x10)
 ======= ============ ==== ========== ==========================================
 
@@ -160,24 +168,29 @@ code  command                effect
 7     shadow table fill      HOST_WDATA[15:0] to all 1,024 shadow entries of the line of HOST_ADDR
 ===== ====================== ===================================================
 
-A command sets busy and clears ready. A read sets ready when HOST_RDATA
-holds its result; a write or fill clears busy when it has been written. A
-fill takes 1,024 free slots, about 2,100 core cycles on an idle pipeline. A command
-written while busy is ignored and sets ERROR.HOST_BUSY. A command written
-while the datapath is in reset or BIST runs is ignored and sets
-ERROR.HOST_REFUSED. Other codes do nothing. A table write waits for the
-line's swap done (it stays busy until then), and so does a table read. A
-coefficient or SNR read returns its result at most 40 core cycles after the
-end of its SPI frame, and reading HOST_RDATA leaves ready set. Code 0 does
-nothing and sets no error. A command that is both refused and busy sets only
-HOST_REFUSED. The order of
+A command sets busy and clears ready. A read clears busy and sets ready
+when HOST_RDATA holds its result, and a write or fill clears busy when it
+has been written. A fill takes 1,024 free slots, about 2,100 core cycles on
+an idle pipeline. A command written while busy is ignored and sets
+ERROR.HOST_BUSY. A command written while the datapath is in reset or BIST
+runs is ignored and sets ERROR.HOST_REFUSED. Setting CONTROL.DATAPATH ends
+the command in flight. Busy then clears without ready, a write in flight
+may or may not land, and a fill may be left part done. Other codes do
+nothing. A table write waits for the line's swap done (it stays busy until
+then), and so does a table read. A coefficient or SNR read returns its
+result at most 40 core cycles after the end of its SPI frame, and reading
+HOST_RDATA leaves ready set. Code 0 does nothing and sets no error. A
+command that is both refused and busy sets only HOST_REFUSED. The order of
 host accesses against traffic is given in the specification.
 
-Writing LINE_ENABLE with a bit newly set starts that line's sweep; a bit
-cleared stops the line at its next header. CONTROL.DATAPATH and CONTROL.LINK
-hold their resets while set. The link domain leaves a register reset within
-8 link cycles after the end of the SPI frame that clears the bit, and the
-first header after that is received.
+Writing LINE_ENABLE with a bit newly set starts that line's sweep, and a bit
+cleared stops the line at its next header. The line's sweep bit in
+LINE_STATUS is set from that write until the sweep's last write, also while
+the sweep waits for its turn behind another line's sweep, a swap completion
+or a BIST run, and the line's bursts are dropped for all that time.
+CONTROL.DATAPATH and CONTROL.LINK hold their resets while set. The link
+domain leaves a register reset within 8 link cycles after the end of the
+SPI frame that clears the bit, and the first header after that is received.
 
 Reset timing
 ------------
@@ -210,7 +223,13 @@ others BYPASS      1      bypass
 ====== =========== ====== =====================================================
 
 BIST_STATUS and BIST_LOG are captured at Capture-DR and shifted out least
-significant bit first. Done and pass hold until the next run. Macro numbers:
+significant bit first. Both read 0 before the first run and after
+``rst_n``, and a macro that did not fail logs 0. Done, pass and start
+refused hold until the next run starts. A request while a run goes on is
+ignored. A request is held from the rising ``jtag_tck`` edge that leaves
+Update-DR to the next rising edge. If ``jtag_tck`` stops in Run-Test/Idle
+after a request and ``rst_n`` releases while the request is held, it counts
+as already seen and starts no run. Macro numbers:
 0-3 u_coef0-3, 4 u_tab_a0, 5 u_tab_a1, 6 u_tab_b0, 7 u_tab_b1, 8 u_snr0,
 9 u_snr1, 10 u_surv, 11 u_delay. The address of a 256-word macro uses bits
 7:0, and its bit field gives the bit within its word.

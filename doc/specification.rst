@@ -21,7 +21,9 @@ Full load is 8 lines x 1,024 tones x 4,000 symbols/s = 32.768 Mtones/s,
 one tone per link cycle (50 MHz), that is one tone every 2.06 core cycles.
 Every core unit therefore accepts one operation every two cycles (initiation
 interval 2), and every single-port macro has exactly two slots per tone:
-slot 0 (read) and slot 1 (write). Nothing in the core can stall the ingress.
+slot 0 (read) and slot 1 (write). The ingress has no back-pressure, and
+the core keeps up with the link only within the limits given in Sizes and
+margins.
 
 A symbol period per line is 250 us, or 25,740 core cycles. Eight full
 bursts take 8 x 1,025 x 2.06 = 16,900 cycles of it, which leaves about 8,800
@@ -48,15 +50,17 @@ The head takes a host access first, then a tone (or the burst header, which
 uses a slot but issues nothing), then a sweep or completion step. A host
 access is accepted at most once per SPI frame, so the ingress FIFO loses at
 most one slot per 82 slots to it and drains again at the 3% margin between
-2.00 and 2.06 cycles per tone. Because every access to a coefficient or SNR
-word, from traffic or from the host, passes the same stages in order, a host
-write issued after a tone always lands after that tone's LMS update.
+2.00 and 2.06 cycles per tone. A coefficient write can also hold one tone
+at the head for up to 11 slots (Host accesses). Because every access to a
+coefficient or SNR word, from traffic or from the host, passes the same
+stages in order, a host write issued after a tone always lands after that
+tone's LMS update.
 
 A burst header waits at the head, for at most 12 slots, while the previous
 burst of the same line is still in the pipeline and that burst either
 swapped the table or had fewer than 10 tones, so that the line's table and
-swap state are settled before its next symbol starts. A line sends one burst
-per symbol period, so the wait never meets real traffic.
+swap state are settled before its next symbol starts. A line sends at most
+one burst per symbol period, so the wait never meets real traffic.
 
 Each tone carries its line, tone index, bank select and table entry down the
 pipeline. The table entry is read once at the head, so every later stage of
@@ -216,7 +220,8 @@ its coset. The uncoded bits follow from the labels.
 Decode order. Decided bits leave in tone order, step by step, with the
 unpaired tone last. The decoder queues 16 traceback jobs, so at most 12
 bursts may end within any 400 core cycles (one burst per line per symbol
-period is far below that).
+period is far below that). Dropped bursts send no end down the pipeline and
+do not count toward the 12.
 
 Table swap and rescale
 ----------------------
@@ -236,8 +241,9 @@ first tone not written back to tone 1,023, through the same rescale and copy
 in free slots. Its progress is counted at the write-back stage and held
 outside the datapath and link resets. A line's swap-done status clears at
 its swap header and sets once every tone is swapped. Host table writes to
-that line wait until then. A burst of a line whose swap completion is still
-running is dropped and counted.
+that line wait until then. A burst of that line whose header comes before
+swap-done, whether it cuts the swap symbol or arrives while the completion
+runs, is dropped and counted.
 
 Line enable and sweep
 ---------------------
@@ -249,7 +255,10 @@ the line's entry of the active bank. The first swap of the line then takes
 the g_old = 0 rule, so the start coefficient acts as the coefficient for a
 gain of 1.0, whatever the active bank held before. The line's SNR sum is
 cleared too. Sweeps take free slots, one line at a time in line order, and
-a sweep writes the value of START_COEF at the time it runs.
+a sweep writes the value of START_COEF at the time it runs. A line enabled
+while BIST runs is swept after the run. Completion steps take free slots
+ahead of sweep steps, so the sweep of a line whose swap completion runs
+writes after the completion, and the sweep's values stand.
 Bursts of a line whose sweep runs are dropped and counted. Because the
 active bank of a new line holds only tones that are off, the host must load
 the shadow bank and send a swap on the line's first symbol.
@@ -261,7 +270,12 @@ One host command is in flight at a time. It enters the pipeline as an
 operation and completes in order with the traffic around it:
 
 * A coefficient write lands after every tone that entered the pipeline
-  before it, and before every tone after it.
+  before it, and before every tone after it. A tone or swap completion step
+  of the same line and tone that comes to the head within eleven operation
+  frames of the write is held there until the write has reached the
+  coefficient macro.
+* A coefficient write to a line whose sweep runs may land before or after
+  the sweep's write of that tone (the order is free).
 * A coefficient or SNR read returns the stored value when the operation
   passes the read stage. A tone of the same line and tone index that is
   still in the pipeline at that moment has not yet written its update, so
@@ -364,11 +378,31 @@ Sizes and margins
 
 * Macro read: 7.3 ns from the clock pin at the slow corner, of 9.708 ns.
   Each read is captured by a flop at the pins with no logic before it.
-* Ingress FIFO: 32 words. The core drains it at least at link rate, so it
-  holds at most a few words beyond the clock-crossing latency.
+* Ingress FIFO: 32 words. A burst of N tones takes N + 2 slots at the head
+  (header, tones and end), 2(N + 2) core cycles, and arrives in N + 1 link
+  cycles, r(N + 1) core cycles with r = 2.06 core cycles per link cycle.
+  Back-to-back bursts thus keep up only while 2(N + 2) <= r(N + 1), that is
+  above 32 tones. At full load the FIFO holds a few words, and about 11
+  more while a coefficient write holds a tone (Host accesses). Shorter
+  bursts sent back to back fill it: bursts of 20 tones from the eight lines
+  in turn at 50 MHz after about 90 bursts, and short bursts of one line
+  after about two dozen, through the header waits (Pipeline). A word that
+  arrives at a full FIFO is lost, with no count and no error bit.
 * Egress FIFO: 16 words. Decoded bits leave the decoder at no more than one
-  4D step (29 bits) per 4 core cycles, 7.25 bits per cycle, against the
-  egress port's 16 bits per link cycle, 7.77 bits per core cycle.
+  4D step (29 bits, from two 15-bit tones) per 4 core cycles, 7.25 bits per
+  cycle, and the decoder takes no back-pressure. The port sends 16 bits per
+  link cycle. A word that arrives at a full FIFO is lost.
+* Clock ratio: clk must run at 2.06 to 2.2 times the frequency of ig_clk
+  (ig_clk 46.8 to 50 MHz with clk at 103 MHz). The lower bound is the
+  ingress, whose 32-tone limit and margin for host accesses (Pipeline) are
+  set at r = 2.06. At r = 2.03 back-to-back bursts must be longer than 65
+  tones, and a full burst with a host access in every SPI frame has almost
+  no margin left. The upper bound is the egress. The port keeps up with the
+  decoder's peak while 16 / r >= 7.25, that is r <= 2.2. With a slower
+  ig_clk the FIFO can overflow where the decoder runs at its peak, after
+  block tracebacks and at the end of a symbol. With 15-bit tones and clk at
+  103 MHz, an ig_clk of 42 MHz loses up to 2 of a symbol's 928 words at its
+  end, 40 MHz about 6 and 25 MHz about 240.
 * Survivor memory: 64 steps of traceback plus a 32-step block being written
   plus the final flush of the previous symbol fit in 256 entries.
 
