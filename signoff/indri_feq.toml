@@ -85,7 +85,7 @@ macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 1.427
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes between clock domains or edges; transparent only while their clock is low"
+reason = "lockup latches where a scan chain passes between clock domains or edges; each is gated by its source flop's clock net and is closed over the capture edge of the flop after it"
 
 # CROSSINGS
 [[crossing]]

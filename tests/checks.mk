@@ -9,7 +9,7 @@ SRAM_MODELS = $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_1024x64_c2_b
 CELL_MODELS = $(CHECKS_DIR)/cells.v tests/scan_shift/cell_models.v
 VERILATOR = verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
-.PHONY: checks checks-bad four-state four-state-bad gating-share gating-share-bad scan-shift scan-shift-bad \
+.PHONY: checks checks-bad four-state four-state-bad gating-share gating-share-bad scan-shift scan-shift-bad scan-shift-race-bad \
   bist-netlist bist-netlist-bad
 
 checks: four-state gating-share scan-shift bist-netlist
@@ -56,14 +56,26 @@ define scan_shift_build
 	  $(CELL_MODELS) $(SRAM_MODELS) > $(2)/verilator.log 2>&1 || (tail -20 $(2)/verilator.log; false)
 endef
 
+# Shifts through the chains built in $(1) once for each order of the four clock pins, 1 ns apart.
+SKEW_ORDERS = 0123 0132 0213 0231 0312 0321 1023 1032 1203 1230 1302 1320 2013 2031 2103 2130 2301 2310 3012 3021 3102 3120 3201 3210
+
+define scan_shift_run
+	for skew in $(SKEW_ORDERS); do xargs -a $(1)/chains $(1)/scan_shift_tb +skew=$$skew || exit 1; done
+endef
+
 scan-shift: $(SCAN_NETLIST) $(CHECKS_DIR)/cells.v
 	$(call scan_shift_build,$(SCAN_NETLIST),$(CHECKS_DIR)/scan_shift)
-	xargs -a $(CHECKS_DIR)/scan_shift/chains $(CHECKS_DIR)/scan_shift/scan_shift_tb
+	$(call scan_shift_run,$(CHECKS_DIR)/scan_shift)
 
 # Fails on purpose: one flop of a short chain has its scan enable tied low.
-scan-shift-bad: $(CHECKS_DIR)/cells.v
+scan-shift-bad: scan-shift-race-bad $(CHECKS_DIR)/cells.v
 	$(call scan_shift_build,tests/cases/scan_shift_open_enable.v,$(CHECKS_DIR)/scan_shift_bad)
-	! xargs -a $(CHECKS_DIR)/scan_shift_bad/chains $(CHECKS_DIR)/scan_shift_bad/scan_shift_tb
+	! ( $(call scan_shift_run,$(CHECKS_DIR)/scan_shift_bad) )
+
+# Fails on purpose: lockup latches that open at the capture edge of the flop after them.
+scan-shift-race-bad: $(CHECKS_DIR)/cells.v
+	$(call scan_shift_build,tests/cases/scan_shift_lockup_race.v,$(CHECKS_DIR)/scan_shift_race)
+	! ( $(call scan_shift_run,$(CHECKS_DIR)/scan_shift_race) )
 
 # BIST ON A NETLIST
 # Builds the BIST bench for netlist $(1) in $(2), with the memory models $(3).

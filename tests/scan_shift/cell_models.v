@@ -29,24 +29,21 @@ module sg13g2_lgcp_1 (GCLK, GATE, CLK);
 endmodule
 
 // LOCKUP LATCHES
-// A flop that samples on the edge that opens the latch must still see the held value, as in
-// silicon. A plain latch passes the new value at once in Verilator, so the open state follows
-// the gate by a non-blocking update, after every flop on that edge has sampled.
+// Plain transparent latches with 0.2 ns from D or gate to Q, as in silicon. The flops of the
+// Liberty models switch with no delay, so a flop that captures while the latch before it opens,
+// or while its source launches through an open latch, takes the new bit or the old one as the
+// shift bench's clock skews order them.
 module sg13g2_dlhq_1 (D, Q, GATE);
   input  D;
   output Q;
   input  GATE;
 
-  reg open;
-  reg held;
+  reg state;
 
-  always @(posedge GATE or negedge GATE)
-    open <= GATE;
+  always @*
+    if (GATE) state = D;
 
-  always @(negedge GATE)
-    held <= D;
-
-  assign Q = open ? D : held;
+  assign #0.2 Q = state;
 endmodule
 
 module sg13g2_dllrq_1 (D, Q, RESET_B, GATE_N);
@@ -55,17 +52,13 @@ module sg13g2_dllrq_1 (D, Q, RESET_B, GATE_N);
   input  RESET_B;
   input  GATE_N;
 
-  reg open;
-  reg held;
+  reg state;
 
-  always @(posedge GATE_N or negedge GATE_N)
-    open <= !GATE_N;
+  always @*
+    if (!RESET_B) state = 1'b0;
+    else if (!GATE_N) state = D;
 
-  always @(posedge GATE_N or negedge RESET_B)
-    if (!RESET_B) held <= 1'b0;
-    else held <= D;
-
-  assign Q = !RESET_B ? 1'b0 : open ? D : held;
+  assign #0.2 Q = state;
 endmodule
 
 // PAD RING FILL

@@ -7,6 +7,10 @@ module scan_shift_tb;
   localparam int  EXTRA_CYCLES = 256;
 
   logic        shift_clk = 1'b0;
+  logic        core_clk = 1'b0;
+  logic        link_clk = 1'b0;
+  logic        spi_clk = 1'b0;
+  logic        test_clk = 1'b0;
   logic        rst_n = 1'b1;
   logic [11:0] ig_data = '0;
   logic        ig_valid = 1'b0;
@@ -29,9 +33,9 @@ module scan_shift_tb;
   wire  [1:0]  scan_out;
 
   indri_feq dut (
-    .clk         (shift_clk),
+    .clk         (core_clk),
     .rst_n       (rst_n),
-    .ig_clk      (shift_clk),
+    .ig_clk      (link_clk),
     .ig_data     (ig_data),
     .ig_valid    (ig_valid),
     .ig_frame    (ig_frame),
@@ -40,11 +44,11 @@ module scan_shift_tb;
     .eg_valid    (eg_valid),
     .eg_line     (eg_line),
     .eg_frame    (eg_frame),
-    .spi_sclk    (shift_clk),
+    .spi_sclk    (spi_clk),
     .spi_cs_n    (spi_cs_n),
     .spi_mosi    (spi_mosi),
     .spi_miso    (spi_miso),
-    .jtag_tck    (shift_clk),
+    .jtag_tck    (test_clk),
     .jtag_tms    (jtag_tms),
     .jtag_tdi    (jtag_tdi),
     .jtag_tdo    (jtag_tdo),
@@ -101,7 +105,7 @@ module scan_shift_tb;
     end
 
     for (int chain = 0; chain < 2; chain++) begin
-      $display("Chain %0d: %0d flops, %0d of %0d bits wrong%s", chain, length[chain], errors[chain],
+      $display("Chain %0d: %0d shift cycles, %0d of %0d bits wrong%s", chain, length[chain], errors[chain],
                cycles - length[chain], errors[chain] ? $sformatf(", first in cycle %0d", first_error[chain]) : "");
     end
     if (errors[0] == 0 && errors[1] == 0) begin
@@ -114,5 +118,33 @@ module scan_shift_tb;
   end
 
   always #(SHIFT_PERIOD / 2) shift_clk = !shift_clk;
+
+  // CLOCK SKEW
+  // +skew=ABCD delays clk, ig_clk, spi_sclk and jtag_tck by A, B, C and D ns after the shift clock.
+  // Run over every order of the four, a lockup latch that is open over its next flop's capture edge
+  // loses or repeats a bit in some of them.
+  real core_delay;
+  real link_delay;
+  real spi_delay;
+  real test_delay;
+  string skew;
+
+  initial begin
+    if (!$value$plusargs("skew=%s", skew) || skew.len() != 4) begin
+      $display("SCAN SHIFT FAIL: +skew=ABCD not given");
+      $fatal(1);
+    end
+    core_delay = real'(skew[0] - "0");
+    link_delay = real'(skew[1] - "0");
+    spi_delay = real'(skew[2] - "0");
+    test_delay = real'(skew[3] - "0");
+    $display("Clock pins after the shift clock: clk %.1f ns, ig_clk %.1f ns, spi_sclk %.1f ns, jtag_tck %.1f ns",
+             core_delay, link_delay, spi_delay, test_delay);
+  end
+
+  always @(shift_clk) core_clk <= #(core_delay) shift_clk;
+  always @(shift_clk) link_clk <= #(link_delay) shift_clk;
+  always @(shift_clk) spi_clk <= #(spi_delay) shift_clk;
+  always @(shift_clk) test_clk <= #(test_delay) shift_clk;
 
 endmodule

@@ -38,6 +38,45 @@ proc next_elements {net inversion scan_out} {
   return $found
 }
 
+# Follows a flop's clock back through buffers, inverters, clock gates and the pad to its port.
+# Returns 1 where the flop captures on the port's rising edge and 0 on its falling edge.
+proc clock_edge {pin} {
+  set inversions 0
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_ports -quiet -of_objects $net]]} { return [expr {$inversions % 2 == 0}] }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { error "no driver for clock net [get_full_name $net]" }
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    if {[regexp {^sg13g2_(inv|clkinv)} $ref]} {
+      incr inversions
+      set pin [get_pins [get_full_name $cell]/A]
+    } elseif {[regexp {^sg13g2_(buf|clkbuf|dlygate)} $ref]} {
+      set pin [get_pins [get_full_name $cell]/A]
+    } elseif {[string match sg13g2_*lgcp* $ref]} {
+      set pin [get_pins [get_full_name $cell]/CLK]
+    } elseif {$ref eq "sg13g2_IOPadIn"} {
+      set pin [get_pins [get_full_name $cell]/pad]
+    } else {
+      error "clock of [get_full_name $pin] passes $ref"
+    }
+  }
+}
+
+# Shift cycles from scan_in to scan_out for flops that capture on EDGES in chain order. scan_in
+# changes 10 ns after the shift clock rises and scan_out is sampled 5 ns before it rises again.
+# A bit takes the first capture edge of the next flop after its own, so it passes from a
+# falling-edge flop to a rising-edge one, or back, in half a shift cycle.
+proc shift_cycles {edges} {
+  set time 10
+  foreach edge $edges {
+    set phase [expr {$edge ? 50 : 25}]
+    set time [expr {(($time - $phase) / 50 + 1) * 50 + $phase}]
+  }
+  return [expr {($time - 45) / 50 + 1}]
+}
+
 # CHAINS
 set plusargs {}
 set failed 0
@@ -48,6 +87,7 @@ foreach index {0 1} {
   set flops 0
   set latches 0
   set visited {}
+  set edges {}
   set broken 0
   while {1} {
     set found [next_elements $net $inversion $scan_out]
@@ -65,7 +105,16 @@ foreach index {0 1} {
       break
     }
     dict set visited [get_full_name $cell] 1
-    if {[string match sg13g2_*sdf* [get_property $cell ref_name]]} { incr flops } else { incr latches }
+    if {[string match sg13g2_*sdf* [get_property $cell ref_name]]} {
+      incr flops
+      if {[catch {lappend edges [clock_edge [get_pins [get_full_name $cell]/CLK]]} message]} {
+        puts "Chain $index: $message"
+        set broken 1
+        break
+      }
+    } else {
+      incr latches
+    }
     set output [get_pins -of_objects $cell -filter "lib_pin_name == Q"]
     set net [get_nets -of_objects $output]
   }
@@ -73,8 +122,9 @@ foreach index {0 1} {
     set failed 1
     continue
   }
-  puts "Chain $index: $flops flops, $latches lockup latches, [expr {$inversion ? "inverting" : "not inverting"}]"
-  lappend plusargs +length$index=$flops +invert$index=$inversion
+  set cycles [shift_cycles $edges]
+  puts "Chain $index: $flops flops, $latches lockup latches, $cycles shift cycles, [expr {$inversion ? "inverting" : "not inverting"}]"
+  lappend plusargs +length$index=$cycles +invert$index=$inversion
 }
 
 if {$failed} {
