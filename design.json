@@ -83,7 +83,10 @@
       "+test=resets +seed=1",
       "+test=swaps +seed=1",
       "+test=host +seed=1",
-      "+test=cut +seed=1"
+      "+test=cut +seed=1",
+      "+test=host_order +seed=1",
+      "+test=lms_shift +seed=1",
+      "+test=bist_reset +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,8 @@ OP_SPI_WRITE = 0x01
 OP_SPI_READ = 0x02
 OP_SPI_POLL = 0x03
 OP_SPI_CUT = 0x04
+OP_SPI_TIMED = 0x05
+OP_SPI_EITHER = 0x06
 OP_BURST = 0x10
 OP_WAIT_TONE = 0x11
 OP_WAIT_LINK = 0x12
@@ -28,6 +30,7 @@ OP_WAIT_EGRESS = 0x14
 OP_WAIT_NS = 0x15
 OP_LINK_CLOCK = 0x16
 OP_RESET_WINDOW = 0x17
+OP_EGRESS_EITHER = 0x18
 OP_CHIP_RESET = 0x20
 OP_TAP_RESET = 0x21
 OP_JTAG_IDLE = 0x30
@@ -74,8 +77,10 @@ STATUS_STEADY = 0x01FFFF00  # swap done, active banks and pipeline empty
 
 # BENCH TIMING
 LINK_NS = 20
+CORE_PERIOD_NS = 9.708
 SPI_WRITE_NS = 20 + 40 * 40  # spi_cs_n low to high
 TONE_RETURN_NS = 10  # a tone wait returns this long after the tone's launch
+SPI_EDGE_8_NS = 20 + 7 * 40  # spi_cs_n falling to the edge where a read takes its register
 LATENCY_CYCLES = 40
 SLOT_LINK_CYCLES = 1562.5  # eight bursts per 250 us symbol period
 PERIOD_NS = 250000
@@ -984,6 +989,304 @@ def cut(seed):
     case.finish()
 
 
+# HOST WRITE ORDER
+
+# The command crosses from SPI in a few core cycles, while the tone's word still needs its second
+# half and the ingress FIFO's synchronizer. Where the 40th edge comes within these core cycles of
+# the ig_clk edge that launches the word, either may reach the head first; outside them the order
+# is held.
+TONE_TIE = (0, 9)
+
+# A tone's coefficient is turned or scaled by one of these until its decision shows the order.
+TURNS = (1j, -1, -1j, 3, 3j, -3, -3j, 1 / 3)
+
+
+def saturate16(value):
+    return model.saturate(value, 16)
+
+
+def timed_write(case, address, data, record, word, offset_cycles):
+    case.op(OP_SPI_TIMED, word << 8 | address, data, record.number, round(offset_cycles * 100))
+
+
+def either_read(case, address, first, second, group=None):
+    case.op(OP_SPI_EITHER, address, first, second, 0 if group is None else group + 1)
+
+
+def model_coef_write(chip, line, tone, coef):
+    chip.spi_write(HOST_ADDR, line << 10 | tone)
+    chip.spi_write(HOST_WDATA, coef_word(*coef))
+    chip.spi_write(HOST_CMD, COEF_WRITE)
+
+
+# A write whose 40th edge comes offset core cycles after the launch of the tone's word in an 8-tone
+# burst. order is 'write' or 'tone' for the one that must come first, None where either may.
+def write_against_tone(case, line, tone, offset, order):
+    record = case.burst(line, n=8, go=True, check=False, defer=True)
+    tones = case.tones[record.offset:record.offset + record.n]
+
+    # both orders in the model
+    before = complex(*case.chip.coef(line, tone))
+    for attempt in range(40):
+        turned = before * TURNS[attempt % len(TURNS)]
+        value = (saturate16(round(turned.real) + case.rng.randint(-200, 200)),
+                 saturate16(round(turned.imag) + case.rng.randint(-200, 200)))
+        write_first = copy.deepcopy(case.chip)
+        model_coef_write(write_first, line, tone, value)
+        write_words = write_first.burst(line, False, tones)
+        tone_first = copy.deepcopy(case.chip)
+        tone_words = tone_first.burst(line, False, tones)
+        kept = tone_first.coef(line, tone)
+        updated = write_first.coef(line, tone)
+        if write_words != tone_words and len({value, kept, updated}) == 3:
+            break
+    else:
+        raise RuntimeError(f'{case.name}: no written value shows the order')
+
+    # the write
+    case.host(line, tone, coef_word(*value))
+    if order == 'tone':
+        words = case.process(record)
+        case.chip.spi_write(HOST_CMD, COEF_WRITE)
+        other_words, other_coef = write_words, updated
+    else:
+        case.chip.spi_write(HOST_CMD, COEF_WRITE)
+        words = case.process(record)
+        other_words, other_coef = tone_words, value
+    timed_write(case, HOST_CMD, COEF_WRITE, record, tone + 1, offset)
+    if order is None:
+        for i, (word, other) in enumerate(zip(words, other_words)):
+            if word != other:
+                frame, word_line, data = other
+                case.op(OP_EGRESS_EITHER, record.first + i, frame << 19 | word_line << 16 | data, record.first)
+    case.op(OP_WAIT_LINK)
+    case.settle()
+
+    # the stored word follows the order that the symbol showed
+    case.write(HOST_CMD, COEF_READ)
+    case.read(HOST_STATUS, 0x2, 0x3, LATENCY_CYCLES)
+    if order is None:
+        either_read(case, HOST_RDATA, coef_word(*case.chip.coef(line, tone)), coef_word(*other_coef), record.first)
+    else:
+        case.read(HOST_RDATA)
+    case.coef_write(line, tone, coef_word(*kept))
+
+
+# A swap burst of one tone leaves a completion of tones 1 to 1,023. Each write is (offset, tone,
+# order): its 40th edge comes offset core cycles after the header's ig_clk edge, and order is
+# 'write' or 'completion' for the one that must reach the tone first, None where either may.
+def write_against_completion(case, line, gain, writes):
+    old_gain = case.chip.table(case.chip.active_bank[line], line, 1)[1]
+    case.fill(line, (4, gain))
+    record = case.burst(line, swap=True, n=1, go=True)
+
+    # writes while the completion runs
+    values = []
+    for offset, tone, order in writes:
+        value = (case.rng.randint(-4000, 4000), case.rng.randint(-4000, 4000))
+        values.append(value)
+        case.host(line, tone, coef_word(*value))
+        timed_write(case, HOST_CMD, COEF_WRITE, record, 0, offset)
+        case.chip.spi_write(HOST_CMD, COEF_WRITE)
+        if order == 'write':
+            case.chip.coefs[line][tone] = model.rescale(value, old_gain, gain)
+    case.op(OP_WAIT_LINK)
+    case.wait_swap_done([line])
+    case.settle()
+
+    # the written value, or that value rescaled
+    for (offset, tone, order), value in zip(writes, values):
+        case.host(line, tone)
+        case.write(HOST_CMD, COEF_READ)
+        case.read(HOST_STATUS, 0x2, 0x3, LATENCY_CYCLES)
+        if order is None:
+            either_read(case, HOST_RDATA, coef_word(*value), coef_word(*model.rescale(value, old_gain, gain)))
+            case.coef_write(line, tone, coef_word(*value))
+        else:
+            case.read(HOST_RDATA)
+
+
+def host_order(seed):
+    case = Case(f'host_order_{seed}', seed, watchdog_us=3000)
+    line = 5
+    case.power_on()
+    case.read(ID)
+    setup(case, {line: (4, 512)}, [], control=0x00000404)
+    first_swaps(case, [line])
+
+    # tone 3 against writes from 28 core cycles before its launch to 16 after
+    for step in range(30):
+        offset = -28 + 1.5 * step + case.rng.uniform(-0.4, 0.4)
+        order = 'write' if offset <= TONE_TIE[0] else 'tone' if offset >= TONE_TIE[1] else None
+        write_against_tone(case, line, 3, offset, order)
+
+    # the SNR average of tone 3 follows the order of each write
+    case.dirty.add(line)
+
+    # writes against swap completions, without LMS
+    # A completion takes one tone per frame on an idle pipeline, so it stands near tone
+    # (offset - 40) / 2 at a 40th edge offset cycles after the header. Most writes aim within a few
+    # tones of it, and a few far enough away that their order is fixed.
+    case.write(CONTROL, 0x00000440)
+    reaches = list(range(-8, 24)) + [-200, -90, 90, 200]
+    case.rng.shuffle(reaches)
+    for round_number in range(len(reaches) // 4):
+        writes = []
+        for j, edge in enumerate((300, 880, 1460, 2040)):
+            offset = edge + case.rng.randint(-10, 10)
+            reached = (offset - 40) // 2
+            tone = max(1, min(1023, reached + reaches[4 * round_number + j]))
+            order = 'completion' if tone <= reached - 60 else 'write' if tone >= reached + 60 else None
+            writes.append((offset, tone, order))
+        write_against_completion(case, line, (1024, 256)[round_number % 2], writes)
+    closing_checks(case, [line])
+    case.finish()
+
+
+# LMS SHIFT CHANGE IN A BURST
+
+# The write meets the LMS step of a tone launched about 224 ns before its 40th edge (both
+# crossings and some 20 core cycles of pipeline). The shift is taken somewhere between the head and
+# the step, so a tone within these of that one may take either value.
+SHIFT_TIE = (-8, 12)
+
+
+def shift_change(case, line, old_shift, new_shift, offset):
+    control_old = 0x00000404 | old_shift << 4
+    control_new = 0x00000404 | new_shift << 4
+
+    # fresh line: sweep, table and first swap
+    case.write(LINE_ENABLE, 0)
+    setup(case, {line: (2, 512)}, [], control=control_old)
+    first_swaps(case, [line])
+
+    # the burst under each step, with LMS_SHIFT written offset core cycles after its header
+    record = case.burst(line, go=True, defer=True)
+    start = copy.deepcopy(case.chip)
+    case.process(record)
+    tones = case.tones[record.offset:record.offset + record.n]
+    start.spi_write(CONTROL, control_new)
+    start.burst(line, False, tones)
+    old_step = [case.chip.coef(line, t) for t in range(model.TONES)]
+    new_step = [start.coef(line, t) for t in range(model.TONES)]
+    timed_write(case, CONTROL, control_new, record, 0, offset)
+    case.op(OP_WAIT_LINK)
+    case.settle()
+
+    meeting = round((offset * CORE_PERIOD_NS - 224) / LINK_NS)
+    first = meeting + SHIFT_TIE[0]
+    last = meeting + SHIFT_TIE[1]
+    case.chip.spi_write(CONTROL, control_new)
+    for t in range(first, model.TONES):
+        case.chip.coefs[line][t] = new_step[t]
+
+    # one step or the other, whole, in the window, and the old and new steps beside it
+    for t in range(first - 2, last + 3):
+        case.host(line, t)
+        case.write(HOST_CMD, COEF_READ)
+        case.read(HOST_STATUS, 0x2, 0x3, LATENCY_CYCLES)
+        if first <= t <= last:
+            either_read(case, HOST_RDATA, coef_word(*old_step[t]), coef_word(*new_step[t]))
+        else:
+            case.read(HOST_RDATA)
+
+    # the next symbol, which decides the same whichever step the window took
+    follow = case.burst(line, gap=20, defer=True)
+    other = copy.deepcopy(case.chip)
+    for t in range(first, last + 1):
+        other.coefs[line][t] = old_step[t]
+    words = case.process(follow)
+    if other.burst(line, False, case.tones[follow.offset:follow.offset + follow.n]) != words:
+        raise RuntimeError(f'{case.name}: the symbol after burst {record.number} depends on the step taken')
+    case.op(OP_WAIT_LINK)
+    case.settle()
+    case.dirty.add(line)
+
+
+def lms_shift(seed):
+    case = Case(f'lms_shift_{seed}', seed, watchdog_us=4000)
+    line = 2
+    case.power_on()
+    case.read(ID)
+    for old_shift, new_shift, offset in ((15, 0, 250), (0, 15, 450), (0, 15, 700), (4, 0, 950),
+                                         (15, 0, 1200), (0, 15, 1450), (0, 15, 1700), (4, 0, 1900)):
+        shift_change(case, line, old_shift, new_shift, offset + case.rng.uniform(-30, 0))
+    closing_checks(case, [line])
+    case.finish()
+
+
+# BIST REQUEST ACROSS A CHIP RESET
+
+def quiet_after_reset(case, observe_us):
+    # LINE_STATUS at edge 8 of a read 50 core cycles after rst_n rises; the reset returns 100 ns after
+    case.wait_ns(50 * CORE_PERIOD_NS - 100 - SPI_EDGE_8_NS)
+    case.read(LINE_STATUS)
+
+    # a command is taken
+    case.coef_write(0, 9, 0x0123FEDC)
+    case.host_read(COEF_READ, 0, 9)
+    case.read(ERROR, 0)
+
+    # and no run starts later
+    for _ in range(observe_us // 20):
+        case.wait_ns(20000)
+        case.read(LINE_STATUS)
+
+
+def bist_request(case):
+    case.op(OP_JTAG_IR, IR_BIST_START)
+    case.jtag_dr(1, 1, 0, 0)
+    assert case.chip.bist_start()
+    case.read(LINE_STATUS, mask=0x02000000)
+
+
+def bist_reset(seed):
+    case = Case(f'bist_reset_{seed}', seed, watchdog_us=2000, idle_noise=False)
+    case.power_on(link_clock=False)
+    case.read(ID)
+    case.read(LINE_STATUS)
+
+    # a TAP reset alone starts nothing
+    case.op(OP_TAP_RESET, 300)
+    case.wait_ns(2000)
+    case.read(LINE_STATUS)
+    case.op(OP_JTAG_IR, IR_BIST_STATUS)
+    case.jtag_dr(16, 0, 0x0000, 0xFFFF)
+
+    # rst_n in a run and after one, with TCK stopped since the request
+    # IEEE 1149.1 lets TCK stop in Run-Test/Idle, where the TAP then holds its request high. The
+    # reset must end or clear the run and start none until the next request.
+    for into_run_ns, low_ns, observe_us in ((25000, 100, 60), (110000, 1000, 60)):
+        bist_request(case)
+        case.wait_ns(into_run_ns)
+        case.op(OP_CHIP_RESET, low_ns, 0, 0)
+        case.reset_model()
+        quiet_after_reset(case, observe_us)
+
+        # the TAP reset drops the request that TCK left high, which starts nothing either
+        case.op(OP_TAP_RESET, 300)
+        case.wait_ns(2000)
+        case.read(LINE_STATUS)
+        case.op(OP_JTAG_IR, IR_BIST_STATUS)
+        case.jtag_dr(16, 0, 0x0000, 0xFFFF)
+
+    bist_request(case)
+    case.poll(LINE_STATUS, 0, 0x02000000, timeout_us=400)
+    case.chip.bist_finish()
+    case.wait_ns(22000 * CORE_PERIOD_NS - 200000)
+    case.op(OP_CHIP_RESET, 500, 0, 0)
+    case.reset_model()
+    quiet_after_reset(case, 240)
+    case.op(OP_JTAG_IR, IR_BIST_STATUS)
+    case.jtag_dr(16, 0, 0x0000, 0xFFFF)
+
+    # a request once TCK runs again still starts a run
+    bist_request(case)
+    case.op(OP_JTAG_IR, IR_BIST_STATUS)
+    case.jtag_dr(16, 0, 0x0001, 0x000F)
+    case.finish()
+
+
 RUNS = {
     'workload': workload,
     'two_lines': two_lines,
@@ -993,6 +1296,9 @@ RUNS = {
     'swaps_1': lambda: swaps(1),
     'host_1': lambda: host(1),
     'cut_1': lambda: cut(1),
+    'host_order_1': lambda: host_order(1),
+    'lms_shift_1': lambda: lms_shift(1),
+    'bist_reset_1': lambda: bist_reset(1),
 }
 
 
