@@ -56,6 +56,31 @@ runs/signoff-eighth.rst, with the same counts)::
     jtag_tdo: 88 changes after rising edges (at least 32), 0 after falling edges, 0 away from edges
     TEST MODE OUTPUTS PASS
 
+Scan shift
+----------
+
+``tests/scan_shift/trace_chains.tcl`` follows each chain in the netlist
+from its ``scan_in`` pad through scan flops, lockup latches, buffers and
+inverters to its ``scan_out`` pad, and traces each flop's clock back to its
+pad to find its capture edge. The shift cycles of a chain follow from those
+edges: a bit passes between a falling-edge and a rising-edge flop in half a
+shift cycle, so chain 0, whose falling-edge flops come first, takes one
+cycle fewer than it has flops. Verilator then shifts a random pattern
+through both chains with scan enable and test mode high, and every bit
+at ``scan_out`` must match.
+
+The flops switch with no delay, and the lockup latch models are plain
+transparent latches with 0.2 ns from D or gate to Q. The four clock pins
+follow the 20 MHz shift clock by 0, 1, 2 and 3 ns, and ``make scan-shift``
+runs the shift in all 24 orders of the four. A latch that is open over the
+capture edge of the flop after it then loses or repeats a bit in some
+order. On release 1.4's placed netlist the check fails at the third order
+(``ig_clk`` 2 ns and ``spi_sclk`` 1 ns after the shift clock, 124 of 257
+bits of chain 0 wrong), where that release's ``scan_lockup_1`` opened on
+the ``spi_sclk`` flop's capture edge. ``make scan-shift-bad`` runs a small
+netlist whose flop ignores scan enable, and ``make scan-shift-race-bad``
+one with release 1.4's two latch choices. Both must fail.
+
 Clock tree and utilization
 --------------------------
 

@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
 set of cases came later from a reading of the plan and the requirements. The
-runs named here are the bench's seven runs (``test=workload``,
-``two_lines``, ``idle``, ``peak``, ``resets``, ``swaps`` and ``host``, the
-last three with ``+seed=1``).
+runs named here are the bench's runs (``test=workload``, ``two_lines``,
+``idle``, ``peak``, and ``resets``, ``swaps``, ``host``, ``cut``,
+``host_order``, ``lms_shift`` and ``bist_reset`` with ``+seed=1``).
 Each row gives the failing case, its severity, the fix (or the reason for
 none) and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``); the results stand in runs/ and the README.
@@ -114,8 +114,8 @@ Second review
    * - SR-3
      - An LMS write already in the pipeline overwrites a host coefficient write that completed in between.
      - medium
-     - Host accesses enter the pipeline as operations and write at the same stage as LMS, so a host write issued after a tone lands after that tone's update.
-     - ``test=host`` (three host writes timed to land while their tone's LMS update is in flight)
+     - Host accesses enter the pipeline as operations and write at the same stage as LMS, so a host write issued after a tone lands after that tone's update. The other order needs a hold: a tone or completion step that reads the word within eleven frames after a host write of it waits at the head until the write has reached the macro (RD-1).
+     - ``test=host`` (three host writes timed to land while their tone's LMS update is in flight); ``test=host_order`` (RD-1)
 
 Found during design
 -------------------
@@ -144,6 +144,43 @@ Found during design
      - high
      - Every unit clock runs while the datapath is in reset.
      - every bench run from a random start; gate-level runs
+
+Found after release 1.4
+-----------------------
+
+Four defects of release 1.4 were found by directed cases at the pins and
+in the scan chains. Each covering test fails on release 1.4 and passes on
+release 1.4.1 (runs/release-1.4.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RD-1
+     - A host coefficient write taken at the head ahead of a tone, or a swap completion step, of the same line and tone was lost: the tone read the macro in the eleven frames before the write-back, got the old word and wrote its own update of it after the host's word.
+     - high
+     - A tone or completion step of the line and tone that a host coefficient write has in flight waits at the head until that write has reached the macro. One host command is in flight at a time, so one guard serves.
+     - ``test=host_order``
+   * - RD-2
+     - A CONTROL write that changed LMS_SHIFT while a burst streamed gave the tone that met it a step of neither value, since the datapath read the register field in the rounding term and in the shift, two to three cycles apart.
+     - medium
+     - LMS_SHIFT is taken once per operation, with the LMS enable, and carried down the pipeline. The other fields that the datapath reads are each read in one cycle of an operation.
+     - ``test=lms_shift``
+   * - RD-3
+     - With TCK stopped in Run-Test/Idle after a BIST request, the TAP's request pulse stays high, and rst_n cleared the controller's edge detector, so the release of rst_n started a whole new run.
+     - medium
+     - A request level that is present when rst_n releases counts as seen. jtag_trst_n alone still never starts a run.
+     - ``test=bist_reset``
+   * - RD-4
+     - Two lockup latches of chain 0 opened on the edge they should block: between falling-edge groups the latch was open at the source's launch, and at the falling-to-rising hop it opened on the next flop's capture edge. The shift simulation's latch models let the held value win, so it passed.
+     - high
+     - Each latch is chosen against its source flop's own clock net: open while it is low between groups of the same edge, and while it is high at the falling-to-rising hop (doc/specification.rst, Test). The shift check models the latches as plain latches and skews the clock pins in all 24 orders.
+     - ``make scan-shift``, ``make scan-shift-race-bad``; shift mode in the whole sign-off
 
 Clock redesign and test-mode outputs
 ------------------------------------

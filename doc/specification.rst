@@ -665,7 +665,14 @@ Test
 
 Every flop is a scan flop, in two chains of about equal length stitched by
 location. A chain that changes clock domain or edge passes a lockup latch,
-and no chain ends on a synchronizer's first stage. In test mode the
+and no chain ends on a synchronizer's first stage. Each latch is gated by
+its source flop's own clock net, on which a falling-edge flop launches at
+the rising edge like any other. Between groups of the same edge the latch
+is open while that net is low, so it closes as the source launches and
+holds the previous bit over the next flop's capture. Where a chain passes
+from falling-edge to rising-edge flops, the next flop captures half a shift
+cycle after the launch, so the latch is open while the source's net is high
+and closes at that capture. In test mode the
 synchronized resets are bypassed to rst_n. The clock gate wrappers take
 ``scan_en | test_mode`` as their test enable, so the root and macro gates
 stand open in test mode. The gates that synthesis infers from register
