@@ -165,6 +165,19 @@ whole sign-off, release 1.4  b0d47e1 sign-off     0.000   0.00     0.041  -     
                                                                                          strict
                                                                                          antenna
                                                                                          passes
+release 1.4 rebuilt through  b0d47e1 placement    -       -        -      -        -     digests equal release-1.4.1.rst
+  placement                                                                              at 4 stages
+bench on release 1.4 and     9624eb7 bench        -       -        -      -        -     14 and 17 of  release-1.4.1.rst
+  on the mended RTL                                                                      17 items
+scan shift, skewed clocks,   cee5d4f placement    -       -        -      -        -     fails at      release-1.4.1.rst
+  release 1.4 and de2d983                                                                order 0213;
+                                                                                         24 of 24 pass
+release 1.4.1 build from an  ad3169c all stages   0.000   0.00     0.052  0        0     idle cells    release-1.4.1.rst
+  empty cache                                                                            2.644 mW,
+                                                                                         167 copies
+whole sign-off, release      ad3169c sign-off     0.000   0.00     0.043  -        0     SIGNOFF OPEN; release-1.4.1.rst
+  1.4.1                                                                                  own checks
+                                                                                         pass
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases
@@ -172,6 +185,17 @@ Releases
 
 Each release is the commit of a whole sign-off, on the final database that
 the flow of that commit builds. None is signed off.
+
+* Release 1.4.1, commit ad3169c (runs/release-1.4.1.rst): SIGNOFF OPEN, 28
+  checks passed, routing open on its 'tool:' row; every own check passed.
+  It mends four defects of release 1.4: a host coefficient write lost behind
+  a tone or completion step of the same word, the tone that met an
+  LMS_SHIFT change stepped by neither value, a BIST run restarted by rst_n
+  with TCK stopped, and two lockup latches of chain 0 open over the edge
+  they should block. Each has a test that fails on release 1.4
+  (``test=host_order``, ``test=lms_shift``, ``test=bist_reset``,
+  ``make scan-shift``). Idle standard-cell power 2.644 mW, full load
+  30.359 mW.
 
 * Release 1.4, commit b0d47e1 (runs/release-1.4.rst): SIGNOFF OPEN, 28
   checks passed, routing open on its 'tool:' row; every own check passed,

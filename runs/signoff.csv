@@ -3,16 +3,16 @@ indri_feq,bench_cycles,77256
 indri_feq,bench_sustained_mtones,49.362
 indri_feq,bench_traffic_end_ns,1.32371e+06
 indri_feq,bench_traffic_start_ns,573712
-indri_feq,cell_area_um2,1.03322e+06
+indri_feq,cell_area_um2,1.0407e+06
 indri_feq,core_area_um2,6.92153e+06
 indri_feq,die_area_um2,1.11153e+07
-indri_feq,excepted_endpoints,2624
+indri_feq,excepted_endpoints,2598
 indri_feq,exceptions,16
-indri_feq,hold_slack_ns,0.04066
+indri_feq,hold_slack_ns,0.042752
 indri_feq,max_delays_ns,9.7
 indri_feq,period_ns,9.708
-indri_feq,power_mw,69.4486
+indri_feq,power_mw,69.4419
 indri_feq,setup_slack_ns,0
-indri_feq,synth_cells,51301
-indri_feq,timed_endpoints,63759
-indri_feq,wire_length_um,3.83148e+06
+indri_feq,synth_cells,51354
+indri_feq,timed_endpoints,64067
+indri_feq,wire_length_um,3.8014e+06

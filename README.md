@@ -4,65 +4,75 @@ Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It 
 
 ![Indri-FEQ after routing: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the final database of release 1.4 (`make picture`).
+The picture is the final database of release 1.4.1 (`make picture`).
 
 ## Targets and results
 
-Release 1.4 is commit b0d47e1 and its records. Every figure below comes from its flow run from an empty build folder in a clean checkout and from the whole sign-off of that database (runs/release-1.4.rst), unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate.
+Release 1.4.1 is commit ad3169c and its records. Every figure below comes from its flow run from an empty build folder and from the whole sign-off of that database (runs/release-1.4.1.rst), unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (the lockup latch of chain 0, borrowing time), hold WNS +0.041 ns (shift, fast), removal +0.124 ns, recovery +1.276 ns, egress output hold +0.207 ns (slack check, 63 of 63 items) | b0d47e1, whole sign-off (runs/release-1.4.rst) |
-| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; the sign-off bench passes on every commit since, b0d47e1 among them |
-| flops behind clock gates | at least 90% | 97.4% | b0d47e1, own checks in `make signoff`, `make gating-share` |
-| clock insertion from the clk pad | at most 3.5 ns | 2.925 ns at the slow corner without derate, 3.071 ns with both SDC derates | b0d47e1, own checks in `make signoff`, `make clock-tree` |
-| clock skew | at most 0.7 ns | 0.544 ns at the slow corner without derate, 0.809 ns with both SDC derates | b0d47e1, own checks in `make signoff`, `make clock-tree` |
-| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.293 ns, shift 0.494 ns; clock slew 85.7 ps (clocks check, 27 of 27 items) | b0d47e1, whole sign-off |
-| idle standard-cell power | at most 15% of full load | 9.1% (2.748 of 30.302 mW) | b0d47e1, own checks in `make signoff`, `make power-ratios` |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 32.2%, SRAMs 25.0% (SRAM figures are estimates) | b0d47e1, own checks in `make signoff`, `make power-ratios` |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.460% on VDD (5.52 mV) and 0.353% on VSS (4.24 mV) at full load, 69.45 mW with 26.10 mW in the macros and the pads' 12.95 mW left out of the drop; 0.575% scaled to 1.25 times | b0d47e1, whole sign-off, ir check |
-| core utilization | 53% of the placed design | 53.21% placed | b0d47e1, own checks in `make signoff`, `make utilization` |
-| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | b0d47e1, floorplan stage |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,301 synthesized cells, 40,443 logic cells | b0d47e1, whole sign-off, size check |
-| antenna ratios | every gate within the kit's ratio | `make antenna-strict` passes | b0d47e1, own checks in `make signoff` |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row | b0d47e1, whole sign-off |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (`scan_lockup_1`, the lockup latch at chain 0's falling-to-rising hop, borrowing time), hold WNS +0.043 ns (shift, fast), removal +0.055 ns, recovery +0.673 ns, egress output hold +0.322 ns (slack check, 63 of 63 items) | ad3169c, whole sign-off (runs/release-1.4.1.rst) |
+| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; the sign-off bench passes on every commit since, ad3169c among them |
+| flops behind clock gates | at least 90% | 97.4% | ad3169c, own checks in `make signoff`, `make gating-share` |
+| clock insertion from the clk pad | at most 3.5 ns | 2.999 ns at the slow corner without derate, 3.148 ns with both SDC derates | ad3169c, own checks in `make signoff`, `make clock-tree` |
+| clock skew | at most 0.7 ns | 0.505 ns at the slow corner without derate, 0.779 ns with both SDC derates | ad3169c, own checks in `make signoff`, `make clock-tree` |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.278 ns, shift 0.411 ns; clock slew 117.3 ps (clocks check, 27 of 27 items) | ad3169c, whole sign-off |
+| idle standard-cell power | at most 15% of full load | 8.7% (2.644 of 30.359 mW) | ad3169c, own checks in `make signoff`, `make power-ratios` |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 32.0%, SRAMs 25.0% (SRAM figures are estimates) | ad3169c, own checks in `make signoff`, `make power-ratios` |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.467% on VDD (5.61 mV) and 0.352% on VSS (4.22 mV) at full load, 69.44 mW with 26.10 mW in the macros and the pads' 12.89 mW left out of the drop; 0.584% scaled to 1.25 times | ad3169c, whole sign-off, ir check |
+| core utilization | 53% of the placed design | 53.29% placed | ad3169c, own checks in `make signoff`, `make utilization` |
+| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | ad3169c, floorplan stage |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,354 synthesized cells, 40,538 logic cells | ad3169c, whole sign-off, size check |
+| antenna ratios | every gate within the kit's ratio | `make antenna-strict` passes | ad3169c, own checks in `make signoff` |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row | ad3169c, whole sign-off |
 
-Power at the typical corner with extracted parasitics, from `make power-figures` on the final database of release 1.4 (runs/release-1.4.rst). Each run's window is the bench's: idle is 100 us with the lines disabled, two lines, full load and peak are 750, 750 and 332 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
+Power at the typical corner with extracted parasitics, from `make power-figures` on the final database of release 1.4.1 (runs/release-1.4.1.rst). Each run's window is the bench's: idle is 100 us with the lines disabled, two lines, full load and peak are 750, 750 and 332 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
 
-| run | cells | SRAMs | pads | total | share of full load | release 1.3.1 cells |
+| run | cells | SRAMs | pads | total | share of full load | release 1.4 cells |
 |---|---|---|---|---|---|---|
-| idle | 2.748 mW | 0.008 mW | 3.598 mW | 6.354 mW | cells 9.1% | 4.269 mW |
-| two lines (0 and 5) | 9.765 mW | 5.413 mW | 5.933 mW | 21.110 mW | cells 32.2%, SRAMs 25.0% | 12.713 mW |
-| full load | 30.302 mW | 21.616 mW | 12.949 mW | 64.867 mW | - | 37.458 mW |
-| peak | 42.812 mW | 34.114 mW | 17.896 mW | 94.822 mW | cells 141% | 52.430 mW |
+| idle | 2.644 mW | 0.008 mW | 3.599 mW | 6.251 mW | cells 8.7% | 2.748 mW |
+| two lines (0 and 5) | 9.700 mW | 5.413 mW | 5.933 mW | 21.046 mW | cells 32.0%, SRAMs 25.0% | 9.765 mW |
+| full load | 30.359 mW | 21.616 mW | 12.894 mW | 64.869 mW | - | 30.302 mW |
+| peak | 42.975 mW | 34.114 mW | 17.893 mW | 94.981 mW | cells 142% | 42.812 mW |
 
-Release 1.4 takes 1.52 mW (36%) off standard-cell power at idle and 7.16 mW (19%) at full load: the clock trees have 172 leaf-gate copies instead of 598, and the heads and feeds below the distribution are buf_8 and buf_4 instead of buf_16 (runs/release-1.4.rst, runs/clock-power-trials.rst). The sign-off power and IR checks use the workload run's full-load window and add each SRAM type's counted clock-pin energy (`[power]` in signoff/indri_feq.toml); the timer's own macro figure stays in, which errs high by about 4.7 mW.
+The clock trees of release 1.4 took 1.52 mW (36%) off standard-cell power at idle and 7.16 mW (19%) at full load against release 1.3.1, with 172 leaf-gate copies instead of 598 and buf_8 and buf_4 cells below the distribution (runs/release-1.4.rst, runs/clock-power-trials.rst). Release 1.4.1 keeps those trees (167 copies). The sign-off power and IR checks use the workload run's full-load window and add each SRAM type's counted clock-pin energy (`[power]` in signoff/indri_feq.toml); the timer's own macro figure stays in, which errs high by about 4.7 mW.
 
 ## Status
 
-The design is **not signed off**. Release 1.4's database was built from an empty build folder in a clean checkout, and its whole sign-off ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (5,563 s) and LVS 26 of 26 (runs/release-1.4.rst). One item stands in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 59,745 routed nets on Metal5 and below). Every own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs and the strict antenna check.
+The design is **not signed off**. Release 1.4.1's database was built from an empty build folder, and its whole sign-off at commit ad3169c ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (5,088 s) and LVS 26 of 26 (runs/release-1.4.1.rst). One item stands in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 59,971 routed nets on Metal5 and below). Every own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs and the strict antenna check.
+
+Release 1.4.1 mends four defects of release 1.4, each with a test that fails on release 1.4 and passes now (runs/release-1.4.1.rst, doc/design_review.rst, RD-1 to RD-4):
+
+* A host coefficient write is no longer lost behind a tone or swap completion step of the same line and tone: such a step waits at the pipeline head until the write has reached the macro (`test=host_order`).
+* LMS_SHIFT is taken once per operation, so the tone that meets a change is stepped by the old value or the new one (`test=lms_shift`).
+* With TCK stopped after a BIST request, rst_n no longer starts a new run (`test=bist_reset`).
+* Each lockup latch is gated by its source flop's clock net and closed over the capture edge of the flop after it; the scan shift check skews the clock pins in all 24 orders and fails on release 1.4's chains (`make scan-shift`, `make scan-shift-race-bad`).
 
 What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
-* The RTL passes all bench runs, coverage and the mutant check under signoff (26 of 30 mutants caught; runs/mutants-second.rst), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit.
-* The RTL is frozen at commit ead0478; the one change since, the test-mode outputs of commit 5c16d09, has its reason in its commit, and `make func-equivalence` proves the functional mode unchanged. Release 1.4 changed no RTL.
-* The flow runs from synthesis to a filled GDS with a seal ring and the views in 2 h 17 min on 8 threads from an empty build folder. Two builds of release 1.3.1 gave the same netlist and DEF at every stage, and a third, made on this machine beside release 1.4's, matched them; release 1.4 was built once.
-* The clock budgets and the margin that each keeps are derived in doc/specification.rst (Clock tree and power grid); the fifteen cases of the clock power review are covered in doc/design_review.rst.
+* The RTL passes all eleven bench runs, coverage (98.603% of lines, 96.454% of branches) and the mutant check under signoff (27 of 30 mutants caught), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit.
+* The RTL was frozen at commit ead0478. The changes since are the test-mode outputs of commit 5c16d09 and the three mends of release 1.4.1 (commits e624fbd, b393ff3 and 77b7367), each with its failing case in its commit message; `make func-equivalence` proves the egress transmitter and the TAP unchanged in functional use.
+* The flow runs from synthesis to a filled GDS with a seal ring in 2 h 29 min on 8 threads from an empty build folder, and `make views` follows. Two builds of release 1.3.1 gave the same netlist and DEF at every stage; release 1.4, rebuilt through placement beside release 1.4.1, gave its own digests again. Release 1.4.1 was built once.
+* The clock budgets and the margin that each keeps are derived in doc/specification.rst (Clock tree and power grid) from release 1.4's trees; the fifteen cases of the clock power review are covered in doc/design_review.rst.
+* The clock power trial scripts `tests/clock_tree/trial_power.tcl`, `trial_gates.tcl` and `level_delays.tcl`, and the trial patch runs/clock-power-levels.diff, stay outside the build and CI. The trial scripts last ran at commit b0d47e1 on release 1.4's databases, and the patch applies to flow/cts.tcl of commit 78be77c.
 
 Open, and weaknesses found and left:
 
 * The routing check's 'tool:' row, as above.
-* The clock pin of `u_delay`'s macro clock gate takes 157.7 ps at the typical corner, and seven distribution inputs of `u_gate_trellis` up to 263 ps. The 150 ps limit holds at register clock pins (85.7 ps), and no check judges a gate's clock pin.
-* The link_clk port skew keeps 0.31 ns of its 0.6 ns at the slow corner, against 0.38 ns in release 1.3.1, since the west branches of the link tree now arrive earlier than its east end.
-* The ECO rounds' balance adds 164 more clock delay cells than in release 1.3.1 (345 cells, 0.255 mW at idle against 0.150 mW), most of them in the link tree.
+* Inside the clock trees, the clock pins of four leaf clock gates take up to 188.6 ps at the typical corner (`leaf_clock_gate_132_copy_3`) and tree inputs up to 238.4 ps (`clock_repeater_49`, TCK tree), from `make clock-cases`. The 150 ps limit holds at register clock pins (117.3 ps, against 85.7 ps in release 1.4), and no check judges a gate's clock pin.
+* The setup WNS of 0.000 ns is time borrowed by `scan_lockup_1`, which is open from its source's launch by design, so the slack check reads no margin there.
+* The worst removal is +0.055 ns (`jtag_trst_n` to the TAP, shift, fast), against +0.124 ns in release 1.4.
+* The ECO rounds' balance leaves 509 clock delay cells (320 behind the clk pad, 189 behind ig_clk), against 345 in release 1.4.
+* The pipeline margin of one host slot in 82 does not count the write guard: a host that writes, frame after frame, the coefficient of the tone a burst is about to reach costs up to 11 more slots a frame. No run sends such traffic.
 * The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it.
 * ECO repair estimates the nets that it makes from placement; global-route estimates stopped on saved guides that do not reach every pin (RSZ-0074).
 * The sign-off's macro power counts the timer's own clock-pin share twice (about 4.7 mW, high).
 * The recovery branch of the clear repair has run only on placement parasitics.
-* Seven mutants survive; none changes the chip's pins in the bench's runs (runs/mutants-second.rst).
+* Six mutants survive; none changes the chip's pins in the bench's runs (runs/mutants-second.rst).
 
-The history of releases 1.0 to 1.3.1 is in runs/README.rst.
+The history of releases 1.0 to 1.4 is in runs/README.rst.
 
 ## Using the repository
 
@@ -71,7 +81,7 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, signoff's lock, design, bench, coverage and mutant checks, the flow through placement with its stop conditions and the floorplan and scan check, `signoff run --early` on the placed database, the four-state check, the test-mode output check and the functional equivalence proof |
-| `make bench` | the eight bench runs under signoff |
+| `make bench` | the eleven bench runs under signoff |
 | `make place` | synthesis, floorplan, power grid and placement, each redone only when the content of its inputs changes |
 | `make cases` | writes the bench's inputs in tests/cases/ from the reference model |
 | `make checks` | the project's own checks on a netlist: four-state outputs, clock-gated flops, scan shift through every chain, BIST through JTAG |
@@ -93,7 +103,7 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make function` | signoff's lock, design, bench, coverage and mutant checks, which CI runs |
 | `make digests` | the MD5 of each stage's netlist and DEF against the release build's list in runs/stage-digests.txt |
 
-Build results go to `build/`, which may be a link to a cache folder. A stage is redone when the content of its script or inputs changes, and every stage runs on eight threads whatever `NUM_CORES` says. runs/stage-digests.txt holds the netlist and DEF digests of release 1.4's build from an empty build folder (runs/release-1.4.rst); `make digests` compares another build with them. Two builds of release 1.3.1 gave the same digests at every stage, and a third, made beside release 1.4's, matched them too. The layout stages are 1_synth, 2_floorplan (the leaf clock gates' test enable joined to scan enable), 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_repair (delay cells on shift-mode hold misses, then up to four rounds of clear, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction), 6_repair_gds (its GDS), 6_final (the strict antenna check of `make antenna-strict` on that GDS, a diode beside each gate pin that it finds over the ratio of 200, the route of those nets and the extraction) and 6_gds (seal ring, metal fill and the final GDS). The ECO stages read each extraction and estimate the nets that their repair makes from placement.
+Build results go to `build/`, which may be a link to a cache folder. A stage is redone when the content of its script or inputs changes, and every stage runs on eight threads whatever `NUM_CORES` says. runs/stage-digests.txt holds the netlist and DEF digests of release 1.4.1's build from an empty build folder (runs/release-1.4.1.rst); `make digests` compares another build with them. Two builds of release 1.3.1 gave the same digests at every stage, and a third, made beside release 1.4's, matched them too; release 1.4's first four stages, rebuilt beside release 1.4.1, matched its own list. The layout stages are 1_synth, 2_floorplan (the leaf clock gates' test enable joined to scan enable), 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_repair (delay cells on shift-mode hold misses, then up to four rounds of clear, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction), 6_repair_gds (its GDS), 6_final (the strict antenna check of `make antenna-strict` on that GDS, a diode beside each gate pin that it finds over the ratio of 200, the route of those nets and the extraction) and 6_gds (seal ring, metal fill and the final GDS). The ECO stages read each extraction and estimate the nets that their repair makes from placement.
 
 
 ## Repository
