@@ -215,3 +215,8 @@ What was not done
   the clock power review's figures in doc/specification.rst and
   doc/design_review.rst remain release 1.4's.
 * The leaf gates over 150 ps were not repaired: the layout was run once.
+* The comment over the guard's register in rtl/table_ctrl.sv says that a
+  decision eleven frames after the host write reads the written word; it
+  is the twelfth (eleven decisions are held, as the comment at
+  ``take_tone`` says). Mending it changes the synthesis stage's input, so
+  it waits for the next layout.
