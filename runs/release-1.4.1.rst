@@ -199,6 +199,10 @@ Four leaf gates' clock pins are over 150 ps at typical. No check of the
 project or of sign-off judges a gate's clock pin, and those gates' setup
 and hold met. They stay listed in the README as a weakness.
 
+``make checks-bad`` fails on every bad input as it should, the lockup race
+case at order 0213 among them. ``.ci/run`` on a clean clone of commit
+da7b05b with an empty HOME passed in 7 min 45 s.
+
 What was not done
 -----------------
 
