@@ -239,6 +239,12 @@ class Case:
         self.host(line, tone, value)
         self.write(HOST_CMD, COEF_WRITE)
 
+    # A coefficient read up to its ready bit, for a result that the caller checks.
+    def coef_read_ready(self, line, tone):
+        self.host(line, tone)
+        self.write(HOST_CMD, COEF_READ)
+        self.read(HOST_STATUS, 0x2, 0x3, LATENCY_CYCLES)
+
     def table_write(self, line, tone, entry):
         self.host(line, tone, entry_word(*entry))
         self.write(HOST_CMD, TABLE_WRITE)
@@ -1001,10 +1007,6 @@ TONE_TIE = (0, 9)
 TURNS = (1j, -1, -1j, 3, 3j, -3, -3j, 1 / 3)
 
 
-def saturate16(value):
-    return model.saturate(value, 16)
-
-
 def timed_write(case, address, data, record, word, offset_cycles):
     case.op(OP_SPI_TIMED, word << 8 | address, data, record.number, round(offset_cycles * 100))
 
@@ -1029,8 +1031,8 @@ def write_against_tone(case, line, tone, offset, order):
     before = complex(*case.chip.coef(line, tone))
     for attempt in range(40):
         turned = before * TURNS[attempt % len(TURNS)]
-        value = (saturate16(round(turned.real) + case.rng.randint(-200, 200)),
-                 saturate16(round(turned.imag) + case.rng.randint(-200, 200)))
+        value = (model.saturate(round(turned.real) + case.rng.randint(-200, 200), 16),
+                 model.saturate(round(turned.imag) + case.rng.randint(-200, 200), 16))
         write_first = copy.deepcopy(case.chip)
         model_coef_write(write_first, line, tone, value)
         write_words = write_first.burst(line, False, tones)
@@ -1063,8 +1065,7 @@ def write_against_tone(case, line, tone, offset, order):
     case.settle()
 
     # the stored word follows the order that the symbol showed
-    case.write(HOST_CMD, COEF_READ)
-    case.read(HOST_STATUS, 0x2, 0x3, LATENCY_CYCLES)
+    case.coef_read_ready(line, tone)
     if order is None:
         either_read(case, HOST_RDATA, coef_word(*case.chip.coef(line, tone)), coef_word(*other_coef), record.first)
     else:
@@ -1096,9 +1097,7 @@ def write_against_completion(case, line, gain, writes):
 
     # the written value, or that value rescaled
     for (offset, tone, order), value in zip(writes, values):
-        case.host(line, tone)
-        case.write(HOST_CMD, COEF_READ)
-        case.read(HOST_STATUS, 0x2, 0x3, LATENCY_CYCLES)
+        case.coef_read_ready(line, tone)
         if order is None:
             either_read(case, HOST_RDATA, coef_word(*value), coef_word(*model.rescale(value, old_gain, gain)))
             case.coef_write(line, tone, coef_word(*value))
@@ -1182,9 +1181,7 @@ def shift_change(case, line, old_shift, new_shift, offset):
 
     # one step or the other, whole, in the window, and the old and new steps beside it
     for t in range(first - 2, last + 3):
-        case.host(line, t)
-        case.write(HOST_CMD, COEF_READ)
-        case.read(HOST_STATUS, 0x2, 0x3, LATENCY_CYCLES)
+        case.coef_read_ready(line, t)
         if first <= t <= last:
             either_read(case, HOST_RDATA, coef_word(*old_step[t]), coef_word(*new_step[t]))
         else:
