@@ -86,7 +86,8 @@
       "+test=cut +seed=1",
       "+test=host_order +seed=1",
       "+test=lms_shift +seed=1",
-      "+test=bist_reset +seed=1"
+      "+test=bist_reset +seed=1",
+      "+test=host_load +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

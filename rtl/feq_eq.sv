@@ -94,6 +94,7 @@ module feq_eq (
     logic        data;
     logic        lms;
     logic [3:0]  shift;                      // LMS_SHIFT, taken once with the LMS enable
+    logic        forward;                    // reads the word of the host write in flight
   } operation_t;
 
   operation_t        head;
@@ -121,6 +122,41 @@ module feq_eq (
   assign gradient_sum_phase  = group_phase[6];
   assign update_phase        = group_phase[7];
 
+  // HOST WRITE FORWARDING
+  // A host coefficient write reaches the macro in its cycle 23, and an operation reads the
+  // macro in its cycle 0, so a tone or swap completion step of the same line and tone that
+  // starts one to eleven frames after the write would read the old word. It takes the
+  // written word from here instead, as if it had started after the write-back, and no
+  // operation waits at the head for a host write. One host command is in flight at a time,
+  // so one register serves. The count runs while the pipeline's clock does: the write's own
+  // frames keep it open to cycle 25.
+  logic [3:0]  forward_count;                // frames left in which a read takes forward_word
+  logic [2:0]  forward_line;
+  logic [9:0]  forward_index;
+  logic [31:0] forward_word;
+  logic        forward_hit;
+
+  assign forward_hit = (forward_count != '0) & (op_tone | op_swap)
+                     & (op_line == forward_line) & (op_index == forward_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_count <= '0;
+    end else if (phase && op_valid && op_coef_write) begin
+      forward_count <= 4'd11;
+    end else if (phase && forward_count != '0) begin
+      forward_count <= forward_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase && op_valid && op_coef_write) begin
+      forward_line  <= op_line;
+      forward_index <= op_index;
+      forward_word  <= host_data;
+    end
+  end
+
   // OPERATION FRAMES
   // Every frame register moves in the second cycle of the frame, so frame k holds an
   // operation in its cycles 2k and 2k+1. The table entry joins in frame 2.
@@ -137,6 +173,7 @@ module feq_eq (
     head.bank       = op_bank;
     head.line       = op_line;
     head.index      = op_index;
+    head.forward    = forward_hit;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -220,8 +257,12 @@ module feq_eq (
 
   always_ff @(posedge clk) begin
     if (!phase && stage_valid[1]) begin
-      coef_word <= stage[1].line[0] ? coef_read_data[stage[1].line[2:1]][63:32]
-                                    : coef_read_data[stage[1].line[2:1]][31:0];
+      if (stage[1].forward) begin
+        coef_word <= forward_word;
+      end else begin
+        coef_word <= stage[1].line[0] ? coef_read_data[stage[1].line[2:1]][63:32]
+                                      : coef_read_data[stage[1].line[2:1]][31:0];
+      end
     end
   end
 

@@ -144,9 +144,6 @@ module table_ctrl (
   logic [8:0]       cut_history;         // frames whose operation ends a cut burst
   logic [4:0]       drain_count;
   logic             bist_hold;
-  logic [3:0]       guard_count;         // frames left until the host coefficient write is written back
-  logic [2:0]       guard_line;
-  logic [9:0]       guard_index;
   logic             head_valid;
   operation_t       head;
 
@@ -215,9 +212,6 @@ module table_ctrl (
   logic        take_header;
   logic        take_tone;
   logic        tone_issue;
-  logic        guard_active;
-  logic        tone_guarded;
-  logic        completion_guarded;
   logic        slot_free;
   logic        take_completion;
   logic        take_sweep;
@@ -244,20 +238,15 @@ module table_ctrl (
   assign take_cut    = decision_phase & !take_host & !end_pending & word_valid & word_frame & burst_open;
   assign take_header = decision_phase & !take_host & !end_pending & word_valid & word_frame & !burst_open
                      & !(burst_live[header_line] & burst_hazard[header_line]);
-  assign take_tone   = decision_phase & !take_host & !end_pending & word_valid & !word_frame & !tone_guarded;
+  assign take_tone   = decision_phase & !take_host & !end_pending & word_valid & !word_frame;
   assign tone_issue  = take_tone & burst_open & !burst_drop & !bist_active;
 
-  // A host coefficient write reaches the macro in cycle 23, so a tone or completion step of the
-  // same line and tone that reads it in the eleven frames after waits at the head.
-  assign guard_active       = guard_count != '0;
-  assign tone_guarded       = guard_active & burst_open & !burst_drop
-                            & (guard_line == burst_line) & (guard_index == burst_next);
-  assign completion_guarded = guard_active & (guard_line == completion_line) & (guard_index == completion_index);
-
-  // A waiting completion step keeps its slot empty, so that sweep and fill steps keep their order behind it.
+  // A tone or completion step that reads a coefficient while a host write of it is still in the
+  // pipeline takes the written word in the equalizer (feq_eq, host write forwarding), so no
+  // operation waits here for a host write.
   assign slot_free       = decision_phase & !bist_active & !take_host & !take_end & !(take_cut & !burst_drop)
                          & !take_header & !tone_issue;
-  assign take_completion = slot_free & (completion_state == ENGINE_ISSUE) & !completion_guarded;
+  assign take_completion = slot_free & (completion_state == ENGINE_ISSUE);
   assign take_sweep      = slot_free & (completion_state != ENGINE_ISSUE) & (sweep_state == ENGINE_ISSUE);
   assign take_fill       = slot_free & (completion_state != ENGINE_ISSUE) & (sweep_state != ENGINE_ISSUE)
                          & host_ready & (host_command == COMMAND_SHADOW_FILL);
@@ -613,26 +602,6 @@ module table_ctrl (
     end
   end
 
-  // HOST COEFFICIENT WRITE GUARD
-  // One host command is in flight at a time, so one guard serves. A decision eleven frames
-  // after the write's own reads the written word.
-  always_ff @(posedge clk or negedge datapath_rst_n) begin
-    if (!datapath_rst_n) begin
-      guard_count <= '0;
-    end else if (take_host && host_command == COMMAND_COEF_WRITE) begin
-      guard_count <= 4'd11;
-    end else if (decision_phase && guard_active) begin
-      guard_count <= guard_count - 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_host && host_command == COMMAND_COEF_WRITE) begin
-      guard_line  <= host_line;
-      guard_index <= host_index;
-    end
-  end
-
   // TABLE WRITE HISTORY
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
@@ -757,6 +726,6 @@ module table_ctrl (
 
   // The head's own clock gate opens for anything that can change its state.
   assign head_wake = fifo_valid | !head_idle | host_start | (|enable_rise) | (|sweep_pending) | sweep_busy
-                   | (swap_done != 8'hff) | pipeline_busy | bist_running | bist_hold | guard_active;
+                   | (swap_done != 8'hff) | pipeline_busy | bist_running | bist_hold;
 
 endmodule

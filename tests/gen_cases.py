@@ -1284,6 +1284,61 @@ def bist_reset(seed):
     case.finish()
 
 
+# HOST WRITES AT FULL LOAD
+
+# A coefficient write whose 40th edge comes LOAD_AIM core cycles after the launch of a tone's word
+# reaches the head just ahead of that tone while the head keeps up with the link. A write that holds
+# its tone at the head leaves the head further behind the link, by about LOAD_LAG core cycles a
+# write, until the ingress FIFO's 32 words are full, and the aim follows that lag. On a head that
+# never waits for a write the later writes come after their tone, which changes nothing here. In the
+# second symbol period the writes come 0 to 20 core cycles ahead of their tone's word, so that on
+# such a head the tone reads the coefficient within the eleven frames before the write reaches it.
+LOAD_AIM = 3
+LOAD_LAG = 14
+LOAD_LAG_MAX = 60
+LOAD_AHEAD = (-20, -16, -12, -8, -4, 0)
+LOAD_TONES = (170, 336, 502, 668, 834, 1000)  # two 40-edge frames and their gaps apart
+LOAD_TONES_AHEAD = tuple(tone + 16 for tone in LOAD_TONES)  # room after the lag's last aim
+
+
+def host_load(seed):
+    case = Case(f'host_load_{seed}', seed, watchdog_us=2000)
+    lines = list(range(8))
+    case.power_on()
+    case.read(ID)
+    bits = case.rng.sample(range(2, 16), len(lines))
+    setup(case, {line: (b, 512) for line, b in zip(lines, bits)}, [], control=0x00000440)
+    first_swaps(case, lines)
+
+    # every coefficient holds the same word, which each write stores again
+    value = case.chip.coef(0, 0)
+    assert all(case.chip.coef(line, tone) == value for line in lines for tone in range(model.TONES))
+    case.host(0, 0, coef_word(*value))
+
+    # two symbol periods of full load: each line's burst, back to back at the link rate, with a
+    # write aimed at a tone near the head in every second SPI frame
+    train = [case.burst(line, gap=20 if i == 0 else 0) for i, line in enumerate(lines * 2)]
+    number = 0
+    for index, record in enumerate(train):
+        first_period = index < len(lines)
+        for tone, ahead in zip(LOAD_TONES if first_period else LOAD_TONES_AHEAD, LOAD_AHEAD):
+            offset = LOAD_AIM + min(LOAD_LAG * number, LOAD_LAG_MAX) if first_period else ahead
+            case.wait_tone(record, tone - 176)  # room for the HOST_ADDR frame ahead of the earliest aim
+            case.host(record.line, tone)
+            timed_write(case, HOST_CMD, COEF_WRITE, record, tone + 1, offset)
+            model_coef_write(case.chip, record.line, tone, value)
+            number += 1
+    case.op(OP_WAIT_LINK)
+    case.settle()
+
+    # the written coefficients and the rest of the chip as without the writes
+    for line in (0, 7):
+        for tone in (LOAD_TONES[0], LOAD_TONES[-1]):
+            case.host_read(COEF_READ, line, tone)
+    closing_checks(case, lines)
+    case.finish()
+
+
 RUNS = {
     'workload': workload,
     'two_lines': two_lines,
@@ -1296,6 +1351,7 @@ RUNS = {
     'host_order_1': lambda: host_order(1),
     'lms_shift_1': lambda: lms_shift(1),
     'bist_reset_1': lambda: bist_reset(1),
+    'host_load_1': lambda: host_load(1),
 }
 
 
