@@ -114,8 +114,8 @@ Second review
    * - SR-3
      - An LMS write already in the pipeline overwrites a host coefficient write that completed in between.
      - medium
-     - Host accesses enter the pipeline as operations and write at the same stage as LMS, so a host write issued after a tone lands after that tone's update. The other order needs a hold: a tone or completion step that reads the word within eleven frames after a host write of it waits at the head until the write has reached the macro (RD-1).
-     - ``test=host`` (three host writes timed to land while their tone's LMS update is in flight); ``test=host_order`` (RD-1)
+     - Host accesses enter the pipeline as operations and write at the same stage as LMS, so a host write issued after a tone lands after that tone's update. The other order needs forwarding: a tone or completion step that reads the word within eleven frames after a host write of it takes the written word from a register in the equalizer instead of the macro (RD-1, RD-5).
+     - ``test=host`` (three host writes timed to land while their tone's LMS update is in flight); ``test=host_order`` (RD-1); ``test=host_load`` (RD-5)
 
 Found during design
 -------------------
@@ -164,7 +164,7 @@ release 1.4.1 (runs/release-1.4.1.rst).
    * - RD-1
      - A host coefficient write taken at the head ahead of a tone, or a swap completion step, of the same line and tone was lost: the tone read the macro in the eleven frames before the write-back, got the old word and wrote its own update of it after the host's word.
      - high
-     - A tone or completion step of the line and tone that a host coefficient write has in flight waits at the head until that write has reached the macro. One host command is in flight at a time, so one guard serves.
+     - A tone or completion step of the line and tone that a host coefficient write has in flight takes the written word from a forwarding register in the equalizer (line, tone, word and a count of eleven frames) instead of the macro's old word, as if it had left the head after the write-back. One host command is in flight at a time, so one register serves.
      - ``test=host_order``
    * - RD-2
      - A CONTROL write that changed LMS_SHIFT while a burst streamed gave the tone that met it a step of neither value, since the datapath read the register field in the rounding term and in the shift, two to three cycles apart.
@@ -181,6 +181,11 @@ release 1.4.1 (runs/release-1.4.1.rst).
      - high
      - Each latch is chosen against its source flop's own clock net: open while it is low between groups of the same edge, and while it is high at the falling-to-rising hop (doc/specification.rst, Test). The shift check models the latches as plain latches and skews the clock pins in all 24 orders.
      - ``make scan-shift``, ``make scan-shift-race-bad``; shift mode in the whole sign-off
+   * - RD-5
+     - A tone held at the head behind a host coefficient write of its line and tone stopped the ingress FIFO from draining for up to eleven frames while the link went on delivering. Writes in every second SPI frame, each aimed at the tone about to reach the head during full-load traffic, filled the 32-word FIFO after the fourth write, and link words were lost with no count and no error bit.
+     - high
+     - No operation waits at the head for a host write: the tone or completion step takes the written word by forwarding (RD-1), and a host access costs the ingress only its own slot, at most once per SPI frame.
+     - ``test=host_load`` (eight lines at full load for two symbol periods, 96 equal-value writes aimed at the tones at the head)
 
 Clock redesign and test-mode outputs
 ------------------------------------

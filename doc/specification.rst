@@ -50,8 +50,9 @@ The head takes a host access first, then a tone (or the burst header, which
 uses a slot but issues nothing), then a sweep or completion step. A host
 access is accepted at most once per SPI frame, so the ingress FIFO loses at
 most one slot per 82 slots to it and drains again at the 3% margin between
-2.00 and 2.06 cycles per tone. A coefficient write can also hold one tone
-at the head for up to 11 slots (Host accesses). Because every access to a
+2.00 and 2.06 cycles per tone. No operation waits at the head for a host
+write, so a coefficient write costs the ingress only its own slot (Host
+accesses). Because every access to a
 coefficient or SNR word, from traffic or from the host, passes the same
 stages in order, a host write issued after a tone always lands after that
 tone's LMS update.
@@ -270,10 +271,12 @@ One host command is in flight at a time. It enters the pipeline as an
 operation and completes in order with the traffic around it:
 
 * A coefficient write lands after every tone that entered the pipeline
-  before it, and before every tone after it. A tone or swap completion step
-  of the same line and tone that comes to the head within eleven operation
-  frames of the write is held there until the write has reached the
-  coefficient macro.
+  before it, and before every tone after it. The write reaches the
+  coefficient macro eleven operation frames after it leaves the head, and
+  a tone or swap completion step of the same line and tone that leaves the
+  head in those frames takes the written word from the equalizer's
+  forwarding register instead of the macro's old word. No operation waits
+  at the head for the write.
 * A coefficient write to a line whose sweep runs may land before or after
   the sweep's write of that tone (the order is free).
 * A coefficient or SNR read returns the stored value when the operation
@@ -382,8 +385,9 @@ Sizes and margins
   (header, tones and end), 2(N + 2) core cycles, and arrives in N + 1 link
   cycles, r(N + 1) core cycles with r = 2.06 core cycles per link cycle.
   Back-to-back bursts thus keep up only while 2(N + 2) <= r(N + 1), that is
-  above 32 tones. At full load the FIFO holds a few words, and about 11
-  more while a coefficient write holds a tone (Host accesses). Shorter
+  above 32 tones. At full load the FIFO holds a few words, and one more
+  for each host access, which takes a slot at most once per SPI frame
+  (Pipeline). Shorter
   bursts sent back to back fill it: bursts of 20 tones from the eight lines
   in turn at 50 MHz after about 90 bursts, and short bursts of one line
   after about two dozen, through the header waits (Pipeline). A word that
