@@ -1299,6 +1299,8 @@ LOAD_LAG_MAX = 60
 LOAD_AHEAD = (-20, -16, -12, -8, -4, 0)
 LOAD_TONES = (170, 336, 502, 668, 834, 1000)  # two 40-edge frames and their gaps apart
 LOAD_TONES_AHEAD = tuple(tone + 16 for tone in LOAD_TONES)  # room after the lag's last aim
+# (written line, line of the burst, tone, core cycles from the tone's word to the 40th edge)
+LOAD_OTHER_LINE = ((1, 0, 3, -20), (4, 2, 5, -12), (7, 6, 2, -6), (3, 5, 6, -2))
 
 
 def host_load(seed):
@@ -1331,10 +1333,26 @@ def host_load(seed):
     case.op(OP_WAIT_LINK)
     case.settle()
 
-    # the written coefficients and the rest of the chip as without the writes
+    # the written coefficients as without the writes
     for line in (0, 7):
         for tone in (LOAD_TONES[0], LOAD_TONES[-1]):
             case.host_read(COEF_READ, line, tone)
+
+    # with LMS on, a write to one line's tone while another line's burst passes the same tone index
+    # at the head: that tone trains its own coefficient, and the written one holds the new word
+    case.write(CONTROL, 0x00000404)
+    for write_line, burst_line, tone, offset in LOAD_OTHER_LINE:
+        record = case.burst(burst_line, n=8, go=True, check=False, defer=True)
+        wi, wq = case.chip.coef(write_line, tone)
+        case.host(write_line, tone, coef_word(-wq, wi))
+        timed_write(case, HOST_CMD, COEF_WRITE, record, tone + 1, offset)
+        case.process(record)
+        case.chip.spi_write(HOST_CMD, COEF_WRITE)
+        case.op(OP_WAIT_LINK)
+        case.settle()
+        for line in (burst_line, write_line):
+            case.coef_read_ready(line, tone)
+            case.read(HOST_RDATA)
     closing_checks(case, lines)
     case.finish()
 
