@@ -178,6 +178,11 @@ release 1.4.1 build from an  ad3169c all stages   0.000   0.00     0.052  0     
 whole sign-off, release      ad3169c sign-off     0.000   0.00     0.043  -        0     SIGNOFF OPEN; release-1.4.1.rst
   1.4.1                                                                                  own checks
                                                                                          pass
+bench on release 1.4.1 and   df92e8b bench        -       -        -      -        -     17 and 18 of  release-1.4.2.rst
+  on the forwarding RTL                                                                  18 items
+release 1.4.2 build from     46da98f all stages   0.000   0.00     0.015  0        0     196 copies;   release-1.4.2.rst
+  synthesis                                                                              repair: 1 cap
+                                                                                         miss left
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases
@@ -185,6 +190,13 @@ Releases
 
 Each release is the commit of a whole sign-off, on the final database that
 the flow of that commit builds. None is signed off.
+
+* Release 1.4.2, commits 46da98f and df92e8b (runs/release-1.4.2.rst): the
+  hold of a tone behind a host coefficient write, which lost ingress words
+  at full load, is replaced by forwarding the written word in ``feq_eq``
+  (``test=host_load`` fails on release 1.4.1 and passes now). Laid out once
+  from synthesis; its whole sign-off had not ended when the record was
+  written, so it is not yet a release by the rule above.
 
 * Release 1.4.1, commit ad3169c (runs/release-1.4.1.rst): SIGNOFF OPEN, 28
   checks passed, routing open on its 'tool:' row; every own check passed.

@@ -1,0 +1,145 @@
+Release 1.4.2
+=============
+
+Release 1.4.2 mends one defect of release 1.4.1 in the RTL and lays the
+design out once more from the flow's first stage.
+
+Defect and test
+---------------
+
+Release 1.4.1 kept a host coefficient write from being lost behind a tone
+or swap completion step of the same line and tone by holding that step at
+the head until the write had reached the macro, for up to eleven frames.
+A held tone also stops the head from taking ingress words while the link
+goes on delivering one every 2.06 core cycles. The 32-word ingress FIFO
+absorbs one such hold, but the head's 3% margin over the link wins back
+only about five words in the two SPI frames that the next write takes, so
+holds that meet the traffic one after another fill the FIFO, and a word
+that arrives at a full FIFO is lost with no count and no error bit.
+
+``test=host_load +seed=1`` (new, tests/gen_cases.py ``host_load``):
+CONTROL 0x440 (LMS off), all eight lines enabled, each shadow table filled
+with one entry (b from 2 to 15, g 512) and swapped in with a 1,024-tone
+burst; then two symbol periods of full load, the eight lines' 1,024-tone
+bursts back to back at the link rate, with a host coefficient write in
+every second SPI frame, 96 in all. Each write stores the word that every
+coefficient already holds, so the symbols are the same in either order.
+In the first period each write's 40th spi_sclk edge comes 3 core cycles
+after the ig_clk edge that launches its tone's word, plus 14 cycles for
+each earlier write (at most 60), which follows the lag that the holds of
+release 1.4.1 leave at the head; in the second period each comes 0 to 20
+cycles ahead of its tone's word, so that a head that never waits meets the
+tone within the write's eleven frames.
+
+On release 1.4.1 (commit 8f9b20d, the same bench and case files,
+``signoff run --only lock,design,bench``: 17 of 18 items)::
+
+    fail run/test=host_load,seed=1: BENCH FAIL egress word 4576: got line 0 frame 0 data 845c, expected line 0 frame 0 data dadc at 582389.0 ns (op 94)
+
+A probe bound into ``table_ctrl`` and ``ingress_fifo`` of that build (a
+scratch Verilator build of the bench with two bind modules; not in the
+tree) gave::
+
+    PROBE write 1 held its tone 11 decisions
+    PROBE write 2 held its tone 11 decisions
+    PROBE write 3 held its tone 11 decisions
+    PROBE ingress word dropped at a full FIFO, 577831.0 ns, 1 so far
+    ...                                                    4 so far
+    PROBE write 4 held its tone 11 decisions
+    PROBE ingress word dropped at a full FIFO, 581231.0 ns, 5 so far
+    ...                                                    11 so far
+
+The mend (commit 46da98f): ``feq_eq`` keeps the line, tone and word of the
+host coefficient write in flight with a count of eleven frames, and a tone
+or completion step of that line and tone that leaves the head within them
+captures the written word in place of the macro's old word, as it would
+have read after the write-back. One host command is in flight at a time,
+so one register serves. ``table_ctrl`` holds nothing for a host write any
+more, so a write costs the ingress only its own slot. On the mended RTL
+the bench passes 18 of 18 items in 14 s, and the same probe, bound into
+``feq_eq`` and ``ingress_fifo``, reads::
+
+    host_load:  ingress drops 0, coefficient writes 96, reads that took the forwarded word 41
+    host_order: ingress drops 0, coefficient writes 128, reads that took the forwarded word 28
+    workload:   ingress drops 0, coefficient writes 2, reads that took the forwarded word 0
+
+``test=host_order``, whose writes store values that differ from the old
+word and its LMS update, still passes, so a write racing a tone or a
+completion is kept with forwarding in place of the hold.
+
+``make function`` on the mended RTL: bench 18 of 18, coverage 98.607% of
+lines and 96.462% of branches (98.603% and 96.454% in release 1.4.1),
+mutants 26 of 30 over all modules with one more proved equivalent, and 17
+of 20 in control logic. The draw lost release 1.4.1's caught mutant of the
+guard counter, which is gone, and the mutant ``u_pack.credit[0]`` stuck at
+1, which signoff proved equivalent on release 1.4.1, is reported as a
+survivor this time; runs/mutants-second.rst explains why it is
+equivalent. The other survivors are the six that that record explains. No
+mutant was drawn in the forwarding logic. ``make four-state``,
+``make test-mode-outputs`` and ``make func-equivalence`` pass.
+
+Four hand mutants of the forwarding logic and one more were run through
+the bench in a scratch copy of commit 0be5e31 (tests not in the tree):
+forwarding never, a count of 10 frames, forwarding tones only and a
+compare without the tone index fail ``test=host_order`` (the last also
+``test=host``); a compare without the line passed every run, and
+``test=host_load`` gained, at commit df92e8b, four writes with LMS on to
+one line's tone while another line's burst passes that tone index, each
+followed by a read of both coefficients. That mutant now fails
+``test=host_load`` at egress word 12482, and release 1.4.1 still fails it
+at egress word 4576.
+
+Layout
+------
+
+The RTL change reaches the synthesis stage's input, so ``make gds views``
+(8 threads a stage) redid every stage from 1_synth, in the build folder
+that held release 1.4.1, on the RTL of commit 46da98f; no flow script,
+constraint or other stage input changed. It took 3 h 31 min beside the
+bench, mutant and probe runs above (2 h 29 min for release 1.4.1 alone).
+The stages' own lines::
+
+    Scan chain 0: 4122 flops, scan chain 1: 4122 flops            (3_place; 4107 and 4106 in release 1.4.1)
+    Clock distribution: 2 levels, 196 gate copies                  (4_cts; 167)
+    Clock core_clk slow: insertion 2.920 ns, skew 0.570 ns         (4_cts)
+    Clock core_clk slow: insertion 2.946 ns, skew 0.530 ns         (5_route)
+    Shift stage: 205 cells added, 204 of them delay cells          (5_shift; 300)
+    Timing slow: setup WNS 0.000 TNS 0.00, hold WNS 0.288 TNS 0.00   (6_clear)
+    6_shift: 10 cells added or resized
+    Final repair, round 4: 203 cells added or resized              (6_repair)
+    Timing slow: setup WNS 0.000 TNS 0.00, hold WNS 0.287 TNS 0.00   (6_repair, last judgement)
+    Timing fast: setup WNS 0.000 TNS 0.00, hold WNS 0.015 TNS 0.00
+    Final misses: u_core.u_delay.macro.u_macro/A_DOUT[3] (capacitance, 0.07 pF against 0.06)
+    Final repair: misses remain
+    Antenna stage: antenna_strict_1 on net10542 at u_core.u_snr0.macro.u_macro/A_BIST_ADDR[0] (ratio 207.5, 174.3 at the pin)
+    Antenna stage: 1 diodes, 0 gates left
+    6_final route: 1 nets, 0 violations
+
+The repair stage used all four rounds (release 1.4.1 ended after three
+with no miss) and ends on its own extraction with one capacitance miss of
+under 0.01 pF on an SRAM data output and three drivers over the fanout
+limit of 8 (``fanout14789``, ``wire15816``, ``leaf_clock_gate_239_3_leaf_1``;
+release 1.4.1's last judgement also listed three). Those are the flow's
+own readings; the sign-off's electrical check judges them.
+
+Sign-off
+--------
+
+The whole sign-off of this database (``make -k -j 2 signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record``, 86 min for release 1.4.1) was started on the
+working tree of commit df92e8b when the flow ended. Its result is not in
+this record: it had not ended when the record was written.
+
+What was not done
+-----------------
+
+* The whole sign-off and the own checks on the final netlist of release
+  1.4.2 had not ended at this record; the README's figures stay release
+  1.4.1's.
+* ``make views-check``, ``make egress-timing``, ``make power-figures``,
+  ``make clock-cases`` and ``make digests`` were not run on the new
+  database, and runs/stage-digests.txt is still release 1.4.1's list.
+* Release 1.4.2 was built once. ``.ci/run`` was not run on a clean clone
+  of these commits.
+* The probe builds and the hand mutants are scratch runs outside the
+  tree; only their printed lines are kept here.

@@ -4,7 +4,7 @@ Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It 
 
 ![Indri-FEQ after routing: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the final database of release 1.4.1 (`make picture`).
+The picture is the final database of release 1.4.2, built at commit 46da98f (`make picture`).
 
 ## Targets and results
 
@@ -40,11 +40,13 @@ The clock trees of release 1.4 took 1.52 mW (36%) off standard-cell power at idl
 
 ## Status
 
+Release 1.4.2 (commits 46da98f and df92e8b) mends one defect of release 1.4.1: a tone held at the head behind a host coefficient write stopped the ingress FIFO from draining, and writes aimed at the tones at the head during full-load traffic lost link words with no count. A tone or swap completion step that reads a coefficient while a host write of it is in the pipeline now takes the written word by forwarding in `feq_eq`, and nothing waits at the head for a host write. `test=host_load` fails on release 1.4.1 (egress word 4576, 11 link words dropped after four holds of 11 frames) and passes now; `test=host_order` still passes. The layout was built again from synthesis (3 h 31 min); its repair stage ends with one SRAM data output 0.01 pF over its capacitance limit and three drivers over the fanout limit of 8 by the flow's own reading. **The whole sign-off of release 1.4.2 had not ended when this README was written**, so the figures in the tables above and the status below remain release 1.4.1's (runs/release-1.4.2.rst).
+
 The design is **not signed off**. Release 1.4.1's database was built from an empty build folder, and its whole sign-off at commit ad3169c ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (5,088 s) and LVS 26 of 26 (runs/release-1.4.1.rst). One item stands in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 59,971 routed nets on Metal5 and below). Every own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs and the strict antenna check.
 
 Release 1.4.1 mends four defects of release 1.4, each with a test that fails on release 1.4 and passes now (runs/release-1.4.1.rst, doc/design_review.rst, RD-1 to RD-4):
 
-* A host coefficient write is no longer lost behind a tone or swap completion step of the same line and tone: such a step waits at the pipeline head until the write has reached the macro (`test=host_order`).
+* A host coefficient write is no longer lost behind a tone or swap completion step of the same line and tone (`test=host_order`); release 1.4.1 held such a step at the pipeline head, which release 1.4.2 replaces by forwarding (above).
 * LMS_SHIFT is taken once per operation, so the tone that meets a change is stepped by the old value or the new one (`test=lms_shift`).
 * With TCK stopped after a BIST request, rst_n no longer starts a new run (`test=bist_reset`).
 * Each lockup latch is gated by its source flop's clock net and closed over the capture edge of the flop after it; the scan shift check skews the clock pins in all 24 orders and fails on release 1.4's chains (`make scan-shift`, `make scan-shift-race-bad`).
@@ -52,8 +54,8 @@ Release 1.4.1 mends four defects of release 1.4, each with a test that fails on 
 What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
-* The RTL passes all eleven bench runs, coverage (98.603% of lines, 96.454% of branches) and the mutant check under signoff (27 of 30 mutants caught), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit.
-* The RTL was frozen at commit ead0478. The changes since are the test-mode outputs of commit 5c16d09 and the three mends of release 1.4.1 (commits e624fbd, b393ff3 and 77b7367), each with its failing case in its commit message; `make func-equivalence` proves the egress transmitter and the TAP unchanged in functional use.
+* The RTL of release 1.4.2 passes all twelve bench runs, coverage (98.607% of lines, 96.462% of branches) and the mutant check under signoff (26 of 30 mutants caught, one more proved equivalent; 17 of 20 in control logic), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit.
+* The RTL was frozen at commit ead0478. The changes since are the test-mode outputs of commit 5c16d09, the three mends of release 1.4.1 (commits e624fbd, b393ff3 and 77b7367) and the mend of release 1.4.2 (commit 46da98f), each with its failing case in its commit message; `make func-equivalence` proves the egress transmitter and the TAP unchanged in functional use.
 * The flow runs from synthesis to a filled GDS with a seal ring in 2 h 29 min on 8 threads from an empty build folder, and `make views` follows. Two builds of release 1.3.1 gave the same netlist and DEF at every stage; release 1.4, rebuilt through placement beside release 1.4.1, gave its own digests again. Release 1.4.1 was built once.
 * The clock budgets and the margin that each keeps are derived in doc/specification.rst (Clock tree and power grid) from release 1.4's trees; the fifteen cases of the clock power review are covered in doc/design_review.rst.
 * The clock power trial scripts `tests/clock_tree/trial_power.tcl`, `trial_gates.tcl` and `level_delays.tcl`, and the trial patch runs/clock-power-levels.diff, stay outside the build and CI. The trial scripts last ran at commit b0d47e1 on release 1.4's databases, and the patch applies to flow/cts.tcl of commit 78be77c.
@@ -65,7 +67,8 @@ Open, and weaknesses found and left:
 * The setup WNS of 0.000 ns is time borrowed by `scan_lockup_1`, which is open from its source's launch by design, so the slack check reads no margin there.
 * The worst removal is +0.055 ns (`jtag_trst_n` to the TAP, shift, fast), against +0.124 ns in release 1.4.
 * The ECO rounds' balance leaves 509 clock delay cells (320 behind the clk pad, 189 behind ig_clk), against 345 in release 1.4.
-* The pipeline margin of one host slot in 82 does not count the write guard: a host that writes, frame after frame, the coefficient of the tone a burst is about to reach costs up to 11 more slots a frame. No run sends such traffic.
+* Release 1.4.2's whole sign-off, its own checks on the final netlist, views, power figures, clock cases and stage digests were not finished at this commit; runs/stage-digests.txt is still release 1.4.1's list, and `.ci/run` was not run on a clean clone of release 1.4.2.
+* The mutant `u_pack.credit[0]` stuck at 1, proved equivalent by signoff on release 1.4.1, is reported as a survivor on release 1.4.2's RTL; runs/mutants-second.rst gives the reasoning that it is equivalent. No mutant of the draw falls in the forwarding logic; five hand mutants of it fail the bench (runs/release-1.4.2.rst).
 * The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it.
 * ECO repair estimates the nets that it makes from placement; global-route estimates stopped on saved guides that do not reach every pin (RSZ-0074).
 * The sign-off's macro power counts the timer's own clock-pin share twice (about 4.7 mW, high).
@@ -81,7 +84,7 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, signoff's lock, design, bench, coverage and mutant checks, the flow through placement with its stop conditions and the floorplan and scan check, `signoff run --early` on the placed database, the four-state check, the test-mode output check and the functional equivalence proof |
-| `make bench` | the eleven bench runs under signoff |
+| `make bench` | the twelve bench runs under signoff |
 | `make place` | synthesis, floorplan, power grid and placement, each redone only when the content of its inputs changes |
 | `make cases` | writes the bench's inputs in tests/cases/ from the reference model |
 | `make checks` | the project's own checks on a netlist: four-state outputs, clock-gated flops, scan shift through every chain, BIST through JTAG |
