@@ -109,7 +109,7 @@ repair-gds: repair
 # The strict antenna check on the repair stage's GDS, a diode beside each cell that it names, and
 # the final database.
 final: repair-gds
-	$(STAGE) 6_final flow/antenna.tcl flow/eco_round.tcl tests/antenna/strict.py tests/antenna/sram_pin.py $(SHARED) \
+	$(STAGE) 6_final flow/antenna.tcl flow/eco_round.tcl flow/macro_pins.tcl tests/antenna/strict.py tests/antenna/sram_pin.py $(SHARED) \
 	  $(BUILD_DIR)/6_repair.odb $(BUILD_DIR)/6_repair.gds
 
 gds: final

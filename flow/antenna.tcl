@@ -1,10 +1,12 @@
 set ::three_corners 1
 source flow/load.tcl
 source flow/eco_round.tcl
+source flow/macro_pins.tcl
 set ::clock_tree_built 1
 load_stage 6_repair
 routing_layers
 eco_egress_out_of_repair
+read_extraction 6_repair
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -135,11 +137,17 @@ foreach gate $gates {
   }
 }
 
+# MACRO PINS
+# The repair stage's last route can leave an SRAM data output over its limit on that stage's own
+# extraction, after its last round. Such a pin gets its buffer here, in the same route as the diodes.
+remove_fillers
+eco_start
+set buffered [buffer_macro_pins]
+puts "Antenna stage: $buffered macro pins buffered"
+
 # DIODES
 if {[dict size $places]} {
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  remove_fillers
-  eco_start
   set count 0
   dict for {key place} $places {
     lassign $place inst iterm ratio pin_ratio
@@ -153,10 +161,15 @@ if {[dict size $places]} {
       [[$iterm getNet] getName] $key $ratio $pin_ratio]
   }
   puts "Antenna stage: $count diodes, $left gates left"
+} else {
+  puts "Antenna stage: no diode, $left gates left"
+}
+if {[dict size $places] || $buffered} {
   eco_place_route 6_final
   final_views 6_final
 } else {
   # Repair stage views reused
-  puts "Antenna stage: no diode, $left gates left"
+  global_route -end_incremental
+  filler_placement [filler_masters]
   unchanged_views 6_repair 6_final
 }
