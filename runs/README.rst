@@ -183,6 +183,11 @@ bench on release 1.4.1 and   df92e8b bench        -       -        -      -     
 release 1.4.2 build from     46da98f all stages   0.000   0.00     0.015  0        0     196 copies;   release-1.4.2.rst
   synthesis                                                                              repair: 1 cap
                                                                                          miss left
+whole sign-off, release      46da98f sign-off     0.000   0.00     -      -        -     electrical    release-1.4.2.rst
+  1.4.2 first database                                                                   fails: 65.21
+  (DRC not ended)                                                                        fF on one pin
+antenna stage buffers the    3505f2d final        0.000   0.00     0.032  -        0     electrical 28 release-1.4.2.rst
+  SRAM pin (scratch build)                                                               of 28
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases
@@ -195,8 +200,9 @@ the flow of that commit builds. None is signed off.
   hold of a tone behind a host coefficient write, which lost ingress words
   at full load, is replaced by forwarding the written word in ``feq_eq``
   (``test=host_load`` fails on release 1.4.1 and passes now). Laid out once
-  from synthesis; its whole sign-off had not ended when the record was
-  written, so it is not yet a release by the rule above.
+  from synthesis; that database's sign-off failed electrical on one SRAM
+  pin, which the antenna stage of commit 3505f2d buffers. No whole
+  sign-off of it has ended, so it is not yet a release by the rule above.
 
 * Release 1.4.1, commit ad3169c (runs/release-1.4.1.rst): SIGNOFF OPEN, 28
   checks passed, routing open on its 'tool:' row; every own check passed.

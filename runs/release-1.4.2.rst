@@ -125,21 +125,84 @@ own readings; the sign-off's electrical check judges them.
 Sign-off
 --------
 
-The whole sign-off of this database (``make -k -j 2 signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record``, 86 min for release 1.4.1) was started on the
-working tree of commit df92e8b when the flow ended. Its result is not in
-this record: it had not ended when the record was written.
+The whole sign-off of that database (flow of commit 46da98f; signoff
+1.6d, ``make -k -j 2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record``,
+started on the working tree of commit df92e8b when the flow ended) read,
+up to the writing of this record::
+
+    PASS  bench        18 of 18 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  clocks       27 of 27 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          26 of 26 items passed, 3045 s
+    FAIL  electrical   25 of 28 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_delay.macro.u_macro/A_DOUT[3] 65.21 fF (at most 64)
+            (the same pin in shift and bist)
+    OPEN  routing      5 of 6 items passed
+            fail top_layer: 46 nets above Metal5: clk on TopMetal2 at 588.000 105.000 um, ...
+
+and every other check that had ended passed (lock, design, size, structure,
+placement, crossings, antenna, coverage, parasitics, equiv, corners, grid,
+exceptions, constrained, sdc, macros, rtl). DRC had not ended. The routing
+item is the pads' TopMetal2 pins on the same 46 pad-ring nets, its 'tool:'
+row in signoff/pending, tried again here. The own checks on that final
+netlist all passed::
+
+    Chain 0: 4122 flops, 5 lockup latches, 4121 shift cycles, not inverting
+    Chain 1: 4122 flops, 0 lockup latches, 4122 shift cycles, not inverting
+    SCAN SHIFT PASS (each of the 24 clock orders)
+    UTILIZATION PASS: 53.38% is within 1 points of 53%
+    ROUTING LAYERS PASS: 2701011 shapes of 60355 routed nets on Metal5 and below
+    PASS clock slow: insertion 2.871 ns, skew 0.510 ns
+    GATING SHARE PASS (97.5% >= 90%)
+    CLOCK TREE PASS, TEST MODE OUTPUTS PASS, BIST NETLIST PASS
+    BIST FAULTS PASS: 12 macros, each logged its own stuck bit and no other
+    POWER RATIOS PASS: idle cells 9.2%, two-line cells 32.3%, SRAMs 25.0%
+    ANTENNA STRICT PASS: no gate over its limit in build/indri_feq/6_final.gds
+
+Electrical ECO
+--------------
+
+The pin over its limit is the one that the repair stage's last judgement
+named: its four rounds were spent, and the last route left the net 1.2 fF
+over. The antenna stage (6_final), which already routes a few nets after
+the repair, now also buffers an SRAM data output that the repair stage's
+own extraction reads over 56 fF, with the repair stage's procedure, in the
+same route as its diodes (commit 3505f2d). Run in a scratch build folder
+that started as a copy of this build, so that only 6_final and 6_gds were
+redone::
+
+    Macro pin u_core.u_delay.macro.u_macro/A_DOUT[3]: buffered
+    Antenna stage: antenna_strict_1 on net10542 at u_core.u_snr0.macro.u_macro/A_BIST_ADDR[0] (ratio 207.5, 174.3 at the pin)
+    6_final: 2 cells added or resized
+    6_final route: 3 nets, 0 violations
+    Timing fast: setup WNS 0.000 TNS 0.00, hold WNS 0.015 TNS 0.00
+
+``signoff run --only electrical,slack`` on that database (own --out)::
+
+    PASS  slack        63 of 63 items passed, 203 s
+    PASS  electrical   28 of 28 items passed, 203 s
+    figures: period_ns=9.708 setup_slack_ns=0 hold_slack_ns=0.032438
+
+The whole sign-off of that database was started in the scratch checkout of
+commit 3505f2d and had not ended when this record was written.
 
 What was not done
 -----------------
 
-* The whole sign-off and the own checks on the final netlist of release
-  1.4.2 had not ended at this record; the README's figures stay release
-  1.4.1's.
+* No whole sign-off of release 1.4.2 has ended: the first database's run
+  had not finished DRC, and the ECO database's run had just started. The
+  README's figures stay release 1.4.1's.
 * ``make views-check``, ``make egress-timing``, ``make power-figures``,
-  ``make clock-cases`` and ``make digests`` were not run on the new
+  ``make clock-cases`` and ``make digests`` were not run on either
   database, and runs/stage-digests.txt is still release 1.4.1's list.
-* Release 1.4.2 was built once. ``.ci/run`` was not run on a clean clone
-  of these commits.
+* The build folder of the working checkout holds the database of commit
+  46da98f's flow; ``make gds`` at commit 3505f2d redoes 6_final and 6_gds
+  there. Release 1.4.2 was built once, and not from an empty build folder
+  (its first stages were redone because the RTL changed).
+* ``.ci/run`` was not run on a clean clone of these commits.
 * The probe builds and the hand mutants are scratch runs outside the
   tree; only their printed lines are kept here.
