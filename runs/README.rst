@@ -183,9 +183,10 @@ bench on release 1.4.1 and   df92e8b bench        -       -        -      -     
 release 1.4.2 build from     46da98f all stages   0.000   0.00     0.015  0        0     196 copies;   release-1.4.2.rst
   synthesis                                                                              repair: 1 cap
                                                                                          miss left
-whole sign-off, release      46da98f sign-off     0.000   0.00     -      -        -     electrical    release-1.4.2.rst
-  1.4.2 first database                                                                   fails: 65.21
-  (DRC not ended)                                                                        fF on one pin
+whole sign-off, release      46da98f sign-off     0.000   0.00     0.032  -        0     SIGNOFF FAIL: release-1.4.2.rst
+  1.4.2 first database                                                                   electrical,
+                                                                                         65.21 fF on
+                                                                                         one pin
 antenna stage buffers the    3505f2d final        0.000   0.00     0.032  -        0     electrical 28 release-1.4.2.rst
   SRAM pin (scratch build)                                                               of 28
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================

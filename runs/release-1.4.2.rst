@@ -127,8 +127,8 @@ Sign-off
 
 The whole sign-off of that database (flow of commit 46da98f; signoff
 1.6d, ``make -k -j 2 signoff NUM_CORES=12 SIGNOFF_FLAGS=--record``,
-started on the working tree of commit df92e8b when the flow ended) read,
-up to the writing of this record::
+started on the working tree of commit df92e8b when the flow ended, 1 h
+45 min beside the other runs) ends::
 
     PASS  bench        18 of 18 items passed
     PASS  gatesim      24 of 24 items passed
@@ -143,10 +143,17 @@ up to the writing of this record::
             (the same pin in shift and bist)
     OPEN  routing      5 of 6 items passed
             fail top_layer: 46 nets above Metal5: clk on TopMetal2 at 588.000 105.000 um, ...
+    PASS  drc          3 of 3 items passed, 6255 s
+    SIGNOFF FAIL indri_feq (not signed off): 27 passed; failed: electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 and every other check that had ended passed (lock, design, size, structure,
 placement, crossings, antenna, coverage, parasitics, equiv, corners, grid,
-exceptions, constrained, sdc, macros, rtl). DRC had not ended. The routing
+exceptions, constrained, sdc, macros, rtl). Its figures: setup WNS 0.000
+ns in every mode and corner, hold +0.032 ns (shift and func, fast),
+link_clk port skew 0.497 ns, clock slew 97.9 ps, IR drop 0.465% (5.58 mV)
+at 70.23 mW, 51,635 synthesized and 40,744 logic cells. ``--record``
+renewed runs/signoff.csv from this failing run; that change was not kept,
+so the file still holds release 1.4.1's figures. The routing
 item is the pads' TopMetal2 pins on the same 46 pad-ring nets, its 'tool:'
 row in signoff/pending, tried again here. The own checks on that final
 netlist all passed::
@@ -193,9 +200,10 @@ commit 3505f2d and had not ended when this record was written.
 What was not done
 -----------------
 
-* No whole sign-off of release 1.4.2 has ended: the first database's run
-  had not finished DRC, and the ECO database's run had just started. The
-  README's figures stay release 1.4.1's.
+* No whole sign-off of release 1.4.2 has passed its electrical check: the
+  first database's run failed it, and the ECO database's run had passed
+  electrical and 27 other checks but had not ended LVS, DRC and the rest
+  when the session ended. The README's figures stay release 1.4.1's.
 * ``make views-check``, ``make egress-timing``, ``make power-figures``,
   ``make clock-cases`` and ``make digests`` were not run on either
   database, and runs/stage-digests.txt is still release 1.4.1's list.
@@ -203,6 +211,7 @@ What was not done
   46da98f's flow; ``make gds`` at commit 3505f2d redoes 6_final and 6_gds
   there. Release 1.4.2 was built once, and not from an empty build folder
   (its first stages were redone because the RTL changed).
-* ``.ci/run`` was not run on a clean clone of these commits.
+* ``.ci/run`` passed on a clean clone of commit 1ae3c68 with an empty
+  HOME in 592 s, beside the two sign-off runs.
 * The probe builds and the hand mutants are scratch runs outside the
   tree; only their printed lines are kept here.

@@ -40,7 +40,7 @@ The clock trees of release 1.4 took 1.52 mW (36%) off standard-cell power at idl
 
 ## Status
 
-Release 1.4.2 (commits 46da98f, df92e8b and 3505f2d) mends one defect of release 1.4.1: a tone held at the head behind a host coefficient write stopped the ingress FIFO from draining, and writes aimed at the tones at the head during full-load traffic lost link words with no count. A tone or swap completion step that reads a coefficient while a host write of it is in the pipeline now takes the written word by forwarding in `feq_eq`, and nothing waits at the head for a host write. `test=host_load` fails on release 1.4.1 (egress word 4576, 11 link words dropped after four holds of 11 frames) and passes now; `test=host_order` still passes. The layout was built again from synthesis (3 h 31 min). Its whole sign-off failed electrical on one SRAM data output, 65.21 fF against 64 fF, and had not ended DRC when this README was written; LVS 26 of 26, slack 63 of 63, clocks, power and IR passed, routing stayed on its 'tool:' row, and every own check passed. Commit 3505f2d makes the antenna stage buffer such a pin; that stage, rerun in a scratch build folder, gives electrical 28 of 28 and slack 63 of 63, and its whole sign-off had not ended. **No whole sign-off of release 1.4.2 has ended**, so the figures in the tables above and the status below remain release 1.4.1's (runs/release-1.4.2.rst).
+Release 1.4.2 (commits 46da98f, df92e8b and 3505f2d) mends one defect of release 1.4.1: a tone held at the head behind a host coefficient write stopped the ingress FIFO from draining, and writes aimed at the tones at the head during full-load traffic lost link words with no count. A tone or swap completion step that reads a coefficient while a host write of it is in the pipeline now takes the written word by forwarding in `feq_eq`, and nothing waits at the head for a host write. `test=host_load` fails on release 1.4.1 (egress word 4576, 11 link words dropped after four holds of 11 frames) and passes now; `test=host_order` still passes. The layout was built again from synthesis (3 h 31 min). Its whole sign-off ends `SIGNOFF FAIL`, 27 passed, failed electrical on one SRAM data output (65.21 fF against 64 fF), routing open on its 'tool:' row; DRC 0 and LVS 26 of 26 passed, and every own check passed. Commit 3505f2d makes the antenna stage buffer such a pin; that stage, rerun in a scratch build folder, gives electrical 28 of 28 and slack 63 of 63, and its whole sign-off had not ended. **No whole sign-off of release 1.4.2 has passed electrical**, so the figures in the tables above and the status below remain release 1.4.1's (runs/release-1.4.2.rst).
 
 The design is **not signed off**. Release 1.4.1's database was built from an empty build folder, and its whole sign-off at commit ad3169c ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (5,088 s) and LVS 26 of 26 (runs/release-1.4.1.rst). One item stands in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 59,971 routed nets on Metal5 and below). Every own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs and the strict antenna check.
 
@@ -67,7 +67,7 @@ Open, and weaknesses found and left:
 * The setup WNS of 0.000 ns is time borrowed by `scan_lockup_1`, which is open from its source's launch by design, so the slack check reads no margin there.
 * The worst removal is +0.055 ns (`jtag_trst_n` to the TAP, shift, fast), against +0.124 ns in release 1.4.
 * The ECO rounds' balance leaves 509 clock delay cells (320 behind the clk pad, 189 behind ig_clk), against 345 in release 1.4.
-* Release 1.4.2's whole sign-off on the database of commit 3505f2d's flow, its views, power figures, clock cases and stage digests were not finished at this commit; runs/stage-digests.txt is still release 1.4.1's list, and `.ci/run` was not run on a clean clone of release 1.4.2.
+* Release 1.4.2's whole sign-off on the database of commit 3505f2d's flow, its views, power figures, clock cases and stage digests were not finished at this commit; runs/stage-digests.txt is still release 1.4.1's list. `.ci/run` passed on a clean clone of commit 1ae3c68 in 592 s.
 * The mutant `u_pack.credit[0]` stuck at 1, proved equivalent by signoff on release 1.4.1, is reported as a survivor on release 1.4.2's RTL; runs/mutants-second.rst gives the reasoning that it is equivalent. No mutant of the draw falls in the forwarding logic; five hand mutants of it fail the bench (runs/release-1.4.2.rst).
 * The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it.
 * ECO repair estimates the nets that it makes from placement; global-route estimates stopped on saved guides that do not reach every pin (RSZ-0074).
