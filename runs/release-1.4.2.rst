@@ -194,8 +194,17 @@ redone::
     PASS  electrical   28 of 28 items passed, 203 s
     figures: period_ns=9.708 setup_slack_ns=0 hold_slack_ns=0.032438
 
-The whole sign-off of that database was started in the scratch checkout of
-commit 3505f2d and had not ended when this record was written.
+The whole sign-off of that database (``make -k -j 2 signoff NUM_CORES=10``
+in the scratch checkout of commit 3505f2d) had not ended when this record
+was written. By then it had reported lock (not applicable there), design,
+size, bench, structure, antenna, placement, crossings, coverage,
+parasitics, electrical (28 of 28), equiv, slack (63 of 63), corners,
+grid, clocks, constrained, exceptions and sdc as passed, and routing,
+macros, gatesim, power, ir, mutants, rtl, LVS and DRC not yet. Every own
+check on its final netlist passed: scan shift in all 24 clock orders,
+utilization 53.38%, 60,356 routed nets on Metal5 and below, gating share
+97.5%, clock tree, test-mode outputs, BIST netlist and stuck bits, power
+ratios and the strict antenna check.
 
 What was not done
 -----------------
