@@ -8,24 +8,24 @@ The picture is the final database of release 1.4.2, built at commit 46da98f (`ma
 
 ## Targets and results
 
-Release 1.4.1 is commit ad3169c and its records. Every figure below comes from its flow run from an empty build folder and from the whole sign-off of that database (runs/release-1.4.1.rst), unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate.
+The last column is the newest whole sign-off, of release 1.4.2's first database, which failed (runs/release-1.4.2.rst). The measured column is release 1.4.1, commit ad3169c and its records; every figure in it comes from its flow run from an empty build folder and from the whole sign-off of that database (runs/release-1.4.1.rst), unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate.
 
-| target | specification | measured | commit, run |
-|---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (`scan_lockup_1`, the lockup latch at chain 0's falling-to-rising hop, borrowing time), hold WNS +0.043 ns (shift, fast), removal +0.055 ns, recovery +0.673 ns, egress output hold +0.322 ns (slack check, 63 of 63 items) | ad3169c, whole sign-off (runs/release-1.4.1.rst) |
-| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; the sign-off bench passes on every commit since, ad3169c among them |
-| flops behind clock gates | at least 90% | 97.4% | ad3169c, own checks in `make signoff`, `make gating-share` |
-| clock insertion from the clk pad | at most 3.5 ns | 2.999 ns at the slow corner without derate, 3.148 ns with both SDC derates | ad3169c, own checks in `make signoff`, `make clock-tree` |
-| clock skew | at most 0.7 ns | 0.505 ns at the slow corner without derate, 0.779 ns with both SDC derates | ad3169c, own checks in `make signoff`, `make clock-tree` |
-| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.278 ns, shift 0.411 ns; clock slew 117.3 ps (clocks check, 27 of 27 items) | ad3169c, whole sign-off |
-| idle standard-cell power | at most 15% of full load | 8.7% (2.644 of 30.359 mW) | ad3169c, own checks in `make signoff`, `make power-ratios` |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 32.0%, SRAMs 25.0% (SRAM figures are estimates) | ad3169c, own checks in `make signoff`, `make power-ratios` |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.467% on VDD (5.61 mV) and 0.352% on VSS (4.22 mV) at full load, 69.44 mW with 26.10 mW in the macros and the pads' 12.89 mW left out of the drop; 0.584% scaled to 1.25 times | ad3169c, whole sign-off, ir check |
-| core utilization | 53% of the placed design | 53.29% placed | ad3169c, own checks in `make signoff`, `make utilization` |
-| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | ad3169c, floorplan stage |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,354 synthesized cells, 40,538 logic cells | ad3169c, whole sign-off, size check |
-| antenna ratios | every gate within the kit's ratio | `make antenna-strict` passes | ad3169c, own checks in `make signoff` |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row | ad3169c, whole sign-off |
+| target | specification | measured | commit, run | release 1.4.2 first database (flow of 46da98f, whole sign-off and own checks, runs/release-1.4.2.rst) |
+|---|---|---|---|---|
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (`scan_lockup_1`, the lockup latch at chain 0's falling-to-rising hop, borrowing time), hold WNS +0.043 ns (shift, fast), removal +0.055 ns, recovery +0.673 ns, egress output hold +0.322 ns (slack check, 63 of 63 items) | ad3169c, whole sign-off (runs/release-1.4.1.rst) | setup WNS 0.000 ns in every mode and corner, hold WNS +0.032 ns (shift and func, fast); slack check 63 of 63 |
+| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; the sign-off bench passes on every commit since, ad3169c among them | 49.36 Mtones/s, bench 18 of 18 |
+| flops behind clock gates | at least 90% | 97.4% | ad3169c, own checks in `make signoff`, `make gating-share` | 97.5% |
+| clock insertion from the clk pad | at most 3.5 ns | 2.999 ns at the slow corner without derate, 3.148 ns with both SDC derates | ad3169c, own checks in `make signoff`, `make clock-tree` | 2.871 ns at the slow corner without derate (derated figure not taken) |
+| clock skew | at most 0.7 ns | 0.505 ns at the slow corner without derate, 0.779 ns with both SDC derates | ad3169c, own checks in `make signoff`, `make clock-tree` | 0.510 ns at the slow corner without derate (derated figure not taken) |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.278 ns, shift 0.411 ns; clock slew 117.3 ps (clocks check, 27 of 27 items) | ad3169c, whole sign-off | link_clk 0.497 ns; clock slew 97.9 ps (clocks check, 27 of 27) |
+| idle standard-cell power | at most 15% of full load | 8.7% (2.644 of 30.359 mW) | ad3169c, own checks in `make signoff`, `make power-ratios` | 9.2% (power ratios check; mW figures not taken) |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 32.0%, SRAMs 25.0% (SRAM figures are estimates) | ad3169c, own checks in `make signoff`, `make power-ratios` | cells 32.3%, SRAMs 25.0% |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.467% on VDD (5.61 mV) and 0.352% on VSS (4.22 mV) at full load, 69.44 mW with 26.10 mW in the macros and the pads' 12.89 mW left out of the drop; 0.584% scaled to 1.25 times | ad3169c, whole sign-off, ir check | 0.465% (5.58 mV) at 70.23 mW sign-off power |
+| core utilization | 53% of the placed design | 53.29% placed | ad3169c, own checks in `make signoff`, `make utilization` | 53.38% placed |
+| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | ad3169c, floorplan stage | the same floorplan, 11.12 mm2 |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,354 synthesized cells, 40,538 logic cells | ad3169c, whole sign-off, size check | 51,635 synthesized cells, 40,744 logic cells |
+| antenna ratios | every gate within the kit's ratio | `make antenna-strict` passes | ad3169c, own checks in `make signoff` | `make antenna-strict` passes |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row | ad3169c, whole sign-off | **SIGNOFF FAIL**, 27 checks pass (DRC 0 violations, LVS 26 of 26); electrical failed on `u_delay` `A_DOUT[3]`, 65.21 fF against 64 fF; routing open on its 'tool:' row. The antenna stage of commit 3505f2d buffers that pin: electrical 28 of 28 on its database, whole sign-off not ended |
 
 Power at the typical corner with extracted parasitics, from `make power-figures` on the final database of release 1.4.1 (runs/release-1.4.1.rst). Each run's window is the bench's: idle is 100 us with the lines disabled, two lines, full load and peak are 750, 750 and 332 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
 
