@@ -220,6 +220,8 @@ What was not done
   46da98f's flow; ``make gds`` at commit 3505f2d redoes 6_final and 6_gds
   there. Release 1.4.2 was built once, and not from an empty build folder
   (its first stages were redone because the RTL changed).
+* The capacitance miss stands in signoff/pending, one row for each mode
+  that signoff names, until a whole sign-off of the ECO database passes.
 * ``.ci/run`` passed on a clean clone of commit 1ae3c68 with an empty
   HOME in 592 s, beside the two sign-off runs.
 * The probe builds and the hand mutants are scratch runs outside the

@@ -42,7 +42,7 @@ The clock trees of release 1.4 took 1.52 mW (36%) off standard-cell power at idl
 
 Release 1.4.2 (commits 46da98f, df92e8b and 3505f2d) mends one defect of release 1.4.1: a tone held at the head behind a host coefficient write stopped the ingress FIFO from draining, and writes aimed at the tones at the head during full-load traffic lost link words with no count. A tone or swap completion step that reads a coefficient while a host write of it is in the pipeline now takes the written word by forwarding in `feq_eq`, and nothing waits at the head for a host write. `test=host_load` fails on release 1.4.1 (egress word 4576, 11 link words dropped after four holds of 11 frames) and passes now; `test=host_order` still passes. The layout was built again from synthesis (3 h 31 min). Its whole sign-off ends `SIGNOFF FAIL`, 27 passed, failed electrical on one SRAM data output (65.21 fF against 64 fF), routing open on its 'tool:' row; DRC 0 and LVS 26 of 26 passed, and every own check passed. Commit 3505f2d makes the antenna stage buffer such a pin; that stage, rerun in a scratch build folder, gives electrical 28 of 28 and slack 63 of 63, and its whole sign-off had not ended. **No whole sign-off of release 1.4.2 has passed electrical**, so the figures in the tables above and the status below remain release 1.4.1's, except where an item names release 1.4.2 (runs/release-1.4.2.rst).
 
-The design is **not signed off**. Release 1.4.1's database was built from an empty build folder, and its whole sign-off at commit ad3169c ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (5,088 s) and LVS 26 of 26 (runs/release-1.4.1.rst). One item stands in signoff/pending: the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 59,971 routed nets on Metal5 and below). Every own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs and the strict antenna check.
+The design is **not signed off**. Release 1.4.1's database was built from an empty build folder, and its whole sign-off at commit ad3169c ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (5,088 s) and LVS 26 of 26 (runs/release-1.4.1.rst). signoff/pending holds release 1.4.2's capacitance miss (three rows, one per mode, with its figure and cause) and the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 59,971 routed nets on Metal5 and below). Every own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs and the strict antenna check.
 
 Release 1.4.1 mends four defects of release 1.4, each with a test that fails on release 1.4 and passes now (runs/release-1.4.1.rst, doc/design_review.rst, RD-1 to RD-4):
 
