@@ -223,6 +223,13 @@ What was not done
 * The capacitance miss stands in signoff/pending, one row for each mode
   that signoff names, until a whole sign-off of the ECO database passes.
 * ``.ci/run`` passed on a clean clone of commit 1ae3c68 with an empty
-  HOME in 592 s, beside the two sign-off runs.
+  HOME in 592 s, beside the two sign-off runs, and on a clean clone of
+  commit 762a3ed in 550 s.
+* The ECO database's whole sign-off was stopped by hand before LVS, DRC
+  and the other remaining checks ended, to free the cores for CI before
+  the session ended; it has to be run again.
+* In the antenna stage, a database with no diode and no macro pin over
+  its limit now has its fillers removed and placed again, where before it
+  was left as it was. No run has taken that branch since the change.
 * The probe builds and the hand mutants are scratch runs outside the
   tree; only their printed lines are kept here.

@@ -67,7 +67,7 @@ Open, and weaknesses found and left:
 * The setup WNS of 0.000 ns is time borrowed by `scan_lockup_1`, which is open from its source's launch by design, so the slack check reads no margin there.
 * The worst removal is +0.055 ns (`jtag_trst_n` to the TAP, shift, fast), against +0.124 ns in release 1.4.
 * The ECO rounds' balance leaves 509 clock delay cells (320 behind the clk pad, 189 behind ig_clk), against 345 in release 1.4.
-* Release 1.4.2's whole sign-off on the database of commit 3505f2d's flow, its views, power figures, clock cases and stage digests were not finished at this commit; runs/stage-digests.txt is still release 1.4.1's list. `.ci/run` passed on a clean clone of commit 1ae3c68 in 592 s.
+* Release 1.4.2's whole sign-off on the database of commit 3505f2d's flow, its views, power figures, clock cases and stage digests were not finished at this commit; runs/stage-digests.txt is still release 1.4.1's list. `.ci/run` passed on a clean clone of commit 762a3ed in 550 s.
 * The mutant `u_pack.credit[0]` stuck at 1, proved equivalent by signoff on release 1.4.1, is reported as a survivor on release 1.4.2's RTL; runs/mutants-second.rst gives the reasoning that it is equivalent. No mutant of the draw falls in the forwarding logic; five hand mutants of it fail the bench (runs/release-1.4.2.rst).
 * The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it.
 * ECO repair estimates the nets that it makes from placement; global-route estimates stopped on saved guides that do not reach every pin (RSZ-0074).
