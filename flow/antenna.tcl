@@ -168,8 +168,10 @@ if {[dict size $places] || $buffered} {
   eco_place_route 6_final
   final_views 6_final
 } else {
-  # Repair stage views reused
+  # Repair stage views reused. The fillers placed again take their supply pins from
+  # global_connect, as in final_views.
   global_route -end_incremental
   filler_placement [filler_masters]
+  global_connect
   unchanged_views 6_repair 6_final
 }

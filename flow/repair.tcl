@@ -118,6 +118,7 @@ if {[repair_shift_hold 0.1]} {
 } else {
   global_route -end_incremental
   filler_placement [filler_masters]
+  global_connect
 }
 
 # FINAL REPAIR
@@ -169,6 +170,7 @@ for {set round 1} {$round <= 4} {incr round} {
   if {!$changed} {
     global_route -end_incremental
     filler_placement [filler_masters]
+    global_connect
     break
   }
   eco_place_route 6_repair
