@@ -9,8 +9,8 @@ from it: pins, supplies, clocks, port timing, test, power and the hand-off
 views.
 
 Sign-off, power, IR, the egress table, the views and the misses below come
-from the final database of release 1.4.1, built from an empty build folder,
-and its whole sign-off (runs/release-1.4.1.rst). Other figures come from
+from the final database of release 1.4.2 and its whole sign-off
+(runs/release-1.4.2.rst). Other figures come from
 earlier releases, whose port chains and pads are built by the same
 scripts, and name the commit that gave them. The misses and
 estimates that integration must know of are listed at the end.
@@ -125,7 +125,7 @@ scan clock, and ``eg_clk`` stays low.
 outputs are timed against it at the pins. The table gives, at each corner
 without on-chip variation, the delay of ``eg_clk`` at its pin after the
 ``ig_clk`` edge at its pin, and the earliest and latest change of an egress
-output after that ``eg_clk`` edge, on the final database of release 1.4.1
+output after that ``eg_clk`` edge, on the final database of release 1.4.2
 (``make egress-timing``).
 The rising edge launches all 13 outputs, the
 falling edge the eight data pins. Each output passes a fixed chain of three
@@ -135,20 +135,20 @@ no output changes before the ``eg_clk`` edge that launched it.
 ====== ===== =============== ============================================
 corner edge  eg_clk delay    outputs change after eg_clk
 ====== ===== =============== ============================================
-slow   rise  6.974 ns        2.534 ns (eg_valid) to 3.921 ns (eg_data[4])
-slow   fall  7.710 ns        1.693 ns (eg_data[5]) to 3.184 ns (eg_data[4])
-typ    rise  4.325 ns        1.358 ns (eg_valid) to 2.365 ns (eg_data[4])
-typ    fall  4.652 ns        1.017 ns (eg_data[5]) to 2.068 ns (eg_data[4])
-fast   rise  3.011 ns        0.780 ns (eg_valid) to 1.499 ns (eg_data[4])
-fast   fall  3.114 ns        0.659 ns (eg_data[5]) to 1.403 ns (eg_data[4])
+slow   rise  6.856 ns        1.828 ns (eg_line[1]) to 3.192 ns (eg_data[1])
+slow   fall  7.587 ns        1.446 ns (eg_data[7]) to 2.650 ns (eg_data[1])
+typ    rise  4.247 ns        0.936 ns (eg_line[1]) to 1.934 ns (eg_data[1])
+typ    fall  4.570 ns        0.875 ns (eg_data[7]) to 1.772 ns (eg_data[1])
+fast   rise  2.957 ns        0.506 ns (eg_line[1]) to 1.228 ns (eg_data[1])
+fast   fall  3.058 ns        0.566 ns (eg_data[7]) to 1.226 ns (eg_data[1])
 ====== ===== =============== ============================================
 
 The receiver captures each half on the edge after its launch: at the slow
-corner the latest output settles 6.8 ns before the falling edge that
-follows a rising one (half a period of 10 ns, widened to 10.736 ns by the
-falling edge's later pad delay) and holds at least 1.693 ns past the edge
-that launched it (0.659 ns at the fast corner). The 7.710 ns against 6.974 ns at the slow corner shortens
-the low phase of ``eg_clk`` at its pin to 9.264 ns. On the database of
+corner the latest output settles 7.5 ns before the falling edge that
+follows a rising one (half a period of 10 ns, widened to 10.731 ns by the
+falling edge's later pad delay) and holds at least 1.446 ns past the edge
+that launched it (0.506 ns at the fast corner). The 7.587 ns against 6.856 ns at the slow corner shortens
+the low phase of ``eg_clk`` at its pin to 9.269 ns. On the database of
 commit 6bd11e3, without the delay chains, outputs changed up to 0.313 ns
 before their launching edge at the fast corner (sign-off read egress output
 hold -0.588 ns there).
@@ -215,14 +215,14 @@ scan capture  1         0         flops capture, resets come straight from rst_n
 ============= ========= ========= ===============================================
 
 Every flop is a scan flop on one of two chains, traced on the final netlist
-of release 1.4.1 by ``tests/scan_shift/trace_chains.tcl``, the first step
+of release 1.4.2 by ``tests/scan_shift/trace_chains.tcl``, the first step
 of ``make scan-shift``, which then shifts both chains through and passes:
 
 ======= ========== =========== =============================== =========== ============
 chain   input      output      elements                        inversion   shift cycles
 ======= ========== =========== =============================== =========== ============
-0       scan_in[0] scan_out[0] 4,107 flops, 5 lockup latches   none        4,106
-1       scan_in[1] scan_out[1] 4,106 flops                     none        4,106
+0       scan_in[0] scan_out[0] 4,122 flops, 5 lockup latches   none        4,121
+1       scan_in[1] scan_out[1] 4,122 flops                     none        4,122
 ======= ========== =========== =============================== =========== ============
 
 A lockup latch adds no shift cycle. Chain 0 starts with its falling-edge
@@ -315,7 +315,7 @@ Power and IR drop
 Power is taken at the typical corner from the final netlist with its
 extracted parasitics and the activity of the testbench's own runs
 (``make power-figures``, which runs the power-ratios runs and the peak run,
-on the final database of release 1.4.1: the gate-level model's build, then
+on the final database of release 1.4.2: the gate-level model's build, then
 the four runs). Standard cells
 are OpenSTA's sequential, combinational and clock groups. The SRAM figures
 rest on the macros' Liberty power tables, with the clock pin energy counted
@@ -325,11 +325,11 @@ columns are estimates.
 ========== ======= ======== ======== ======== ========= ======================== ========================
 run        window  cells    SRAMs    pads     total     share of full load       target
 ========== ======= ======== ======== ======== ========= ======================== ========================
-idle       100 us  2.644    0.008    3.599    6.251     cells 8.7%               cells at most 15%, met
-two_lines  750 us  9.700    5.413    5.933    21.046    cells 32.0%, SRAMs 25.0% cells at most 40% and
+idle       100 us  2.775    0.008    3.598    6.381     cells 9.2%               cells at most 15%, met
+two_lines  750 us  9.769    5.413    6.153    21.335    cells 32.3%, SRAMs 25.0% cells at most 40% and
                                                                                  SRAMs at most 35%, met
-workload   750 us  30.359   21.616   12.894   64.869    full load
-peak       332 us  42.975   34.114   17.893   94.981    cells 142%, SRAMs 158%   none
+workload   750 us  30.232   21.616   13.790   65.638    full load
+peak       332 us  42.758   34.114   19.255   96.127    cells 141%, SRAMs 158%   none
 ========== ======= ======== ======== ======== ========= ======================== ========================
 
 The peak run sends back-to-back bursts at the link rate and decodes
@@ -339,17 +339,18 @@ The peak run sends back-to-back bursts at the link rate and decodes
 Static IR drop comes from the sign-off command's ir check alone, which
 drops the power of the workload run's full-load window onto the grid from
 the supply pads, with each SRAM's clock-pin energy counted by the state of
-its enables (signoff/indri_feq.toml). On release 1.4.1 that power is
-69.44 mW, 26.10 mW of it in the macros and 12.89 mW in the pads, whose
-current the check leaves out. The limit is 2% at 1.25 times full-load
+its enables (signoff/indri_feq.toml). On release 1.4.2 that power is
+70.23 mW, pads included, whose current the check leaves out (on release
+1.4.1, 69.44 mW with 26.10 mW in the macros and 12.89 mW in the pads; the
+split was not read for release 1.4.2). The limit is 2% at 1.25 times full-load
 power, and 1.6% in the sign-off run at full load.
 
 ========================================= ============ ============ =========
 load                                      VDD          VSS          limit
 ========================================= ============ ============ =========
-sign-off ir check, full load              0.467%       0.352%       1.6%
-                                          (5.61 mV)    (4.22 mV)
-1.25 x full load (scaled)                 0.584%       0.440%       2%
+sign-off ir check, full load              0.465%       0.362%       1.6%
+                                          (5.58 mV)    (4.35 mV)
+1.25 x full load (scaled)                 0.581%       0.453%       2%
 ========================================= ============ ============ =========
 
 Static drop is linear in the currents, so the second row is the first
@@ -386,7 +387,7 @@ _shift.sdc, _bist.sdc  writes them for the netlist            with the mode's cl
 ====================== ====================================== ===============================
 
 For these notes the views were written from the final database of release
-1.4.1, each timing model without the driving cell, and ``make views-check``
+1.4.2, each timing model without the driving cell, and ``make views-check``
 passed on them (VIEWS PASS, 12 views). On the views of
 commit 08c8b0b (under two minutes for the three corners at two threads)
 the same check read: the abstract and the three models on
@@ -413,23 +414,23 @@ Misses and estimates
 --------------------
 
 Every timing, clock and electrical item of sign-off passes on the final
-database of release 1.4.1, and so do DRC and LVS (runs/release-1.4.1.rst).
+database of release 1.4.2, and so do DRC and LVS (runs/release-1.4.2.rst).
 The worst margins there are setup 0.000 ns at ``scan_lockup_1``, the
 lockup latch at chain 0's falling-to-rising hop, which borrows time, hold
-+0.043 ns (shift, fast corner; +0.052 ns in func), removal +0.055 ns
-(shift, fast), recovery +0.673 ns (shift, slow), egress output hold
-+0.322 ns (fast), link_clk port skew 0.278 ns against 0.6 ns (slow) and
-clock slew 117.3 ps against 150 ps (typical, at
-``u_core.u_delay.read_data[22]``). What stays open or short:
++0.032 ns (shift, bist and func, fast corner), removal +0.072 ns
+(shift, fast), recovery +0.529 ns (shift, slow), egress output hold
++0.209 ns (fast), link_clk port skew 0.423 ns against 0.6 ns (slow) and
+clock slew 97.9 ps against 150 ps (typical, at
+``u_core.u_trellis.u_acs.survivor_word[22]``). What stays open or short:
 
 * The routing check counts the pads' and bond pads' own TopMetal2 pins as
   signals above Metal5. This is an item of the sign-off command ('tool:' in
   signoff/pending); ``make routing-layers`` finds every routed net on Metal5
   and below.
-* The clock pins of four leaf clock gates take up to 188.6 ps at the
-  typical corner and some inputs inside the trees up to 238.4 ps
-  (``make clock-cases``). The 150 ps limit holds at the register clock
-  pins (117.3 ps), and the gates' own checks meet.
+* Some buffer inputs inside the TCK tree and on its pad net take up to
+  216.1 ps at the typical corner (``make clock-cases``). The 150 ps limit
+  holds at every clock pin of a flop, latch, macro and clock gate
+  (134.1 ps at most), and the gates' own checks meet.
 
 What rests on estimates or was not run:
 

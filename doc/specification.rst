@@ -655,12 +655,12 @@ and delay cells of the trees that run (0.83 mW) and the units' own logic
 (about 0.5 mW, 0.3 mW of it in the ingress and egress logic on the link
 side).
 
-Static IR drop at full load, from the sign-off ir check of release 1.4.1
-(runs/release-1.4.1.rst), is 0.467% on VDD (5.61 mV) and 0.352% on VSS
-(4.22 mV) against the 1.6% that the 2% at 1.25 times full load allows;
-scaled to 1.25 times, 0.584% and 0.440%. The check's power run takes the
+Static IR drop at full load, from the sign-off ir check of release 1.4.2
+(runs/release-1.4.2.rst), is 0.465% on VDD (5.58 mV) and 0.362% on VSS
+(4.35 mV) against the 1.6% that the 2% at 1.25 times full load allows;
+scaled to 1.25 times, 0.581% and 0.453%. The check's power run takes the
 workload's 750 us full-load window and adds each SRAM type's clock-pin
-energy as the power model counts it (69.44 mW, 26.10 mW in the macros),
+energy as the power model counts it (70.23 mW in all),
 since the timer weighs a macro clock pin's states by each enable's duty as
 if they were independent.
 

@@ -189,6 +189,13 @@ whole sign-off, release      46da98f sign-off     0.000   0.00     0.032  -     
                                                                                          one pin
 antenna stage buffers the    3505f2d final        0.000   0.00     0.032  -        0     electrical 28 release-1.4.2.rst
   SRAM pin (scratch build)                                                               of 28
+antenna stage with nothing   8b7e502 final        -       -        -      -        -     fillers lose  release-1.4.2.rst
+  to change (scratch)                                                                    supply pins
+whole sign-off, release      7b232e3 sign-off     0.000   0.00     0.032  -        0     SIGNOFF OPEN; release-1.4.2.rst
+  1.4.2                                                                                  own checks
+                                                                                         pass
+repair and antenna stages    9eda154 6_repair to  0.000   0.00     0.015  -        0     same bytes    release-1.4.2.rst
+  redone (scratch)                   6_gds
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases
@@ -197,13 +204,16 @@ Releases
 Each release is the commit of a whole sign-off, on the final database that
 the flow of that commit builds. None is signed off.
 
-* Release 1.4.2, commits 46da98f and df92e8b (runs/release-1.4.2.rst): the
-  hold of a tone behind a host coefficient write, which lost ingress words
-  at full load, is replaced by forwarding the written word in ``feq_eq``
-  (``test=host_load`` fails on release 1.4.1 and passes now). Laid out once
-  from synthesis; that database's sign-off failed electrical on one SRAM
-  pin, which the antenna stage of commit 3505f2d buffers. No whole
-  sign-off of it has ended, so it is not yet a release by the rule above.
+* Release 1.4.2, commit 7b232e3 (runs/release-1.4.2.rst): SIGNOFF OPEN, 28
+  checks passed, routing open on its 'tool:' row; every own check passed.
+  The hold of a tone behind a host coefficient write, which lost ingress
+  words at full load, is replaced by forwarding the written word in
+  ``feq_eq`` (``test=host_load`` fails on release 1.4.1 and passes now;
+  commits 46da98f and df92e8b). Laid out once from synthesis; that
+  database's sign-off failed electrical on one SRAM data output, which the
+  antenna stage of commit 3505f2d buffers. Commit 9eda154 gives the
+  fillers of the flow's no-change branches their supply pins and rebuilds
+  the same database.
 
 * Release 1.4.1, commit ad3169c (runs/release-1.4.1.rst): SIGNOFF OPEN, 28
   checks passed, routing open on its 'tool:' row; every own check passed.

@@ -194,42 +194,177 @@ redone::
     PASS  electrical   28 of 28 items passed, 203 s
     figures: period_ns=9.708 setup_slack_ns=0 hold_slack_ns=0.032438
 
-The whole sign-off of that database (``make -k -j 2 signoff NUM_CORES=10``
-in the scratch checkout of commit 3505f2d) had not ended when this record
-was written. By then it had reported lock (not applicable there), design,
-size, bench, structure, antenna, placement, crossings, coverage,
-parasitics, electrical (28 of 28), equiv, slack (63 of 63), corners,
-grid, clocks, constrained, exceptions and sdc as passed, and routing,
-macros, gatesim, power, ir, mutants, rtl, LVS and DRC not yet. Every own
-check on its final netlist passed: scan shift in all 24 clock orders,
-utilization 53.38%, 60,356 routed nets on Metal5 and below, gating share
-97.5%, clock tree, test-mode outputs, BIST netlist and stuck bits, power
-ratios and the strict antenna check.
+A whole sign-off of that database was started in the scratch checkout of
+commit 3505f2d and stopped by hand before LVS, DRC and the other long
+checks ended, to free the cores for CI before that session ended.
+
+Whole sign-off of the ECO database
+----------------------------------
+
+The scratch build's 6_final stamp held the digest that stage.sh computes
+for the committed antenna stage on the build folder's own 6_repair
+database and GDS (both byte for byte those of the scratch build), so its
+6_final and 6_gds results and views were copied into the working build
+folder, and ``make gds views NUM_CORES=8`` there reported every stage up to
+date and wrote the views again.
+
+The first whole sign-off of it (``make -k -j 2 signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record`` at commit 8b7e502) failed electrical on the
+pending rows alone::
+
+    FAIL  electrical   28 of 31 items passed, 261 s
+            fail pending/capacitance/func/slow_1p08V_125C: nothing fails under the pending row indri_feq:electrical:capacitance/func/slow_1p08V_125C: remove the row
+            (the same for shift and bist)
+
+The three rows were removed (commit 7b232e3) and that run was stopped
+before DRC and LVS ended. ``make signoff-run NUM_CORES=12
+SIGNOFF_FLAGS=--record`` at commit 7b232e3 (signoff 1.6d, 1 h 53 min
+beside the own checks and the rebuild below) ends::
+
+    PASS  bench        18 of 18 items passed, 22 s
+    PASS  electrical   28 of 28 items passed, 217 s
+    PASS  slack        63 of 63 items passed, 236 s
+    PASS  clocks       27 of 27 items passed, 341 s
+    OPEN  routing      5 of 6 items passed, 1358 s
+    PASS  gatesim      24 of 24 items passed, 1597 s
+    PASS  power        5 of 5 items passed, 1685 s
+    PASS  mutants      2 of 2 items passed, 1730 s
+    PASS  ir           2 of 2 items passed, 1858 s
+    PASS  lvs          26 of 26 items passed, 3169 s
+    PASS  drc          3 of 3 items passed, 6119 s
+    SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+and lock, design, size, structure, antenna, placement, parasitics,
+coverage, crossings, corners, equiv, grid, exceptions, constrained, sdc,
+macros, rtl and goals passed too. The routing item is the pads' TopMetal2
+pins on the same 46 pad-ring nets, its 'tool:' row. ``--record`` renewed
+runs/signoff.csv from this run. Its figures::
+
+    setup        0.000 ns in every mode and corner (scan_lockup_1, borrowing)
+    hold         +0.032 ns (shift and bist, fast: u_regs.start_coef[14] to u_coef0 A_DIN[14]; +0.032 in func)
+    removal      +0.072 ns (rst_n to u_reset_link_core.stage2, shift, fast)
+    recovery     +0.529 ns (rst_n to u_egress_tx.falling_byte[0], shift, slow)
+    output hold  +0.209 ns (eg_line[1], func, fast)
+    port skew    link_clk 0.423 ns (slow; at most 0.6), shift 0.497 ns (at most 1.5)
+    clock slew   97.9 ps at u_trellis.u_acs.survivor_word[22] (typical; at most 150)
+    IR drop      VDD 0.465% (5.58 mV), VSS 0.362% (4.35 mV) at 70.23 mW, limit 1.6%
+    size         51,635 synthesized cells, 40,744 logic cells
+    power_mw=70.226 cell_area_um2=1.0484e+06 wire_length_um=3.9111e+06 timed_endpoints=64382
+
+The README's release 1.4.2 column of the first database had given 0.497 ns
+as the link_clk port skew; that is the shift-mode scan clock's figure, and
+link_clk reads 0.423 ns.
+
+The own checks of ``make signoff`` ran beside the first of these runs on
+the same final netlist and all passed::
+
+    Chain 0: 4122 flops, 5 lockup latches, 4121 shift cycles, not inverting
+    Chain 1: 4122 flops, 0 lockup latches, 4122 shift cycles, not inverting
+    SCAN SHIFT PASS (each of the 24 clock orders)
+    BIST NETLIST PASS
+    BIST FAULTS PASS: 12 macros, each logged its own stuck bit and no other
+    GATING SHARE PASS (97.5% >= 90%)
+    UTILIZATION PASS: 53.38% is within 1 points of 53%
+    ROUTING LAYERS PASS: 2701050 shapes of 60356 routed nets on Metal5 and below
+    PASS clock slow: insertion 2.871 ns at u_core.u_feq_eq.host_read_data[1]$_DFFE_PP_/CLK, at most 3.5 ns
+    PASS clock slow: skew 0.510 ns, at most 0.7 ns
+    CLOCK TREE PASS
+    TEST MODE OUTPUTS PASS
+    POWER RATIOS PASS (idle cells 9.2%, two-line cells 32.3%, two-line SRAMs 25.0%)
+    ANTENNA STRICT PASS: no gate over its limit in build/indri_feq/6_final.gds
+
+Hand-off checks on the same database
+------------------------------------
+
+``make views-check`` (VIEWS PASS: 12 views; abstract and timing models
+with 46 pins each), ``make egress-timing``, ``make clock-cases``,
+``make power-figures`` and ``make digests``::
+
+    EGRESS slow rise: eg_clk at its pin 6.856 ns after the ig_clk edge, data 1.828 ns (eg_line[1]) to 3.192 ns (eg_data[1]) after eg_clk, 13 outputs
+    EGRESS slow fall: eg_clk at its pin 7.587 ns after the ig_clk edge, data 1.446 ns (eg_data[7]) to 2.650 ns (eg_data[1]) after eg_clk, 8 outputs
+    EGRESS typ rise:  eg_clk at its pin 4.247 ns, data 0.936 ns (eg_line[1]) to 1.934 ns (eg_data[1])
+    EGRESS typ fall:  eg_clk at its pin 4.570 ns, data 0.875 ns (eg_data[7]) to 1.772 ns (eg_data[1])
+    EGRESS fast rise: eg_clk at its pin 2.957 ns, data 0.506 ns (eg_line[1]) to 1.228 ns (eg_data[1])
+    EGRESS fast fall: eg_clk at its pin 3.058 ns, data 0.566 ns (eg_data[7]) to 1.226 ns (eg_data[1])
+
+    run         window us   cells mW    SRAM mW    pads mW   total mW
+    idle            100.0      2.775      0.008      3.598      6.381
+    two_lines       750.0      9.769      5.413      6.153     21.335
+    workload        750.0     30.232     21.616     13.790     65.638
+    peak            332.0     42.758     34.114     19.255     96.127
+
+    CASES slew typ  leaf gates, trees  sink  worst   97.9 ps at u_core.u_trellis.u_acs.survivor_word[22]$_DFFE_PP_/CLK, 0 pins over 150 ps
+    CASES slew typ  root gates, heads  sink  worst  134.1 ps at u_core.u_surv.u_clock_gate.u_cell/CLK, 0 pins over 150 ps
+    CASES slew typ  tck tree           sink  worst  132.4 ps at leaf_clock_gate_83_copy_14/CLK, 0 pins over 150 ps
+    CASES slew typ  tck tree           tree  worst  216.1 ps at clock_repeater_51/A, 7 pins over 150 ps
+    CASES slew typ  pad net            tree  worst  208.1 ps at tck_pad_buffer/A, 2 pins over 150 ps
+    CASES slew typ  repeaters          tree  worst  174.0 ps at clock_repeater_54/A, 1 pins over 150 ps
+    CASES slew slow root gates, heads  tree  worst  176.4 ps at u_core.u_gate_feq.u_cell_dist_5_5/A, 13 pins over 150 ps
+    CASES delay cells behind u_pad_clk sg13g2_dlygate4sd1_1: 141
+    CASES delay cells behind u_pad_ig_clk sg13g2_dlygate4sd1_1: 124
+
+At the typical corner no clock pin of a flop, latch, macro or clock gate
+is over 150 ps (release 1.4.1: four leaf gates up to 188.6 ps); inputs of
+buffers inside the TCK tree and its pad net still are, up to 216.1 ps. The
+ECO rounds left 265 clock delay cells (509 in release 1.4.1). Idle
+standard-cell power is 2.775 mW against 2.644 mW in release 1.4.1, and
+full load 30.232 mW against 30.359 mW. ``make digests`` differs from
+release 1.4.1's list at every stage, as the RTL changed; its output is
+now runs/stage-digests.txt. ``make picture`` on this database wrote
+runs/layout.png byte for byte as the first database's picture.
+
+The antenna stage with nothing to change
+----------------------------------------
+
+The antenna stage's branch for a database with no diode and no macro pin
+to buffer had not run since commit 3505f2d. It was run in a scratch build
+folder whose 6_repair database, GDS and extraction were this final
+database's own (``BUILD_DIR=... NUM_CORES=3 openroad ... flow/antenna.tcl``,
+28 min 47 s)::
+
+    Antenna stage: 0 macro pins buffered
+    Antenna stage: no diode, 0 gates left
+
+Its 6_final had the same netlist, components, routes and special wiring
+as its input, but another DEF digest (031791e3 against f326cc55): the
+fillers, removed and placed again, had no supply connection, so the DEF
+listed the power nets' connections cell by cell and left out the
+fillers. The repair stage's own two branches that change nothing do the
+same. Commit 9eda154 calls ``global_connect`` after the fillers in all
+three branches, as ``final_views`` does. The no-change run was not
+repeated on commit 9eda154.
+
+None of the three branches runs in this build: the repair stage changed
+cells in each of its four rounds, and the antenna stage buffered one pin
+and placed one diode. To show that the committed flow gives the signed-off
+database, ``make gds NUM_CORES=8`` at commit 9eda154 ran in a second
+scratch build folder that started as a copy of this one (1 h 45 min
+beside the sign-off)::
+
+    6_repair: done in 4712 s
+    6_repair_gds: up to date
+    6_final: done in 1589 s
+    6_gds: up to date
+
+6_repair.odb, 6_final.odb, 6_final.def, 6_final.v and 6_final.gds came
+out byte for byte the same, and the extraction differs only in its date
+line; the GDS stages were up to date because their inputs' content had
+not changed.
 
 What was not done
 -----------------
 
-* No whole sign-off of release 1.4.2 has passed its electrical check: the
-  first database's run failed it, and the ECO database's run had passed
-  electrical and 27 other checks but had not ended LVS, DRC and the rest
-  when the session ended. The README's figures stay release 1.4.1's.
-* ``make views-check``, ``make egress-timing``, ``make power-figures``,
-  ``make clock-cases`` and ``make digests`` were not run on either
-  database, and runs/stage-digests.txt is still release 1.4.1's list.
-* The build folder of the working checkout holds the database of commit
-  46da98f's flow; ``make gds`` at commit 3505f2d redoes 6_final and 6_gds
-  there. Release 1.4.2 was built once, and not from an empty build folder
-  (its first stages were redone because the RTL changed).
-* The capacitance miss stands in signoff/pending, one row for each mode
-  that signoff names, until a whole sign-off of the ECO database passes.
+* Release 1.4.2 was built once, and not from an empty build folder: its
+  first stages were redone because the RTL changed, the antenna stage of
+  commit 3505f2d was redone in a scratch build folder, and the repair and
+  antenna stages were redone once more at commit 9eda154.
+* The sign-off of commit 7b232e3 read the working tree while commit
+  9eda154 changed flow/antenna.tcl and flow/repair.tcl; signoff reads
+  neither, and the database is the same.
+* The sign-off's split of its 70.23 mW into macros and pads was not read
+  for this release.
 * ``.ci/run`` passed on a clean clone of commit 1ae3c68 with an empty
-  HOME in 592 s, beside the two sign-off runs, and on a clean clone of
-  commit 762a3ed in 550 s.
-* The ECO database's whole sign-off was stopped by hand before LVS, DRC
-  and the other remaining checks ended, to free the cores for CI before
-  the session ended; it has to be run again.
-* In the antenna stage, a database with no diode and no macro pin over
-  its limit now has its fillers removed and placed again, where before it
-  was left as it was. No run has taken that branch since the change.
+  HOME in 592 s and on a clean clone of commit 762a3ed in 550 s; the run
+  on the closing commit is in runs/README.rst.
 * The probe builds and the hand mutants are scratch runs outside the
   tree; only their printed lines are kept here.

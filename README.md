@@ -4,45 +4,45 @@ Indri-FEQ is the upstream receive back end of an eight-line VDSL2 line card. It 
 
 ![Indri-FEQ after routing: SRAM macros blue, pads grey, standard cells green, clock buffers and gates red](runs/layout.png)
 
-The picture is the final database of release 1.4.2, built at commit 46da98f (`make picture`).
+The picture is the final database of release 1.4.2 (`make picture`).
 
 ## Targets and results
 
-The last column is the newest whole sign-off, of release 1.4.2's first database, which failed (runs/release-1.4.2.rst). The measured column is release 1.4.1, commit ad3169c and its records; every figure in it comes from its flow run from an empty build folder and from the whole sign-off of that database (runs/release-1.4.1.rst), unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate.
+The measured column is release 1.4.2: its RTL is commit 46da98f (with the bench of df92e8b), its database was built by the flow of commit 3505f2d and rebuilt byte for byte from the repair stage on by the flow of commit 9eda154, and its whole sign-off ran at commit 7b232e3 (runs/release-1.4.2.rst). Every figure comes from that database and that sign-off, or from the own check named, unless the row names another commit. Setup is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner. Power is at the typical corner with extracted parasitics; "full load" is the workload run's window of 750 us in which all eight lines carry traffic at the specification's rate. The last column is release 1.4.1 (commit ad3169c, runs/release-1.4.1.rst), for comparison.
 
-| target | specification | measured | commit, run | release 1.4.2 first database (flow of 46da98f, whole sign-off and own checks, runs/release-1.4.2.rst) |
+| target | specification | measured | commit, run | release 1.4.1 |
 |---|---|---|---|---|
-| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (`scan_lockup_1`, the lockup latch at chain 0's falling-to-rising hop, borrowing time), hold WNS +0.043 ns (shift, fast), removal +0.055 ns, recovery +0.673 ns, egress output hold +0.322 ns (slack check, 63 of 63 items) | ad3169c, whole sign-off (runs/release-1.4.1.rst) | setup WNS 0.000 ns in every mode and corner, hold WNS +0.032 ns (shift and func, fast); slack check 63 of 63 |
-| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; the sign-off bench passes on every commit since, ad3169c among them | 49.36 Mtones/s, bench 18 of 18 |
-| flops behind clock gates | at least 90% | 97.4% | ad3169c, own checks in `make signoff`, `make gating-share` | 97.5% |
-| clock insertion from the clk pad | at most 3.5 ns | 2.999 ns at the slow corner without derate, 3.148 ns with both SDC derates | ad3169c, own checks in `make signoff`, `make clock-tree` | 2.871 ns at the slow corner without derate (derated figure not taken) |
-| clock skew | at most 0.7 ns | 0.505 ns at the slow corner without derate, 0.779 ns with both SDC derates | ad3169c, own checks in `make signoff`, `make clock-tree` | 0.510 ns at the slow corner without derate (derated figure not taken) |
-| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.278 ns, shift 0.411 ns; clock slew 117.3 ps (clocks check, 27 of 27 items) | ad3169c, whole sign-off | link_clk 0.497 ns; clock slew 97.9 ps (clocks check, 27 of 27) |
-| idle standard-cell power | at most 15% of full load | 8.7% (2.644 of 30.359 mW) | ad3169c, own checks in `make signoff`, `make power-ratios` | 9.2% (power ratios check; mW figures not taken) |
-| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 32.0%, SRAMs 25.0% (SRAM figures are estimates) | ad3169c, own checks in `make signoff`, `make power-ratios` | cells 32.3%, SRAMs 25.0% |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.467% on VDD (5.61 mV) and 0.352% on VSS (4.22 mV) at full load, 69.44 mW with 26.10 mW in the macros and the pads' 12.89 mW left out of the drop; 0.584% scaled to 1.25 times | ad3169c, whole sign-off, ir check | 0.465% (5.58 mV) at 70.23 mW sign-off power |
-| core utilization | 53% of the placed design | 53.29% placed | ad3169c, own checks in `make signoff`, `make utilization` | 53.38% placed |
-| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | ad3169c, floorplan stage | the same floorplan, 11.12 mm2 |
-| size | about 32,000 cells (limit 96,000 synthesized) | 51,354 synthesized cells, 40,538 logic cells | ad3169c, whole sign-off, size check | 51,635 synthesized cells, 40,744 logic cells |
-| antenna ratios | every gate within the kit's ratio | `make antenna-strict` passes | ad3169c, own checks in `make signoff` | `make antenna-strict` passes |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row | ad3169c, whole sign-off | **SIGNOFF FAIL**, 27 checks pass (DRC 0 violations, LVS 26 of 26); electrical failed on `u_delay` `A_DOUT[3]`, 65.21 fF against 64 fF; routing open on its 'tool:' row. The antenna stage of commit 3505f2d buffers that pin: electrical 28 of 28 on its database, whole sign-off not ended |
+| core clock | 103 MHz (9.708 ns) in every mode and corner | met in func, bist and shift at the slow, typical and fast corners: setup WNS 0.000 ns (`scan_lockup_1`, the lockup latch at chain 0's falling-to-rising hop, borrowing time), hold WNS +0.032 ns (shift and bist, fast; +0.032 ns in func), removal +0.072 ns, recovery +0.529 ns, egress output hold +0.209 ns (slack check, 63 of 63 items) | 7b232e3, whole sign-off | setup 0.000 ns, hold +0.043 ns, removal +0.055 ns, recovery +0.673 ns, egress output hold +0.322 ns |
+| full-load throughput | 32.768 Mtones/s, one tone every two cycles in a burst | 49.36 Mtones/s over back-to-back bursts at the link rate, no tone lost or late | d30caaa, `test=peak`; the sign-off bench passes on every commit since, 7b232e3 among them (18 of 18 items) | 49.36 Mtones/s |
+| flops behind clock gates | at least 90% | 97.5% | 7b232e3, own checks in `make signoff`, `make gating-share` | 97.4% |
+| clock insertion from the clk pad | at most 3.5 ns | 2.871 ns at the slow corner without derate; the derated figure was not taken | 7b232e3, own checks in `make signoff`, `make clock-tree` | 2.999 ns, 3.148 ns with both SDC derates |
+| clock skew | at most 0.7 ns | 0.510 ns at the slow corner without derate; the derated figure was not taken | 7b232e3, own checks in `make signoff`, `make clock-tree` | 0.505 ns, 0.779 ns with both SDC derates |
+| port skew and clock slew | link_clk port skew at most 0.6 ns, shift 1.5 ns; clock slew at most 150 ps at the typical corner | link_clk 0.423 ns, shift 0.497 ns; clock slew 97.9 ps (clocks check, 27 of 27 items) | 7b232e3, whole sign-off | link_clk 0.278 ns, shift 0.411 ns; clock slew 117.3 ps |
+| idle standard-cell power | at most 15% of full load | 9.2% (2.775 of 30.232 mW) | 7b232e3, own checks in `make signoff`, `make power-figures` | 8.7% (2.644 of 30.359 mW) |
+| two lines active | cells at most 40%, SRAMs at most 35% of full load | cells 32.3%, SRAMs 25.0% (SRAM figures are estimates) | 7b232e3, own checks in `make signoff`, `make power-figures` | cells 32.0%, SRAMs 25.0% |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.465% on VDD (5.58 mV) and 0.362% on VSS (4.35 mV) at full load, 70.23 mW with the pads' current left out of the drop; 0.581% scaled to 1.25 times | 7b232e3, whole sign-off, ir check | 0.467% and 0.352% at 69.44 mW |
+| core utilization | 53% of the placed design | 53.38% placed | 7b232e3, own checks in `make signoff`, `make utilization` | 53.29% |
+| outline | die at most 11.2 mm2 | 3,333.96 um square, 11.12 mm2 | floorplan stage, the same since release 1.0 | the same |
+| size | about 32,000 cells (limit 96,000 synthesized) | 51,635 synthesized cells, 40,744 logic cells | 7b232e3, whole sign-off, size check | 51,354 and 40,538 |
+| antenna ratios | every gate within the kit's ratio | `make antenna-strict` passes | 7b232e3, own checks in `make signoff` | passes |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN, 28 checks pass (DRC 0 violations, LVS 26 of 26), routing open on its 'tool:' row | 7b232e3, whole sign-off | SIGNOFF OPEN, 28 checks pass |
 
-Power at the typical corner with extracted parasitics, from `make power-figures` on the final database of release 1.4.1 (runs/release-1.4.1.rst). Each run's window is the bench's: idle is 100 us with the lines disabled, two lines, full load and peak are 750, 750 and 332 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
+Power at the typical corner with extracted parasitics, from `make power-figures` on the final database of release 1.4.2 (runs/release-1.4.2.rst). Each run's window is the bench's: idle is 100 us with the lines disabled, two lines, full load and peak are 750, 750 and 332 us of traffic. SRAM figures rest on the SRAM Liberty tables and count each macro clock edge by the state of its enables; they are estimates.
 
-| run | cells | SRAMs | pads | total | share of full load | release 1.4 cells |
+| run | cells | SRAMs | pads | total | share of full load | release 1.4.1 cells |
 |---|---|---|---|---|---|---|
-| idle | 2.644 mW | 0.008 mW | 3.599 mW | 6.251 mW | cells 8.7% | 2.748 mW |
-| two lines (0 and 5) | 9.700 mW | 5.413 mW | 5.933 mW | 21.046 mW | cells 32.0%, SRAMs 25.0% | 9.765 mW |
-| full load | 30.359 mW | 21.616 mW | 12.894 mW | 64.869 mW | - | 30.302 mW |
-| peak | 42.975 mW | 34.114 mW | 17.893 mW | 94.981 mW | cells 142% | 42.812 mW |
+| idle | 2.775 mW | 0.008 mW | 3.598 mW | 6.381 mW | cells 9.2% | 2.644 mW |
+| two lines (0 and 5) | 9.769 mW | 5.413 mW | 6.153 mW | 21.335 mW | cells 32.3%, SRAMs 25.0% | 9.700 mW |
+| full load | 30.232 mW | 21.616 mW | 13.790 mW | 65.638 mW | - | 30.359 mW |
+| peak | 42.758 mW | 34.114 mW | 19.255 mW | 96.127 mW | cells 141% | 42.975 mW |
 
-The clock trees of release 1.4 took 1.52 mW (36%) off standard-cell power at idle and 7.16 mW (19%) at full load against release 1.3.1, with 172 leaf-gate copies instead of 598 and buf_8 and buf_4 cells below the distribution (runs/release-1.4.rst, runs/clock-power-trials.rst). Release 1.4.1 keeps those trees (167 copies). The sign-off power and IR checks use the workload run's full-load window and add each SRAM type's counted clock-pin energy (`[power]` in signoff/indri_feq.toml); the timer's own macro figure stays in, which errs high by about 4.7 mW.
+The clock trees of release 1.4 took 1.52 mW (36%) off standard-cell power at idle and 7.16 mW (19%) at full load against release 1.3.1, with 172 leaf-gate copies instead of 598 and buf_8 and buf_4 cells below the distribution (runs/release-1.4.rst, runs/clock-power-trials.rst). Releases 1.4.1 and 1.4.2 keep those trees (167 and 196 copies). The sign-off power and IR checks use the workload run's full-load window and add each SRAM type's counted clock-pin energy (`[power]` in signoff/indri_feq.toml); the timer's own macro figure stays in, which errs high by about 4.7 mW.
 
 ## Status
 
-Release 1.4.2 (commits 46da98f, df92e8b and 3505f2d) mends one defect of release 1.4.1: a tone held at the head behind a host coefficient write stopped the ingress FIFO from draining, and writes aimed at the tones at the head during full-load traffic lost link words with no count. A tone or swap completion step that reads a coefficient while a host write of it is in the pipeline now takes the written word by forwarding in `feq_eq`, and nothing waits at the head for a host write. `test=host_load` fails on release 1.4.1 (egress word 4576, 11 link words dropped after four holds of 11 frames) and passes now; `test=host_order` still passes. The layout was built again from synthesis (3 h 31 min). Its whole sign-off ends `SIGNOFF FAIL`, 27 passed, failed electrical on one SRAM data output (65.21 fF against 64 fF), routing open on its 'tool:' row; DRC 0 and LVS 26 of 26 passed, and every own check passed. Commit 3505f2d makes the antenna stage buffer such a pin; that stage, rerun in a scratch build folder, gives electrical 28 of 28 and slack 63 of 63, and its whole sign-off had not ended. **No whole sign-off of release 1.4.2 has passed electrical**, so the figures in the tables above and the status below remain release 1.4.1's, except where an item names release 1.4.2 (runs/release-1.4.2.rst).
+Release 1.4.2 (commits 46da98f, df92e8b, 3505f2d, 7b232e3 and 9eda154) mends one defect of release 1.4.1: a tone held at the head behind a host coefficient write stopped the ingress FIFO from draining, and writes aimed at the tones at the head during full-load traffic lost link words with no count. A tone or swap completion step that reads a coefficient while a host write of it is in the pipeline now takes the written word by forwarding in `feq_eq`, and nothing waits at the head for a host write. `test=host_load` fails on release 1.4.1 (egress word 4576, 11 link words dropped after four holds of 11 frames) and passes now; `test=host_order` still passes. The layout was built again from synthesis; the first database's sign-off failed electrical on one SRAM data output (65.21 fF against 64 fF), which the antenna stage of commit 3505f2d now buffers in the same route as its diodes (runs/release-1.4.2.rst).
 
-The design is **not signed off**. Release 1.4.1's database was built from an empty build folder, and its whole sign-off at commit ad3169c ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (5,088 s) and LVS 26 of 26 (runs/release-1.4.1.rst). signoff/pending holds release 1.4.2's capacitance miss (three rows, one per mode, with its figure and cause) and the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 59,971 routed nets on Metal5 and below). Every own check on the final netlist passes: scan shift, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs and the strict antenna check.
+The design is **not signed off**. The whole sign-off of release 1.4.2 at commit 7b232e3 ends `SIGNOFF OPEN indri_feq (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`, with DRC 0 violations (6,119 s) and LVS 26 of 26 (3,169 s). signoff/pending holds one row, the routing check's top-layer item, a 'tool:' row (the pads' and bond pads' own TopMetal2 pins counted as signals; `make routing-layers` stands in and finds all 60,356 routed nets on Metal5 and below). Every own check on the final netlist passes: scan shift in all 24 clock orders, BIST and its stuck bits, gating share, clock tree, utilization, routing layers, power ratios, test-mode outputs and the strict antenna check; `make views-check`, `make egress-timing`, `make clock-cases` and `make power-figures` ran on the same database.
 
 Release 1.4.1 mends four defects of release 1.4, each with a test that fails on release 1.4 and passes now (runs/release-1.4.1.rst, doc/design_review.rst, RD-1 to RD-4):
 
@@ -56,18 +56,18 @@ What stands:
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
 * The RTL of release 1.4.2 passes all twelve bench runs, coverage (98.607% of lines, 96.462% of branches) and the mutant check under signoff (26 of 30 mutants caught, one more proved equivalent; 17 of 20 in control logic), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit.
 * The RTL was frozen at commit ead0478. The changes since are the test-mode outputs of commit 5c16d09, the three mends of release 1.4.1 (commits e624fbd, b393ff3 and 77b7367) and the mend of release 1.4.2 (commit 46da98f), each with its failing case in its commit message; `make func-equivalence` proves the egress transmitter and the TAP unchanged in functional use.
-* The flow runs from synthesis to a filled GDS with a seal ring in 2 h 29 min on 8 threads from an empty build folder, and `make views` follows. Two builds of release 1.3.1 gave the same netlist and DEF at every stage; release 1.4, rebuilt through placement beside release 1.4.1, gave its own digests again. Release 1.4.1 was built once.
+* The flow runs from synthesis to a filled GDS with a seal ring in 2 h 29 min on 8 threads from an empty build folder, and `make views` follows. Two builds of release 1.3.1 gave the same netlist and DEF at every stage; release 1.4, rebuilt through placement beside release 1.4.1, gave its own digests again; the repair and antenna stages of release 1.4.2, redone at commit 9eda154, gave its databases byte for byte. Releases 1.4.1 and 1.4.2 were each built once through all stages.
 * The clock budgets and the margin that each keeps are derived in doc/specification.rst (Clock tree and power grid) from release 1.4's trees; the fifteen cases of the clock power review are covered in doc/design_review.rst.
 * The clock power trial scripts `tests/clock_tree/trial_power.tcl`, `trial_gates.tcl` and `level_delays.tcl`, and the trial patch runs/clock-power-levels.diff, stay outside the build and CI. The trial scripts last ran at commit b0d47e1 on release 1.4's databases, and the patch applies to flow/cts.tcl of commit 78be77c.
 
 Open, and weaknesses found and left:
 
 * The routing check's 'tool:' row, as above.
-* Inside the clock trees, the clock pins of four leaf clock gates take up to 188.6 ps at the typical corner (`leaf_clock_gate_132_copy_3`) and tree inputs up to 238.4 ps (`clock_repeater_49`, TCK tree), from `make clock-cases`. The 150 ps limit holds at register clock pins (117.3 ps, against 85.7 ps in release 1.4), and no check judges a gate's clock pin.
+* Inside the clock trees, buffer inputs take up to 216.1 ps at the typical corner (`clock_repeater_51`, TCK tree; 208.1 ps at `tck_pad_buffer`), from `make clock-cases`; no check judges them. Every clock pin of a flop, latch, macro or clock gate is within 150 ps there (134.1 ps at the `u_surv` root gate; release 1.4.1 had four leaf gates up to 188.6 ps). At the slow corner, where the specification sets no slew limit, five clock pins of gates and flops are over 150 ps (up to 175.0 ps) and buffer inputs take up to 325.2 ps (`tck_pad_buffer`).
 * The setup WNS of 0.000 ns is time borrowed by `scan_lockup_1`, which is open from its source's launch by design, so the slack check reads no margin there.
-* The worst removal is +0.055 ns (`jtag_trst_n` to the TAP, shift, fast), against +0.124 ns in release 1.4.
-* The ECO rounds' balance leaves 509 clock delay cells (320 behind the clk pad, 189 behind ig_clk), against 345 in release 1.4.
-* Release 1.4.2's whole sign-off on the database of commit 3505f2d's flow, its views, power figures, clock cases and stage digests were not finished at this commit; runs/stage-digests.txt is still release 1.4.1's list. `.ci/run` passed on a clean clone of commit 762a3ed in 550 s.
+* The worst removal is +0.072 ns (`rst_n` to `u_reset_link_core.stage2`, shift, fast), against +0.055 ns in release 1.4.1 and +0.124 ns in release 1.4.
+* The ECO rounds' balance leaves 265 clock delay cells (141 behind the clk pad, 124 behind ig_clk), against 509 in release 1.4.1 and 345 in release 1.4.
+* Release 1.4.2 was not built from an empty build folder: its stages from synthesis on were redone in the build folder of release 1.4.1 because the RTL changed, and its antenna, repair and final stages were redone in scratch folders (runs/release-1.4.2.rst). The antenna stage's branch for a database with nothing to change ran once, before commit 9eda154 gave its fillers their supply pins, and not since; the repair stage's two such branches have not run since that change.
 * The mutant `u_pack.credit[0]` stuck at 1, proved equivalent by signoff on release 1.4.1, is reported as a survivor on release 1.4.2's RTL; runs/mutants-second.rst gives the reasoning that it is equivalent. No mutant of the draw falls in the forwarding logic; five hand mutants of it fail the bench (runs/release-1.4.2.rst).
 * The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it.
 * ECO repair estimates the nets that it makes from placement; global-route estimates stopped on saved guides that do not reach every pin (RSZ-0074).
@@ -106,7 +106,7 @@ The project needs these tools, all installed on this kind of machine: the `signo
 | `make function` | signoff's lock, design, bench, coverage and mutant checks, which CI runs |
 | `make digests` | the MD5 of each stage's netlist and DEF against the release build's list in runs/stage-digests.txt |
 
-Build results go to `build/`, which may be a link to a cache folder. A stage is redone when the content of its script or inputs changes, and every stage runs on eight threads whatever `NUM_CORES` says. runs/stage-digests.txt holds the netlist and DEF digests of release 1.4.1's build from an empty build folder (runs/release-1.4.1.rst); `make digests` compares another build with them. Two builds of release 1.3.1 gave the same digests at every stage, and a third, made beside release 1.4's, matched them too; release 1.4's first four stages, rebuilt beside release 1.4.1, matched its own list. The layout stages are 1_synth, 2_floorplan (the leaf clock gates' test enable joined to scan enable), 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_repair (delay cells on shift-mode hold misses, then up to four rounds of clear, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction), 6_repair_gds (its GDS), 6_final (the strict antenna check of `make antenna-strict` on that GDS, a diode beside each gate pin that it finds over the ratio of 200, the route of those nets and the extraction) and 6_gds (seal ring, metal fill and the final GDS). The ECO stages read each extraction and estimate the nets that their repair makes from placement.
+Build results go to `build/`, which may be a link to a cache folder. A stage is redone when the content of its script or inputs changes, and every stage runs on eight threads whatever `NUM_CORES` says. runs/stage-digests.txt holds the netlist and DEF digests of release 1.4.2's build (runs/release-1.4.2.rst); `make digests` compares another build with them. Two builds of release 1.3.1 gave the same digests at every stage, and a third, made beside release 1.4's, matched them too; release 1.4's first four stages, rebuilt beside release 1.4.1, matched its own list. The layout stages are 1_synth, 2_floorplan (the leaf clock gates' test enable joined to scan enable), 2_pdn, 3_place, 4_cts (the scripted clock trees, their balance and repair), 5_route (global and detailed routing with antenna repair), 5_eco (fixed delays on the link ports and a first ECO round on the route's extraction), 5_extract (fill and extraction), 5_shift (hold, removal and recovery repair under the shift-mode constraints), 6_clear (a second ECO round on the first one's extraction and the repair of asynchronous clears), 6_shift (shift-mode hold repair on 6_clear's extraction), 6_repair (delay cells on shift-mode hold misses, then up to four rounds of clear, design-rule, setup and hold repair on its own extraction, and a last judgement of that extraction), 6_repair_gds (its GDS), 6_final (the strict antenna check of `make antenna-strict` on that GDS, a diode beside each gate pin that it finds over the ratio of 200, a buffer on each SRAM data output that the repair stage's extraction reads over 56 fF, the route of those nets and the extraction) and 6_gds (seal ring, metal fill and the final GDS). The ECO stages read each extraction and estimate the nets that their repair makes from placement.
 
 
 ## Repository
