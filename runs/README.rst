@@ -196,6 +196,8 @@ whole sign-off, release      7b232e3 sign-off     0.000   0.00     0.032  -     
                                                                                          pass
 repair and antenna stages    9eda154 6_repair to  0.000   0.00     0.015  -        0     same bytes    release-1.4.2.rst
   redone (scratch)                   6_gds
+antenna stage with nothing   9eda154 final        -       -        -      -        -     input's DEF   release-1.4.2.rst
+  to change, mended                                                                      digest
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases

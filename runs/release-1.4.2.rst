@@ -331,8 +331,16 @@ fillers, removed and placed again, had no supply connection, so the DEF
 listed the power nets' connections cell by cell and left out the
 fillers. The repair stage's own two branches that change nothing do the
 same. Commit 9eda154 calls ``global_connect`` after the fillers in all
-three branches, as ``final_views`` does. The no-change run was not
-repeated on commit 9eda154.
+three branches, as ``final_views`` does. The same run at commit 9eda154
+(22 min 46 s, same scratch folder, its earlier results removed) gave::
+
+    Antenna stage: 0 gate polygons over the limit
+    Antenna stage: 0 macro pins buffered
+    Antenna stage: no diode, 0 gates left
+    DIGEST 6_final     netlist adc34a99bc04c0bd410cfcbfc9d2ea19 def f326cc559aeccf35362ecef67ac63ff6
+
+the netlist and DEF digests of its input, the final database. The repair
+stage's two branches that change nothing have not run since the change.
 
 None of the three branches runs in this build: the repair stage changed
 cells in each of its four rounds, and the antenna stage buffered one pin
@@ -364,7 +372,8 @@ What was not done
 * The sign-off's split of its 70.23 mW into macros and pads was not read
   for this release.
 * ``.ci/run`` passed on a clean clone of commit 1ae3c68 with an empty
-  HOME in 592 s and on a clean clone of commit 762a3ed in 550 s; the run
-  on the closing commit is in runs/README.rst.
+  HOME in 592 s, on a clean clone of commit 762a3ed in 550 s, and on a
+  clean clone of commit d6175f4 (the records of this sign-off) in 602 s,
+  beside the no-change run above.
 * The probe builds and the hand mutants are scratch runs outside the
   tree; only their printed lines are kept here.
