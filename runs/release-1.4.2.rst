@@ -256,11 +256,12 @@ as the link_clk port skew; that is the shift-mode scan clock's figure, and
 link_clk reads 0.423 ns.
 
 The own checks of ``make signoff`` ran beside the first of these runs on
-the same final netlist and all passed::
+the same final netlist and all passed (``SCAN SHIFT PASS`` is printed once
+for each of the 24 clock orders)::
 
     Chain 0: 4122 flops, 5 lockup latches, 4121 shift cycles, not inverting
     Chain 1: 4122 flops, 0 lockup latches, 4122 shift cycles, not inverting
-    SCAN SHIFT PASS (each of the 24 clock orders)
+    SCAN SHIFT PASS
     BIST NETLIST PASS
     BIST FAULTS PASS: 12 macros, each logged its own stuck bit and no other
     GATING SHARE PASS (97.5% >= 90%)
@@ -270,7 +271,10 @@ the same final netlist and all passed::
     PASS clock slow: skew 0.510 ns, at most 0.7 ns
     CLOCK TREE PASS
     TEST MODE OUTPUTS PASS
-    POWER RATIOS PASS (idle cells 9.2%, two-line cells 32.3%, two-line SRAMs 25.0%)
+    idle cells               9.2%        15%  PASS
+    two-line cells          32.3%        40%  PASS
+    two-line SRAMs          25.0%        35%  PASS
+    POWER RATIOS PASS
     ANTENNA STRICT PASS: no gate over its limit in build/indri_feq/6_final.gds
 
 Hand-off checks on the same database
@@ -282,10 +286,10 @@ with 46 pins each), ``make egress-timing``, ``make clock-cases``,
 
     EGRESS slow rise: eg_clk at its pin 6.856 ns after the ig_clk edge, data 1.828 ns (eg_line[1]) to 3.192 ns (eg_data[1]) after eg_clk, 13 outputs
     EGRESS slow fall: eg_clk at its pin 7.587 ns after the ig_clk edge, data 1.446 ns (eg_data[7]) to 2.650 ns (eg_data[1]) after eg_clk, 8 outputs
-    EGRESS typ rise:  eg_clk at its pin 4.247 ns, data 0.936 ns (eg_line[1]) to 1.934 ns (eg_data[1])
-    EGRESS typ fall:  eg_clk at its pin 4.570 ns, data 0.875 ns (eg_data[7]) to 1.772 ns (eg_data[1])
-    EGRESS fast rise: eg_clk at its pin 2.957 ns, data 0.506 ns (eg_line[1]) to 1.228 ns (eg_data[1])
-    EGRESS fast fall: eg_clk at its pin 3.058 ns, data 0.566 ns (eg_data[7]) to 1.226 ns (eg_data[1])
+    EGRESS typ rise: eg_clk at its pin 4.247 ns after the ig_clk edge, data 0.936 ns (eg_line[1]) to 1.934 ns (eg_data[1]) after eg_clk, 13 outputs
+    EGRESS typ fall: eg_clk at its pin 4.570 ns after the ig_clk edge, data 0.875 ns (eg_data[7]) to 1.772 ns (eg_data[1]) after eg_clk, 8 outputs
+    EGRESS fast rise: eg_clk at its pin 2.957 ns after the ig_clk edge, data 0.506 ns (eg_line[1]) to 1.228 ns (eg_data[1]) after eg_clk, 13 outputs
+    EGRESS fast fall: eg_clk at its pin 3.058 ns after the ig_clk edge, data 0.566 ns (eg_data[7]) to 1.226 ns (eg_data[1]) after eg_clk, 8 outputs
 
     run         window us   cells mW    SRAM mW    pads mW   total mW
     idle            100.0      2.775      0.008      3.598      6.381
@@ -293,12 +297,12 @@ with 46 pins each), ``make egress-timing``, ``make clock-cases``,
     workload        750.0     30.232     21.616     13.790     65.638
     peak            332.0     42.758     34.114     19.255     96.127
 
-    CASES slew typ  leaf gates, trees  sink  worst   97.9 ps at u_core.u_trellis.u_acs.survivor_word[22]$_DFFE_PP_/CLK, 0 pins over 150 ps
-    CASES slew typ  root gates, heads  sink  worst  134.1 ps at u_core.u_surv.u_clock_gate.u_cell/CLK, 0 pins over 150 ps
-    CASES slew typ  tck tree           sink  worst  132.4 ps at leaf_clock_gate_83_copy_14/CLK, 0 pins over 150 ps
-    CASES slew typ  tck tree           tree  worst  216.1 ps at clock_repeater_51/A, 7 pins over 150 ps
-    CASES slew typ  pad net            tree  worst  208.1 ps at tck_pad_buffer/A, 2 pins over 150 ps
-    CASES slew typ  repeaters          tree  worst  174.0 ps at clock_repeater_54/A, 1 pins over 150 ps
+    CASES slew typ leaf gates, trees  sink  worst   97.9 ps at u_core.u_trellis.u_acs.survivor_word[22]$_DFFE_PP_/CLK, 0 pins over 150 ps
+    CASES slew typ root gates, heads  sink  worst  134.1 ps at u_core.u_surv.u_clock_gate.u_cell/CLK, 0 pins over 150 ps
+    CASES slew typ tck tree           sink  worst  132.4 ps at leaf_clock_gate_83_copy_14/CLK, 0 pins over 150 ps
+    CASES slew typ tck tree           tree  worst  216.1 ps at clock_repeater_51/A, 7 pins over 150 ps
+    CASES slew typ pad net            tree  worst  208.1 ps at tck_pad_buffer/A, 2 pins over 150 ps
+    CASES slew typ repeaters          tree  worst  174.0 ps at clock_repeater_54/A, 1 pins over 150 ps
     CASES slew slow root gates, heads  tree  worst  176.4 ps at u_core.u_gate_feq.u_cell_dist_5_5/A, 13 pins over 150 ps
     CASES delay cells behind u_pad_clk sg13g2_dlygate4sd1_1: 141
     CASES delay cells behind u_pad_ig_clk sg13g2_dlygate4sd1_1: 124
@@ -371,6 +375,12 @@ What was not done
   neither, and the database is the same.
 * The sign-off's split of its 70.23 mW into macros and pads was not read
   for this release.
+* The three branches that change nothing (two in the repair stage, one in
+  the antenna stage) repeat the same three lines: end the incremental
+  route, place the fillers, ``global_connect``. One procedure would belong
+  in flow/eco_round.tcl, which every stage from 5_eco on lists as an input,
+  so moving them there would redo those stages and the sign-off; they were
+  left as three copies.
 * ``.ci/run`` passed on a clean clone of commit 1ae3c68 with an empty
   HOME in 592 s, on a clean clone of commit 762a3ed in 550 s, and on a
   clean clone of commit d6175f4 (the records of this sign-off) in 602 s,
