@@ -326,7 +326,9 @@ def traceback(survivors, state, last, first):
     return path
 
 
-def decode_symbol(table, n_tones, points_q):
+# block_start, for tests alone, picks the state at which each block traceback starts from the path
+# metrics instead of the specification's rule.
+def decode_symbol(table, n_tones, points_q, block_start=None):
     steps, unpaired = symbol_layout(table, n_tones)
     n_steps = len(steps)
 
@@ -355,7 +357,10 @@ def decode_symbol(table, n_tones, points_q):
 
         # block traceback
         if (e + 1) % BLOCK_STEPS == 0 and e >= TRACEBACK_DEPTH - 1:
-            best = min(range(STATES), key=lambda s: (path_metrics[s], s))
+            if block_start is None:
+                best = min(range(STATES), key=lambda s: (path_metrics[s], s))
+            else:
+                best = block_start(path_metrics)
             path = traceback(survivors, best, e, e - TRACEBACK_DEPTH + 1)
             for step in range(e - TRACEBACK_DEPTH + 1, e - BLOCK_STEPS + 1):
                 subsets[step] = path[step]

@@ -153,12 +153,12 @@ class Case:
         width = model.axis_widths(b)[0]
         return CHANNEL_GAIN * g / 512 * 2 ** (8 - width) / NOISE_MARGIN
 
-    def modulate(self, line, table, n):
+    def modulate(self, line, table, n, noise_scale=1):
         bits = self.rng.getrandbits(15 * n)
         labels, used = model.encode_symbol(table, n, ((bits >> i) & 1 for i in range(15 * n)))
         tones = []
         for t in range(n):
-            sigma = self.noise(*table[t])
+            sigma = self.noise(*table[t]) * noise_scale
             tones += model.transmit(table[t:t + 1], 1, labels[t:t + 1], self.channels[line][t:t + 1],
                                     1.0, sigma, self.rng)
         return tones, used, labels
@@ -284,13 +284,13 @@ class Case:
         return [entry if entry is not None else (0, 0) for entry in table]
 
     def burst(self, line, swap=False, n=1024, sent=None, gap=0, inner_gaps=False, go=False, start_clock=False,
-              check=True, defer=False):
+              check=True, defer=False, noise_scale=1):
         number = self.bursts
         self.bursts += 1
         header = (int(swap) << 23) | (line << 12) | (n - 1)
         table = self.transmit_table(line, swap)
         offset = len(self.tones)
-        tones, used, labels = self.modulate(line, table, n)
+        tones, used, labels = self.modulate(line, table, n, noise_scale)
         self.tones += tones
         sent = n if sent is None else sent
         flags = sent | gap << 16 | int(inner_gaps) << 28 | int(go) << 29 | int(start_clock) << 30
@@ -1200,6 +1200,42 @@ def shift_change(case, line, old_shift, new_shift, offset):
     case.dirty.add(line)
 
 
+# NOISY SYMBOLS
+
+# At the design's noise margin the survivor paths of all states meet within a few steps, so a block
+# traceback decides the same steps from whichever state it starts. With the noise deviation five or
+# six times larger they often meet more than 32 steps back, and the decided steps then depend on the
+# start, the state with the smallest path metric (specification, Trellis code, Decoder). The bench
+# has its twelve runs, so these symbols close the LMS_SHIFT run.
+NOISY_SYMBOLS = ((15, 5), (2, 5), (8, 6))  # bits of every tone, noise deviation over the design's
+NOISY_BURSTS = 2  # symbols of each table
+
+
+def largest_metric(path_metrics):
+    return max(range(model.STATES), key=lambda s: (path_metrics[s], s))
+
+
+def noisy_symbols(case, line):
+    for b, scale in NOISY_SYMBOLS:
+        case.write(LINE_ENABLE, 0)
+        setup(case, {line: (b, 512)}, [], control=0x00000440)
+        first_swaps(case, [line])
+
+        # without LMS each tone's trellis point follows from its coefficient alone
+        for _ in range(NOISY_BURSTS):
+            record = case.burst(line, gap=20, check=False, defer=True, noise_scale=scale)
+            tones = case.tones[record.offset:record.offset + record.n]
+            points = [tuple(model.trellis_point(z) for z in model.equalize(*tone, *case.chip.coef(line, t)))
+                      for t, tone in enumerate(tones)]
+            bits = model.decode_symbol(record.table, record.n, points)
+            if model.decode_symbol(record.table, record.n, points, block_start=largest_metric) == bits:
+                raise RuntimeError(f'{case.name}: burst {record.number} decodes alike from any block start')
+            words = case.process(record)
+            assert [w for _, _, w in words] == model.pack_bits(bits)
+        case.op(OP_WAIT_LINK)
+        case.settle()
+
+
 def lms_shift(seed):
     case = Case(f'lms_shift_{seed}', seed, watchdog_us=4000)
     line = 2
@@ -1208,6 +1244,7 @@ def lms_shift(seed):
     for old_shift, new_shift, offset in ((15, 0, 250), (0, 15, 450), (0, 15, 700), (4, 0, 950),
                                          (15, 0, 1200), (0, 15, 1450), (0, 15, 1700), (4, 0, 1900)):
         shift_change(case, line, old_shift, new_shift, offset + case.rng.uniform(-30, 0))
+    noisy_symbols(case, line)
     closing_checks(case, [line])
     case.finish()
 
