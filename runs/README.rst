@@ -198,6 +198,10 @@ repair and antenna stages    9eda154 6_repair to  0.000   0.00     0.015  -     
   redone (scratch)                   6_gds
 antenna stage with nothing   9eda154 final        -       -        -      -        -     input's DEF   release-1.4.2.rst
   to change, mended                                                                      digest
+bench, traceback start fault f6da7b5 bench        -       -        -      -        -     lms_shift     traceback-start.rst
+  in the ACS search                                                                      fails at word
+                                                                                         4254; 18 of
+                                                                                         18 unmutated
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases

@@ -54,7 +54,8 @@ Release 1.4.1 mends four defects of release 1.4, each with a test that fails on 
 What stands:
 
 * The specification, interface, integration notes and review table are in doc/, and doc/checks.rst defines the project's own checks. The reference model passes its 29 tests.
-* The RTL of release 1.4.2 passes all twelve bench runs, coverage (98.607% of lines, 96.462% of branches) and the mutant check under signoff (26 of 30 mutants caught, one more proved equivalent; 17 of 20 in control logic), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit.
+* The RTL of release 1.4.2 passes all twelve bench runs, coverage (98.607% of lines, 96.58% of branches, commit f6da7b5) and the mutant check under signoff (26 of 30 mutants caught, one more proved equivalent; 17 of 20 in control logic), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit.
+* The LMS_SHIFT run (`test=lms_shift`) ends with six symbols at five or six times the design's noise deviation, at which the state where a block traceback starts changes the decided bits; the generator checks that for each of them. A best-state search that keeps an earlier group's state when the lower pair of a group wins (rtl/trellis_acs.sv, line 436 deleted) fails that run and passes the other eleven (runs/traceback-start.rst).
 * The RTL was frozen at commit ead0478. The changes since are the test-mode outputs of commit 5c16d09, the three mends of release 1.4.1 (commits e624fbd, b393ff3 and 77b7367) and the mend of release 1.4.2 (commit 46da98f), each with its failing case in its commit message; `make func-equivalence` proves the egress transmitter and the TAP unchanged in functional use.
 * The flow runs from synthesis to a filled GDS with a seal ring in 2 h 29 min on 8 threads from an empty build folder, and `make views` follows. Two builds of release 1.3.1 gave the same netlist and DEF at every stage; release 1.4, rebuilt through placement beside release 1.4.1, gave its own digests again; the repair and antenna stages of release 1.4.2, redone at commit 9eda154, gave its databases byte for byte. Releases 1.4.1 and 1.4.2 were each built once through all stages.
 * The clock budgets and the margin that each keeps are derived in doc/specification.rst (Clock tree and power grid) from release 1.4's trees; the fifteen cases of the clock power review are covered in doc/design_review.rst.
