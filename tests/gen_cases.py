@@ -1229,7 +1229,8 @@ def noisy_symbols(case, line):
                       for t, tone in enumerate(tones)]
             bits = model.decode_symbol(record.table, record.n, points)
             if model.decode_symbol(record.table, record.n, points, block_start=largest_metric) == bits:
-                raise RuntimeError(f'{case.name}: burst {record.number} decodes alike from any block start')
+                raise RuntimeError(f'{case.name}: burst {record.number} decodes alike with its block tracebacks '
+                                   'started at the largest path metric')
             words = case.process(record)
             assert [w for _, _, w in words] == model.pack_bits(bits)
         case.op(OP_WAIT_LINK)
