@@ -202,6 +202,10 @@ bench, traceback start fault f6da7b5 bench        -       -        -      -     
   in the ACS search                                                                      fails at word
                                                                                          4254; 18 of
                                                                                          18 unmutated
+release 1.4.2 build from an  5f105c1 all stages   -       -        -      -        -     digests match traceback-start.rst
+  empty build folder                                                                     at 15 stages
+gatesim, new lms_shift case  50ba0e0 gatesim      -       -        -      -        -     24 of 24      traceback-start.rst
+                                                                                         items
 ============================ ======= ============ ======= ======== ====== ======== ===== ============= ===========================
 
 Releases

@@ -366,10 +366,12 @@ not changed.
 What was not done
 -----------------
 
-* Release 1.4.2 was built once, and not from an empty build folder: its
-  first stages were redone because the RTL changed, the antenna stage of
-  commit 3505f2d was redone in a scratch build folder, and the repair and
-  antenna stages were redone once more at commit 9eda154.
+* The build judged here was not from an empty build folder: its first
+  stages were redone because the RTL changed, the antenna stage of commit
+  3505f2d was redone in a scratch build folder, and the repair and antenna
+  stages were redone once more at commit 9eda154. A later build from an
+  empty build folder gave the same netlist and DEF digests at all 15
+  stages (runs/traceback-start.rst).
 * The sign-off of commit 7b232e3 read the working tree while commit
   9eda154 changed flow/antenna.tcl and flow/repair.tcl; signoff reads
   neither, and the database is the same.

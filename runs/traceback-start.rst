@@ -38,10 +38,10 @@ symbol the generator decodes its trellis points twice, once by the
 specification's rule and once with every block traceback started at the
 largest path metric (``block_start`` of ``decode_symbol`` in the model),
 and stops unless the two differ. At the design's noise that check stops
-(the noisy section at ``NOISY_SYMBOLS = ((15, 1),)``, run from a scratch
-script)::
+(the generator of commit 50ba0e0 with ``NOISY_SYMBOLS = ((15, 1),)``, set
+from a scratch script)::
 
-    RuntimeError: lms_shift_1: burst 25 decodes alike from any block start
+    RuntimeError: lms_shift_1: burst 25 decodes alike with its block tracebacks started at the largest path metric
 
 Results at commit f6da7b5:
 
@@ -62,8 +62,8 @@ Results at commit f6da7b5:
   only in the model: a scratch copy of ``decode_symbol`` that picks the
   start as the faulty search does (the held state carried from search to
   search) changes bursts 26, 28, 31 and 32 of the six noisy symbols and
-  leaves 25 and 29 alike, with the held state starting at 0, 3, 5, 10 or
-  15 alike.
+  leaves 25 and 29 alike, the same for a held state of 0, 3, 5, 10 or 15
+  at the start of the run.
 * ``make function`` (signoff's lock, design, bench, coverage and mutants)::
 
     coverage 98.607 % (at least 90), 1628 of 1651 covered
@@ -74,6 +74,33 @@ Results at commit f6da7b5:
   Branch coverage was 96.462% before; lines and the mutant counts are as
   before, with the same seven survivors (runs/mutants-second.rst).
 
+Gate level
+----------
+
+The bench's runs also run on the synthesized and the final netlist in the
+sign-off's gatesim check. The build folder had no database, so ``make gds``
+(8 threads a stage) built release 1.4.2 again from an empty build folder,
+on the flow and RTL of commit 5f105c1 (no flow input has changed since),
+in 3 h 25 min of stage time beside the runs above. ``make digests``::
+
+    DIGEST 6_final     netlist adc34a99bc04c0bd410cfcbfc9d2ea19 def f326cc559aeccf35362ecef67ac63ff6
+    DIGESTS MATCH runs/stage-digests.txt
+
+All 15 stages give release 1.4.2's netlist and DEF digests, so the final
+netlist is the one that its whole sign-off judged. ``signoff run --only
+gatesim`` on that database with the cases of commit 50ba0e0::
+
+    PASS  gatesim      24 of 24 items passed, 744 s
+
+which includes ``synth/test=lms_shift,seed=1`` and
+``final/test=lms_shift,seed=1``, each passing from three random starts and
+from all ones (about 217 s of Verilator wall time for each start on the
+final netlist). The same check on the synthesized and placed netlists
+(``-D stage=3_place``) passed 24 of 24 in 888 s before the build was done.
+
 What was not run: the fault is not one of the mutant check's draws, so
 signoff's mutants check does not judge it; it was run by hand as above.
-The scratch copy and the model emulation are outside the tree.
+The scratch copy and the model emulation are outside the tree. No whole
+sign-off was run: of its checks, only bench, coverage, mutants and gatesim
+run the changed case, and each was run as above; the power checks use the
+workload run, whose case is unchanged.

@@ -57,7 +57,7 @@ What stands:
 * The RTL of release 1.4.2 passes all twelve bench runs, coverage (98.607% of lines, 96.58% of branches, commit f6da7b5) and the mutant check under signoff (26 of 30 mutants caught, one more proved equivalent; 17 of 20 in control logic), the four-state check, the test-mode output check and the functional equivalence proof; CI runs them on every commit.
 * The LMS_SHIFT run (`test=lms_shift`) ends with six symbols at five or six times the design's noise deviation, at which the state where a block traceback starts changes the decided bits; the generator checks that for each of them. A best-state search that keeps an earlier group's state when the lower pair of a group wins (rtl/trellis_acs.sv, line 436 deleted) fails that run and passes the other eleven (runs/traceback-start.rst).
 * The RTL was frozen at commit ead0478. The changes since are the test-mode outputs of commit 5c16d09, the three mends of release 1.4.1 (commits e624fbd, b393ff3 and 77b7367) and the mend of release 1.4.2 (commit 46da98f), each with its failing case in its commit message; `make func-equivalence` proves the egress transmitter and the TAP unchanged in functional use.
-* The flow runs from synthesis to a filled GDS with a seal ring in 2 h 29 min on 8 threads from an empty build folder, and `make views` follows. Two builds of release 1.3.1 gave the same netlist and DEF at every stage; release 1.4, rebuilt through placement beside release 1.4.1, gave its own digests again; the repair and antenna stages of release 1.4.2, redone at commit 9eda154, gave its databases byte for byte. Releases 1.4.1 and 1.4.2 were each built once through all stages.
+* The flow runs from synthesis to a filled GDS with a seal ring on 8 threads from an empty build folder, and `make views` follows: 2 h 29 min for release 1.4.1 alone, 3 h 25 min of stage time for release 1.4.2 beside bench and gate-level runs (runs/traceback-start.rst). Two builds of release 1.3.1 gave the same netlist and DEF at every stage; release 1.4, rebuilt through placement beside release 1.4.1, gave its own digests again; the repair and antenna stages of release 1.4.2, redone at commit 9eda154, gave its databases byte for byte; a second build of release 1.4.2 from an empty build folder gave its netlist and DEF digests at all 15 stages (runs/traceback-start.rst). Release 1.4.1 was built once through all stages.
 * The clock budgets and the margin that each keeps are derived in doc/specification.rst (Clock tree and power grid) from release 1.4's trees; the fifteen cases of the clock power review are covered in doc/design_review.rst.
 * The clock power trial scripts `tests/clock_tree/trial_power.tcl`, `trial_gates.tcl` and `level_delays.tcl`, and the trial patch runs/clock-power-levels.diff, stay outside the build and CI. The trial scripts last ran at commit b0d47e1 on release 1.4's databases, and the patch applies to flow/cts.tcl of commit 78be77c.
 
@@ -68,7 +68,7 @@ Open, and weaknesses found and left:
 * The setup WNS of 0.000 ns is time borrowed by `scan_lockup_1`, which is open from its source's launch by design, so the slack check reads no margin there.
 * The worst removal is +0.072 ns (`rst_n` to `u_reset_link_core.stage2`, shift, fast), against +0.055 ns in release 1.4.1 and +0.124 ns in release 1.4.
 * The ECO rounds' balance leaves 265 clock delay cells (141 behind the clk pad, 124 behind ig_clk), against 509 in release 1.4.1 and 345 in release 1.4.
-* Release 1.4.2 was not built from an empty build folder: its stages from synthesis on were redone in the build folder of release 1.4.1 because the RTL changed, and its antenna, repair and final stages were redone in scratch folders (runs/release-1.4.2.rst). The antenna stage's branch for a database with nothing to change, run on the final database as its own input, left the fillers without supply pins before commit 9eda154 and gives the input's netlist and DEF digests after it; the repair stage's two such branches have not run since that change. `.ci/run` passed on a clean clone of commit d6175f4 with an empty HOME in 602 s.
+* Release 1.4.2's sign-off judged its first build, which was not from an empty build folder: its stages from synthesis on were redone in the build folder of release 1.4.1 because the RTL changed, and its antenna, repair and final stages were redone in scratch folders (runs/release-1.4.2.rst); the later build from an empty build folder matched its digests at every stage. The antenna stage's branch for a database with nothing to change, run on the final database as its own input, left the fillers without supply pins before commit 9eda154 and gives the input's netlist and DEF digests after it; the repair stage's two such branches have not run since that change. `.ci/run` passed on a clean clone of commit d6175f4 with an empty HOME in 602 s.
 * The mutant `u_pack.credit[0]` stuck at 1, proved equivalent by signoff on release 1.4.1, is reported as a survivor on release 1.4.2's RTL; runs/mutants-second.rst gives the reasoning that it is equivalent. No mutant of the draw falls in the forwarding logic; five hand mutants of it fail the bench (runs/release-1.4.2.rst).
 * The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it.
 * ECO repair estimates the nets that it makes from placement; global-route estimates stopped on saved guides that do not reach every pin (RSZ-0074).
