@@ -666,7 +666,7 @@ class Chip:
 
     # BURST
 
-    def burst(self, line, swap, tones, cut=False):
+    def burst(self, line, swap, tones, cut=False, block_start=None):
         if not 0 <= len(tones) <= TONES:
             raise ValueError('a burst carries 0 to 1,024 tones')
 
@@ -740,5 +740,5 @@ class Chip:
         self.snr_sums[line] = snr_sum & 0x3FFFFFF
 
         # decode and pack
-        bits = decode_symbol(entries, len(tones), points)
+        bits = decode_symbol(entries, len(tones), points, block_start)
         return [(int(i == 0), line, word) for i, word in enumerate(pack_bits(bits))]

@@ -34,12 +34,13 @@ checks, with three tables on line 2 (15, 2 and 8 bits on every tone, gain
 noise deviation, with LMS off. At that noise the survivor paths often meet
 more than 32 steps back. The bench's twelve runs are all taken, so the
 symbols close that run rather than a run of their own. For each noisy
-symbol the generator decodes its trellis points twice, once by the
-specification's rule and once with every block traceback started at the
-largest path metric (``block_start`` of ``decode_symbol`` in the model),
-and stops unless the two differ. At the design's noise that check stops
-(the generator of commit 50ba0e0 with ``NOISY_SYMBOLS = ((15, 1),)``, set
-from a scratch script)::
+symbol the generator runs a copy of the model chip on the same tones with
+every block traceback started at the largest path metric (``block_start``
+of the model's ``burst`` and ``decode_symbol``), and stops unless its
+egress words differ from those of the specification's rule. At the
+design's noise that check stops (the generator with
+``NOISY_SYMBOLS = ((15, 1),)``, set from a scratch script, at commit
+50ba0e0 and again after the check was moved onto the model chip)::
 
     RuntimeError: lms_shift_1: burst 25 decodes alike with its block tracebacks started at the largest path metric
 

@@ -1220,19 +1220,14 @@ def noisy_symbols(case, line):
         case.write(LINE_ENABLE, 0)
         setup(case, {line: (b, 512)}, [], control=0x00000440)
         first_swaps(case, [line])
-
-        # without LMS each tone's trellis point follows from its coefficient alone
         for _ in range(NOISY_BURSTS):
             record = case.burst(line, gap=20, check=False, defer=True, noise_scale=scale)
+            other = copy.deepcopy(case.chip)
+            words = case.process(record)
             tones = case.tones[record.offset:record.offset + record.n]
-            points = [tuple(model.trellis_point(z) for z in model.equalize(*tone, *case.chip.coef(line, t)))
-                      for t, tone in enumerate(tones)]
-            bits = model.decode_symbol(record.table, record.n, points)
-            if model.decode_symbol(record.table, record.n, points, block_start=largest_metric) == bits:
+            if other.burst(line, False, tones, block_start=largest_metric) == words:
                 raise RuntimeError(f'{case.name}: burst {record.number} decodes alike with its block tracebacks '
                                    'started at the largest path metric')
-            words = case.process(record)
-            assert [w for _, _, w in words] == model.pack_bits(bits)
         case.op(OP_WAIT_LINK)
         case.settle()
 
