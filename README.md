@@ -68,7 +68,7 @@ Open, and weaknesses found and left:
 * The setup WNS of 0.000 ns is time borrowed by `scan_lockup_1`, which is open from its source's launch by design, so the slack check reads no margin there.
 * The worst removal is +0.072 ns (`rst_n` to `u_reset_link_core.stage2`, shift, fast), against +0.055 ns in release 1.4.1 and +0.124 ns in release 1.4.
 * The ECO rounds' balance leaves 265 clock delay cells (141 behind the clk pad, 124 behind ig_clk), against 509 in release 1.4.1 and 345 in release 1.4.
-* Release 1.4.2's sign-off judged its first build, which was not from an empty build folder: its stages from synthesis on were redone in the build folder of release 1.4.1 because the RTL changed, and its antenna, repair and final stages were redone in scratch folders (runs/release-1.4.2.rst); the later build from an empty build folder matched its digests at every stage. The antenna stage's branch for a database with nothing to change, run on the final database as its own input, left the fillers without supply pins before commit 9eda154 and gives the input's netlist and DEF digests after it; the repair stage's two such branches have not run since that change. `.ci/run` passed on a clean clone of commit 8e4131c with an empty HOME in 498 s.
+* Release 1.4.2's sign-off judged its first build, which was not from an empty build folder: its stages from synthesis on were redone in the build folder of release 1.4.1 because the RTL changed, and its antenna, repair and final stages were redone in scratch folders (runs/release-1.4.2.rst); the later build from an empty build folder matched its digests at every stage. The antenna stage's branch for a database with nothing to change, run on the final database as its own input, left the fillers without supply pins before commit 9eda154 and gives the input's netlist and DEF digests after it; the repair stage's two such branches have not run since that change. `.ci/run` passed on a clean clone of commit 1d15446 with an empty HOME in 523 s.
 * The mutant `u_pack.credit[0]` stuck at 1, proved equivalent by signoff on release 1.4.1, is reported as a survivor on release 1.4.2's RTL; runs/mutants-second.rst gives the reasoning that it is equivalent. No mutant of the draw falls in the forwarding logic; five hand mutants of it fail the bench (runs/release-1.4.2.rst).
 * The place stage keeps `optimize_mirroring` on one thread; it gave the same result in every run made, but the tool does not promise it.
 * ECO repair estimates the nets that it makes from placement; global-route estimates stopped on saved guides that do not reach every pin (RSZ-0074).
